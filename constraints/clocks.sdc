@@ -1,0 +1,89 @@
+# ============================================================================
+# clocks.sdc : clocks, port electrics and derates of every mode
+# ============================================================================
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# ============================================================================
+# Source clocks
+# ============================================================================
+create_clock -name clk_hi   -period 941   [get_ports clk_hi]
+create_clock -name clk_lo   -period 1600  [get_ports clk_lo]
+create_clock -name pclk     -period 10000 [get_ports pclk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# ============================================================================
+# Core clocks
+# ============================================================================
+set mux_output [get_pins u_clocking.u_clock_mux.u_join/Y]
+
+if {$tree_built} {
+  # clk_hi through the glitch-free mux, at its OR. Combinational, so the
+  # latency follows the clock gate's clock arc and never its enable flop.
+  # Two generated clocks on one pin stop the tree builder (CTS-0114), so
+  # both are created once the tree is built.
+  create_generated_clock -name core_clk_hi -combinational \
+    -source [get_ports clk_hi] -master_clock clk_hi -divide_by 1 $mux_output
+  # clk_lo through the glitch-free mux, on the same pin as core_clk_hi
+  create_generated_clock -name core_clk_lo -combinational -add \
+    -source [get_ports clk_lo] -master_clock clk_lo -divide_by 1 $mux_output
+  set core_clock_hi core_clk_hi
+  set core_clock_lo core_clk_lo
+} else {
+  set core_clock_hi clk_hi
+  set core_clock_lo clk_lo
+}
+
+# ---- exclusive clocks --------------------------------------------------------
+if {$tree_built} {
+  # The glitch-free mux passes one source at a time onto the core tree.
+  set_clock_groups -name rate_mux -physically_exclusive \
+    -group core_clk_hi \
+    -group core_clk_lo
+} else {
+  # Before the tree the sources reach the core through the mux themselves.
+  # Until then the group also removes the bound on the mux's own clk_hi and
+  # clk_lo synchronizers.
+  set_clock_groups -name rate_mux -physically_exclusive \
+    -group clk_hi \
+    -group clk_lo
+}
+
+# test_mode switches the core and the APB trees to scan_clk together, so
+# scan_clk never meets a functional clock of either tree.
+set_clock_groups -name test_mux -logically_exclusive \
+  -group scan_clk \
+  -group [list $core_clock_hi $core_clock_lo pclk]
+
+# ---- pulse width -------------------------------------------------------------
+set_min_pulse_width 400 [get_clocks [list $core_clock_hi $core_clock_lo]]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only.
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+# ============================================================================
+# Port groups
+# ============================================================================
+set ingress_inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast}]
+set ingress_outputs [get_ports s_axis_tready]
+set egress_inputs   [get_ports m_axis_tready]
+set egress_outputs  [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast}]
+set apb_inputs      [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs     [get_ports {prdata[*] pready pslverr irq}]
+set scan_inputs     [get_ports {scan_en scan_in[*]}]
+set scan_outputs    [get_ports {scan_out[*]}]

@@ -1,0 +1,185 @@
+==================================
+geo_assembler design review
+==================================
+
+1. Method
+=========
+
+The architecture was reviewed before design work from the requirements and the
+architecture alone. The review worked concrete cases through it step by step
+(ordinary traffic, limits, errors and mode changes, and the budgets) and reports
+only faults with a failing case. Its findings are DR1 to DR11. The architecture
+was then fixed, and a second reading of the fixed architecture found six more
+cases, R1 to R6. Both sets are fixed in this design unless a row says otherwise.
+
+The review of the budgets stopped after its five findings (DR1, DR5, DR7, DR8 and
+DR9). The outline, the gather read path, the port budgets, the clock insertion,
+the cell count and the IR drop were therefore not all recomputed by it. The trial
+placement and the sign-off runs hold them.
+
+2. Findings
+===========
+
+Each row below names the test or run that covers it, not that it passed. The
+results are in runs/ and the README. Bench runs are named by their test argument,
+and the Murphi models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Band b is in its pass and band b + 1 is partly in. One module runs ahead with a
+       band b + 2 packet, which the first order rule allowed once band b was complete. The
+       packet stops the stream, the seam of tile row 1 needs another module's row 8b + 8
+       that is queued behind it, and band b is complete, so no timeout fires. The block
+       hangs.
+     - serious
+     - Row-major source order rule (specification, section 6). A seam waits on row-mask
+       bits, not on the release of band b + 1.
+     - model/murphi/reassembly.m (deadlock freedom under the rule), test=interleave
+   * - DR2
+     - A core reset in mid-traffic, or one dropped row, leaves band b incomplete while
+       band b + 1 completes. The timeout needed both held bands incomplete, so a waiting
+       band b + 2 packet hangs the block until the next reset.
+     - serious
+     - The timeout releases the oldest incomplete held band whenever a third-band packet
+       has waited TIMEOUT cycles. Missing rows read as zero and are counted and flagged.
+       FLUSH releases in the same way (sections 7.4 and 7.5).
+     - model/murphi/reassembly.m with resets, drops and order violations, test=reset_core,
+       test=drop_timeout_flush
+   * - DR3
+     - Under the first order rule the first rows of band b + 1 may arrive last (beats 400
+       to 512), while the first seam is at cycle 224 of pass b. The pass stalls for 176 to
+       288 cycles, which gives 0.78 to 0.85 lab pixels per lane per cycle.
+     - serious
+     - The row-major rule brings all 16 first rows within 64 beats.
+     - test=workload_full, test=workload_reduced (FIGURE lab_pixels_per_lane_cycle must be
+       1.0)
+   * - DR4
+     - A module with v0 = -0.25 makes the seam of band b produce lab row 8b + 8. It lands
+       at row address 0 of the transposer half and leaves eight rows out of place. Lab row
+       63 of every module (rows 63 and 64) is never produced.
+     - serious
+     - 0 <= v0 < 1, and a commit of a record out of range completes with PSLVERR. Row 63
+       reads rows 63 and 63 in band 7 (sections 2.4 and 3.3).
+     - test=apb_errors (records out of range), test=geometry (v0 = 0 and just under 1,
+       flips, steps below one, bit-exact with lab row 63)
+   * - DR5
+     - A rate switch that waits for an idle core never switches when a pass waits on a
+       seam row that can no longer enter. A request between two beats of a packet leaves
+       the ingress neighbour stopped in mid-packet.
+     - serious
+     - The switch waits only for a packet boundary on both ports. Every other core state
+       is kept through the clock gap (section 13).
+     - test=rate_switch (both directions, mid-frame and mid-packet, bit-exact),
+       ``make clock-mux`` (switch time and shortest core_clk pulse)
+   * - DR6
+     - Each transposer half idles about 6 cycles at its turnaround, because a group issued
+       at G0 reaches its write 7 cycles later. This gives 0.988 lab pixels per lane per
+       cycle.
+     - serious
+     - The planned fix issued a group once the egress had read the address that it would
+       write. It was replaced by the fix of R1, because it needs a half to be written and
+       read in one cycle.
+     - test=workload_full, test=workload_reduced (FIGURE of 1.0), test=backpressure
+   * - DR7
+     - With 6 or 7 lanes a 64-pixel module row takes 11 or 10 cycles (0.97 and 0.91 lab
+       pixels per lane per cycle), and a 6- or 7-pixel group crosses an 8-pixel transposer
+       word that has no write mask.
+     - serious
+     - 8 lanes. A trial count far from 50,000 corrects the size estimate, not the lane
+       count.
+     - trial synthesis cell count at 8 lanes in runs/
+   * - DR8
+     - The mode constants hold the clk_hi gate's enable at 1. OpenSTA passes no edge
+       through an ASAP7 clock gate whose enable is held at 1, so the flow leaves every
+       core register untimed and repairs nothing.
+     - serious
+     - The flow's SDC leaves the mux select free, with both generated clocks propagated
+       and exclusive. The constants stand only in the sign-off mode SDCs (section 12.4).
+     - CI's flow run (fails on an unclocked register or an unconstrained endpoint),
+       ``signoff run --early`` in every mode
+   * - DR9
+     - The 124 west-edge pins were planned on M5 or M7. These are vertical layers, so a
+       west-edge pin has no legal track.
+     - minor
+     - West pins on M4 and M6, north pins on M5 and M7 (section 15.3).
+     - CI's floorplan check (scripts/check_floorplan) of pin sides, order and layers
+   * - DR10
+     - rst_n falls just before a core_clk edge. s_axis_tready, a flop with synchronous
+       reset, is still high at that edge, and the source completes a beat that the reset
+       discards.
+     - minor
+     - The planned fix gated s_axis_tready after its flop by the asynchronously asserted
+       reset. It was replaced by the fix of R4.
+     - test=reset_core (no handshake completes into logic in reset)
+   * - DR11
+     - Seam reads of the even banks of band b + 1 meet ingress writes of its even rows on
+       single-port banks, so a write is lost or corrupts the seam.
+     - minor
+     - A lane read always wins, and the write holds its beat for a cycle (section 4.4).
+     - test=workload_full at full ingress rate, bit-exact across every seam,
+       test=seam_commit
+   * - R1
+     - The refill rule of DR6 lets the lanes write the first words of a half while the
+       egress still reads its last row, so one single-port half is written and read in the
+       same cycle. fakeram_256x64 has one port.
+     - serious
+     - Each half is owned by one side at a time. A result queue with credits counted at
+       issue lets the first write land in the cycle after the last read (sections 9.2 and
+       9.3).
+     - test=workload_full, test=workload_reduced (FIGURE of 1.0), test=backpressure
+   * - R2
+     - Band b + 1 is lost entirely and the other slot holds band b + 2. Pass b waits at
+       its seam for a row 0 that can never arrive. A band b + 3 packet waits, the timeout
+       releases band b + 2, and pass b still waits. The block hangs.
+     - serious
+     - The seam rule checks the other slot's tag. When that slot holds another band, or is
+       empty after a flush, band b + 1 is declared missing and its row 0 reads as zero
+       (section 7.6).
+     - model/murphi/reassembly.m, model/murphi/tracker_pipeline.m,
+       test=drop_timeout_flush, test=seam_commit
+   * - R3
+     - A rate switch stops the egress while ingress has taken part of a third-band packet.
+       The packet completes only after a pass frees a slot, and the pass needs the egress.
+       Neither port reaches its boundary, and the switch never happens.
+     - serious
+     - The egress keeps running until ingress is at its packet boundary, and only then
+       stops at its own (section 13.1).
+     - test=rate_switch (with a third-band packet in progress)
+   * - R4
+     - The asynchronous gate of DR10 changes s_axis_tready at any time relative to
+       core_clk. The source's flop can see it change inside its setup window, so the
+       source and the block disagree on whether a beat was taken, and the port gets an
+       untimed asynchronous path.
+     - serious
+     - rst_n is synchronized for assertion as well as release. The first reset stage
+       clears the s_axis_tready flop one cycle before the logic behind it, and no port has
+       an asynchronous gate (section 14.1). This replaces the fix of DR10.
+     - test=reset_core (no handshake into logic in reset, an access in the first cycle
+       after it)
+   * - R5
+     - A core reset in mid-packet. After the reset the tail of the cut packet is taken as
+       a new packet with the header of its first beat, and its pixels are written beats
+       out of place into a row that then counts as delivered.
+     - serious
+     - tuser is the same on all beats. A packet with tlast off the fourth beat, no tlast
+       on the fourth or a changed tuser is bad, is dropped and counted, and allocates
+       nothing (sections 2.2 and 7.2).
+     - test=reset_core, test=bad_packets
+   * - R6
+     - The geometry table is written over APB while passes fetch from it. A pass can use a
+       record with words of two geometries, which can break the range rule, and the bands
+       of one frame can use two geometries.
+     - serious
+     - Staged record, range check at the commit, and the copy into the table at the next
+       frame boundary with the fetches held (section 11).
+     - test=seam_commit, test=geometry, test=apb_errors
+
+Section numbers in the table refer to the specification.

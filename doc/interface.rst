@@ -1,0 +1,394 @@
+==============================
+geo_assembler interface
+==============================
+
+geo_assembler takes module rows on a 256-bit AXI4-Stream slave and sends lab rows
+on a 128-bit AXI4-Stream master. It is controlled over a 32-bit APB3 slave. The
+stream ports follow the AMBA 4 AXI4-Stream Protocol Specification and the APB port
+the AMBA 3 APB Protocol Specification. Packet formats, the pixel computation and
+the row tracker are in the specification.
+
+1. Ports
+========
+
+1.1 Port list
+-------------
+
+Every port is listed below. A budget is the external delay of the specification's
+limits as max / min in ps, measured from the mean clock arrival at the block's
+registers. The stream ports are on core_clk, which is clk_hi in full mode, clk_lo
+in reduced mode and scan_clk in shift mode.
+
+==============  ===  =====  =========  ============  ============  ============
+Port            Dir  Width  Clock      Full          Reduced       Shift
+==============  ===  =====  =========  ============  ============  ============
+clk_hi          in   1      clock      0.941 ns      0.941 ns      0.941 ns
+clk_lo          in   1      clock      1.600 ns      1.600 ns      1.600 ns
+rst_n           in   1      async      5000 / 0      5000 / 0      4000 / 0
+rate_sel        in   1      async      5000 / 0      5000 / 0      4000 / 0
+rate_ack        out  1      core_clk   5000 / 0      5000 / 0      4000 / 0
+s_axis_tdata    in   256    core_clk   400 / 40      680 / 40      4000 / 0
+s_axis_tuser    in   32     core_clk   400 / 40      680 / 40      4000 / 0
+s_axis_tvalid   in   1      core_clk   400 / 40      680 / 40      4000 / 0
+s_axis_tlast    in   1      core_clk   400 / 40      680 / 40      4000 / 0
+s_axis_tready   out  1      core_clk   400 / 0       680 / 0       4000 / 0
+m_axis_tdata    out  128    core_clk   420 / -20     720 / -20     4000 / 0
+m_axis_tuser    out  32     core_clk   420 / -20     720 / -20     4000 / 0
+m_axis_tvalid   out  1      core_clk   420 / -20     720 / -20     4000 / 0
+m_axis_tlast    out  1      core_clk   420 / -20     720 / -20     4000 / 0
+m_axis_tready   in   1      core_clk   420 / 20      720 / 20      4000 / 0
+pclk            in   1      clock      10.0 ns       10.0 ns       unused
+presetn         in   1      async      5000 / 0      5000 / 0      4000 / 0
+paddr           in   12     pclk       5000 / 0      5000 / 0      4000 / 0
+psel            in   1      pclk       5000 / 0      5000 / 0      4000 / 0
+penable         in   1      pclk       5000 / 0      5000 / 0      4000 / 0
+pwrite          in   1      pclk       5000 / 0      5000 / 0      4000 / 0
+pwdata          in   32     pclk       5000 / 0      5000 / 0      4000 / 0
+prdata          out  32     pclk       5000 / 0      5000 / 0      4000 / 0
+pready          out  1      pclk       5000 / 0      5000 / 0      4000 / 0
+pslverr         out  1      pclk       5000 / 0      5000 / 0      4000 / 0
+irq             out  1      pclk       5000 / 0      5000 / 0      4000 / 0
+scan_clk        in   1      clock      unused        unused        10.0 ns
+test_mode       in   1      constant   0             0             1
+scan_en         in   1      scan_clk   constant 0    constant 0    4000 / 0
+scan_in         in   16     scan_clk   no path       no path       4000 / 0
+scan_out        out  16     scan_clk   low           low           4000 / 0
+==============  ===  =====  =========  ============  ============  ============
+
+The limits give 5.0 ns to every port that has no budget of its own in the rate
+modes. The scan ports have no timed path there, because test_mode and scan_en are
+constants. rst_n, presetn and rate_sel are asynchronous and are taken only through
+two-flop synchronizers, so their budget bounds the wire to the first flop. rate_ack
+is a level from a core_clk flop for receivers that synchronize it. scan_out is
+forced low while test_mode is low.
+
+Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives a 5 fF load.
+
+1.2 Time inside the block
+-------------------------
+
+The time left inside the block is the period less the external delay and the
+setup uncertainty (30, 50 and 200 ps by mode). It is given below in ps.
+
+===============================  =====  =======  =====
+Path                             Full   Reduced  Shift
+===============================  =====  =======  =====
+stream input to first register   511    870      5800
+register to s_axis_tready        511    870      5800
+register to m_axis outputs       491    830      5800
+m_axis_tready to first register  491    830      5800
+APB in or out                    4970   4950     5800
+===============================  =====  =======  =====
+
+For example 941 - 400 - 30 = 511 ps for a stream input at full rate. Every stream
+input therefore goes to a register at the pins, and s_axis_tready and every m_axis
+output come straight from a flop. For hold, an m_axis output must change no
+earlier than 20 + 8 = 28 ps after the clock at the registers.
+
+2. Stream ports
+===============
+
+2.1 Ingress
+-----------
+
+A beat is taken on a core_clk edge with s_axis_tvalid and s_axis_tready high. The
+packet format is in the specification, section 2.2. s_axis_tready comes from a
+flop. It is low in the cases below and high otherwise:
+
+- during a core reset and for at least 3 core_clk cycles after it,
+- while a rate switch is in progress, from the tlast of the packet in progress
+  until the ports resume,
+- while a third-band packet waits at the head of ingress and the skid buffer is
+  full,
+- for a cycle when a beat waits for a bank that a seam read uses, once the skid
+  buffer is full.
+
+The source may hold s_axis_tvalid high while s_axis_tready is low, as the stream
+protocol allows. Under the source order rule of the specification, section 6, and
+a source rate of at least 0.5 beat per cycle, s_axis_tready is low only in short
+stalls and while a third-band packet waits.
+
+2.2 Egress
+----------
+
+A beat is sent on a core_clk edge with m_axis_tvalid and m_axis_tready high. Every
+m_axis output comes from a flop. Once m_axis_tvalid is high it stays high with
+constant data until the beat is taken, except at a core reset, which cuts the lab
+row in progress. The egress sends one beat in every cycle with m_axis_tready high
+while a tile row is ready, and every cycle with m_axis_tready low in steady state
+costs one cycle of throughput.
+
+3. Registers
+============
+
+3.1 Access rules
+----------------
+
+The APB3 slave decodes paddr[11:0] with word-aligned 32-bit accesses. The rules
+below apply to every access.
+
+- A register in the pclk domain (P) answers with no wait state.
+- A register in the core domain (C) is reached through one request and acknowledge
+  channel and adds wait states. Their number depends on the phase of the clocks
+  and on the sequencer's use of the table port. With the core clock running and
+  no rate switch in progress, a C access completes within 16 pclk cycles.
+- An unmapped address, a write to a read-only register, a read of a write-only
+  register and an unaligned access (paddr[1:0] not 0) complete with PSLVERR and
+  change nothing.
+- A C access while the core is in reset, as seen in the pclk domain, or one in
+  flight when the core enters reset, completes with PSLVERR and changes nothing.
+- prdata is 0 for a write, for an access with PSLVERR and in every unused bit.
+- Bits of pwdata outside a register's fields are ignored.
+
+3.2 Register map
+----------------
+
+The registers are listed below. Dom is the clock domain, P for pclk and C for the
+core.
+
+============  ================  ===  ======  =============
+Address       Name              Dom  Access  Reset
+============  ================  ===  ======  =============
+0x000         ID                P    RO      0x4741_0001
+0x004         CTRL              C    WO      none
+0x008         STATUS            C    RO      see 3.4
+0x00C         IRQ_STATUS        C    RW1C    0
+0x010         IRQ_ENABLE        P    RW      0
+0x014         TIMEOUT           C    RW      4096
+0x018         CNT_BAD           C    RO      0
+0x01C         CNT_LATE          C    RO      0
+0x020         CNT_RELEASE       C    RO      0
+0x024         CNT_SEAM_MISSING  C    RO      0
+0x040         GEO_STAGE0        P    RW      0
+0x044         GEO_STAGE1        P    RW      0
+0x048         GEO_STAGE2        P    RW      0
+0x04C         GEO_STAGE3        P    RW      0
+0x050         GEO_COMMIT        C    WO      none
+0x100..0x1FC  GEO_TABLE         C    RO      undefined
+============  ================  ===  ======  =============
+
+Every other address is unmapped. P registers are reset by presetn and C registers
+by rst_n. The geometry table has no reset.
+
+3.3 CTRL (0x004)
+----------------
+
+CTRL is write-only, and a read completes with PSLVERR. Its bits are given below.
+They act when the write reaches the core.
+
+====  ==============  ======================================================
+Bit   Name            Write 1
+====  ==============  ======================================================
+0     FLUSH           release every held band (specification, section 7.5)
+1     CLEAR_COUNTERS  clear all four counters
+====  ==============  ======================================================
+
+A write of 0 to a bit does nothing. Both bits may be written together.
+
+3.4 STATUS (0x008)
+------------------
+
+STATUS is read-only. Its bits are levels sampled when the read reaches the core.
+
+====  ==================  =================================================
+Bit   Name                Meaning when 1
+====  ==================  =================================================
+0     RATE                rate in use is reduced (clk_lo), equal to rate_ack
+1     SLOT0_HELD          slot 0 holds a band
+2     SLOT1_HELD          slot 1 holds a band
+3     PASS_ACTIVE         a band pass is running
+4     COMMIT_PENDING      a committed record is not yet in the table
+5     THIRD_WAITING       a third-band packet waits at the head of ingress
+====  ==================  =================================================
+
+3.5 IRQ_STATUS (0x00C) and IRQ_ENABLE (0x010)
+---------------------------------------------
+
+IRQ_STATUS holds the flags below. A flag is set by its event, and a write of 1
+clears it. IRQ_ENABLE holds an enable for each flag in the same bit.
+
+====  ========  ===============================================================
+Bit   Name      Set when
+====  ========  ===============================================================
+0     RELEASE   an incomplete held band is released by the timeout or a flush
+1     SEAM      a pass declares the next band missing at its seam
+2     BAD       a bad packet is dropped
+3     LATE      a late or duplicate packet is dropped
+4     COMMIT    a committed record has been written into the table
+====  ========  ===============================================================
+
+irq is a pclk-domain level, irq = OR over the bits of (IRQ_STATUS and IRQ_ENABLE).
+The flags cross into the pclk domain through synchronizers, so irq follows a flag
+by three or four pclk cycles. After a W1C write irq falls within four pclk cycles
+of the write's completion, unless another enabled flag is set.
+
+3.6 TIMEOUT (0x014)
+-------------------
+
+TIMEOUT[23:0] is the wait in core_clk cycles after which a waiting third-band
+packet releases the oldest incomplete held band. 0 disables the release. The reset
+value is 4096.
+
+3.7 Counters (0x018 to 0x024)
+-----------------------------
+
+The four counters are 16 bits in [15:0] and saturate at 0xFFFF. They count the
+events below.
+
+================  ============================================================
+Counter           Event
+================  ============================================================
+CNT_BAD           a bad packet
+CNT_LATE          a late or duplicate packet
+CNT_RELEASE       an incomplete band released by the timeout or by a flush
+CNT_SEAM_MISSING  a pass that declares the next band missing (once per pass)
+================  ============================================================
+
+A flush that releases two incomplete bands adds 2 to CNT_RELEASE.
+
+3.8 Geometry staging and commit (0x040 to 0x050)
+------------------------------------------------
+
+GEO_STAGE0 to GEO_STAGE3 hold the words w = 0 to 3 of one record in [27:0], in the
+format of the specification, section 2.4. A read returns the staged word. A write
+while a commit is pending completes with PSLVERR and changes nothing.
+
+GEO_COMMIT is write-only, and [3:0] is the module. A write is checked as follows.
+
+1. When a commit is pending, the write completes with PSLVERR.
+2. When the staged record breaks the range rule, the write completes with PSLVERR
+   and nothing changes.
+3. Otherwise the write completes without error, the staged record is copied for
+   the module, and STATUS.COMMIT_PENDING is set. The record is written into the
+   table at the next frame boundary, and IRQ_STATUS.COMMIT is set. The staged
+   words may be written again once the commit is no longer pending.
+
+The frame boundary is before the first geometry fetch of a band-0 pass, or at once
+when no band is held and no pass is active. A commit may therefore wait for a
+whole frame, and longer when no band-0 pass follows.
+
+3.9 GEO_TABLE (0x100 to 0x1FC)
+------------------------------
+
+GEO_TABLE is a read-only view of the 64 table words. Word (paddr - 0x100) / 4 is
+word 4m + w of section 2.4 of the specification, in prdata[27:0]. A read returns
+the committed contents. A write completes with PSLVERR.
+
+4. Requests that meet
+=====================
+
+4.1 Shared resources
+--------------------
+
+The cases below are those in which two requests can meet on one address or
+resource. Each is given with its outcome, or with the statement that the order is
+free.
+
+==============================================  ====================================================
+Case                                            Outcome
+==============================================  ====================================================
+GEO_TABLE read against a sequencer fetch        The sequencer always wins the table port. The APB
+                                                read waits for a cycle with no fetch and no commit
+                                                write, then returns the committed word.
+GEO_TABLE read against a pending commit         The read returns the old word until the commit's
+                                                table write. The order of a read and a commit write
+                                                of the same word is free, and the read returns the
+                                                old or the new word.
+commit table write against a sequencer fetch    The commit writes only at a frame boundary and holds
+                                                the fetches for its four writes, so a pass never
+                                                uses a partly written record.
+seam read against an ingress write on one bank  The read wins. The write waits a cycle, and
+                                                s_axis_tready falls once the skid buffer is full. No
+                                                beat is lost.
+third-band packet                               It waits at the head of ingress with s_axis_tready
+                                                low once the skid buffer is full. It is taken when a
+                                                slot is freed, or after a timeout release and the
+                                                pass that follows. STATUS.THIRD_WAITING is high
+                                                while it waits.
+duplicate of a row in flight                    A packet that repeats a row delivered by an earlier
+                                                good packet is dropped and counted in CNT_LATE,
+                                                however close the two packets are.
+packet of a released band                       It is dropped and counted in CNT_LATE, also when its
+                                                first beats were taken before the release.
+event in the cycle of CLEAR_COUNTERS            The event is counted after the clear, so the counter
+                                                reads 1.
+flag event in the cycle of its W1C write        The flag stays set.
+GEO_STAGE write while a commit is pending       PSLVERR, the staged word is unchanged.
+GEO_COMMIT while a commit is pending            PSLVERR, the pending commit is unchanged.
+TIMEOUT write while a third-band packet waits   The new value applies from the next wait. Whether it
+                                                also applies to the wait in progress is free, so
+                                                software changes TIMEOUT only while
+                                                STATUS.THIRD_WAITING is low.
+==============================================  ====================================================
+
+4.2 Flush while traffic arrives
+-------------------------------
+
+A flush releases every band held at the cycle it reaches the core. A packet of a
+released band that ends after that cycle is late and is dropped, and its row reads
+as zero in the pass. A packet of a later band allocates a slot when one is free,
+or waits as a third-band packet. The released bands' passes run in tag order. A
+pass of a flushed band whose other slot is empty declares the next band missing at
+its seam instead of waiting.
+
+4.3 Rate change during traffic
+------------------------------
+
+A change of rate_sel is seen at the ports as follows.
+
+1. Ingress completes the packet in progress, a third-band packet included, and
+   then holds s_axis_tready low.
+2. Egress keeps sending until ingress is at its packet boundary, then completes the
+   lab row in progress and holds m_axis_tvalid low.
+3. core_clk stops for the switch time, at most 8 clk_lo cycles, and restarts on
+   the new source.
+4. rate_ack and STATUS.RATE change to the new rate, and both ports resume.
+
+No beat is lost or repeated, and the output is bit-exact with an unswitched run.
+A change undone before the clock switch begins cancels it. A C access in the gap
+waits until the core clock runs again. rate_sel is to be held until rate_ack
+equals it.
+
+4.4 Access during a reset
+-------------------------
+
+The outcome of an access in each reset case is given below. An APB reset is
+counted from presetn falling until its synchronized reset ends, two or three pclk
+cycles after presetn rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - stream beat during a core reset
+     - None is taken or sent. s_axis_tready and m_axis_tvalid are low from the first
+       core_clk edge after core_rst_first rises.
+   * - beat on the edge where s_axis_tready falls
+     - It is taken by logic not yet in reset, and the reset then discards it.
+   * - first stream beat after a core reset
+     - s_axis_tready rises at the earliest 3 core_clk cycles after the core leaves
+       reset, which is 6 or more core_clk edges after rst_n rises. A packet cut by the
+       reset ends as a bad packet.
+   * - C access during a core reset
+     - PSLVERR, nothing changes.
+   * - C access in flight when the core enters reset
+     - PSLVERR, nothing changes.
+   * - C access just after a core reset
+     - PSLVERR until the pclk side has seen the release, two or three pclk cycles after
+       core_rst falls, then a normal access.
+   * - P access during a core reset
+     - Normal, with no wait state.
+   * - any access during an APB reset
+     - Not completed, pready is low.
+   * - access starting just after presetn rises
+     - Held with pready low until the APB reset ends, then completed normally.
+   * - C write in flight when presetn falls
+     - The APB transfer is not completed. The write may or may not have taken effect
+       in the core, so the order is free.
+   * - C access just after an APB reset
+     - Extra wait states while the pclk side waits for the core to close the previous
+       handshake, then a normal access.
+   * - rate_sel change during a core reset
+     - The grant follows rate_sel, and the ports open on the new rate after the reset.

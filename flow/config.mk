@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk : ORFS configuration of geo_assembler on ASAP7
+# ============================================================================
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = geo_assembler
+export PLATFORM    = asap7
+export NUM_CORES   = 8
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
+
+# ORFS reads a copy of flow.sdc from its results folder, so the SDC finds the
+# shared constraints file through this variable.
+export CONSTRAINTS_DIR     = $(PROJECT_DIR)/constraints
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Corners and threshold voltages
+# ----------------------------------------------------------------------------
+# Synthesis maps at the slow corner. Every later stage loads the slow and the
+# fast corner, with the macros' typical-only views in both.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT first, so flops, clock buffers, taps and ties are LVT. SLVT is left to
+# the repair steps, which swap only critical cells (at most 28% of cells).
+export ASAP7_USE_VT   = LVT RVT SLVT
+
+# DONT_USE_CELLS is set on make's command line (mk/flow.mk), because the
+# platform's own assignment overrides this file.
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass of synth give
+# slow carry chains on ASAP7. ORFS's own ABC run maps the adders instead.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core 297.00 x 148.50 um (2:1, 5,500 sites by 550 rows) for 8,967 um2 of
+# cells, 14,133 um2 of macros and about 230 um2 of taps at 53%. The core's
+# corner sits 2.16 um into the die, a multiple of the row height and of the
+# M4 pitch, so macros flush with the south edge have their pins on track.
+export DIE_AREA  = 0 0 301.32 152.82
+export CORE_AREA = 2.16 2.16 299.16 150.66
+
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60

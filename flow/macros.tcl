@@ -1,0 +1,139 @@
+# ============================================================================
+# macros.tcl : macro placement, halos and channel blockages
+# ============================================================================
+# Sourced as MACRO_PLACEMENT_TCL. Every macro is found by its instance name
+# and placed from the core's corners, so the script follows the outline.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+# ---- lookup ------------------------------------------------------------------
+# One macro instance whose hierarchical name ends in the given path.
+proc find_macro {path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {/ .} [$inst getName]]
+    if {[string match "*[string map {/ .} $path]" $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "Macro $path matches [llength $found] instances."
+  }
+  return [lindex $found 0]
+}
+
+proc macro_width {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+}
+
+proc macro_height {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+}
+
+# Place a macro with its lower left corner at x, y (um) and fix it there.
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Sizes
+# ============================================================================
+# The pins of every macro are on its left edge (M4). A facing pair puts one
+# macro mirrored (MY) on the west and one upright on the east, so both pin
+# edges face a channel between them.
+set channel_width 14.0
+set mouth_depth   6.0
+set halo_width    [expr {$::env(MACRO_ROWS_HALO_X)}]
+
+# ============================================================================
+# Reassembly banks
+# ============================================================================
+# Bank = slot*4 + row parity*2 + group parity. Each pair holds slot 0 (west,
+# MY) and slot 1 (east) of one row and group parity, so each channel serves
+# one window bank of both slots. The even-row pairs come first from the west
+# edge, then the odd-row pairs, all flush with the south edge.
+set bank_pairs {
+  {0 4}
+  {1 5}
+  {2 6}
+  {3 7}
+}
+
+set x $core_left
+set channels {}
+foreach pair $bank_pairs {
+  lassign $pair west_bank east_bank
+  set west [find_macro u_banks/u_bank_$west_bank/u_macro]
+  set east [find_macro u_banks/u_bank_$east_bank/u_macro]
+
+  place_at $west $x $core_bottom MY
+  set channel_left  [expr {$x + [macro_width $west]}]
+  set channel_right [expr {$channel_left + $channel_width}]
+  place_at $east $channel_right $core_bottom R0
+
+  lappend channels [list $channel_left $channel_right [expr {$core_bottom + [macro_height $east]}]]
+  set x [expr {$channel_right + [macro_width $east]}]
+}
+set banks_right $x
+
+# ============================================================================
+# Transposer banks
+# ============================================================================
+# Two facing pairs, one for each half (banks 0 and 1, banks 2 and 3),
+# stacked against the east edge.
+set transposer_pairs {
+  {0 1}
+  {2 3}
+}
+
+set y $core_bottom
+foreach pair $transposer_pairs {
+  lassign $pair west_bank east_bank
+  set west [find_macro u_transposer/u_tp_bank_$west_bank/u_macro]
+  set east [find_macro u_transposer/u_tp_bank_$east_bank/u_macro]
+
+  set east_x       [expr {$core_right - [macro_width $east]}]
+  set channel_left [expr {$east_x - $channel_width}]
+  place_at $east $east_x $y R0
+  place_at $west [expr {$channel_left - [macro_width $west]}] $y MY
+
+  set y [expr {$y + [macro_height $east]}]
+}
+lappend channels [list $channel_left [expr {$channel_left + $channel_width}] $y]
+
+# ============================================================================
+# Geometry table
+# ============================================================================
+# At the west edge, mirrored so that its pins face the core, midway between
+# the bank row and the top edge, beside the APB pins.
+set table [find_macro u_core_regs/u_geometry_table/u_macro]
+set bank_top [expr {$core_bottom + [macro_height [find_macro u_banks/u_bank_0/u_macro]]}]
+set table_y  [expr {($bank_top + $core_top - [macro_height $table]) / 2.0}]
+place_at $table $core_left $table_y MY
+
+# ============================================================================
+# Channel mouths
+# ============================================================================
+# Each channel keeps its first-level tap selects. A soft blockage over the top
+# of its mouth and just above it leaves room for the wires that leave it.
+foreach channel $channels {
+  lassign $channel left right top
+  create_blockage -soft -region [list \
+    [expr {$left + $halo_width}]  [expr {$top - $mouth_depth}] \
+    [expr {$right - $halo_width}] [expr {$top + $mouth_depth}]]
+}
+
+puts "Macros placed: bank row ends at x = $banks_right um, channel width $channel_width um"

@@ -1,0 +1,86 @@
+// ============================================================================
+// ga_clock_mux.sv : glitch-free clk_hi and clk_lo mux
+// ============================================================================
+// Each side opens its gate only after it has seen the other side's enable
+// low through its own synchronizer, so the two gates are never open at once.
+// The flops have no reset and settle from any state within a few cycles of
+// each source once grant is known.
+module ga_clock_mux (
+  input  logic clk_hi,
+  input  logic clk_lo,
+  input  logic grant,
+  output logic clk_out,
+  output logic hi_on,
+  output logic lo_on
+);
+
+  // --------------------------------------------------------------------------
+  // clk_hi side
+  // --------------------------------------------------------------------------
+  logic grant_hi;
+  logic lo_on_hi;
+  logic gated_hi;
+
+  ga_sync #(.WIDTH(1)) u_grant_sync_hi (
+    .clk    (clk_hi),
+    .data   (grant),
+    .synced (grant_hi)
+  );
+
+  ga_sync #(.WIDTH(1)) u_lo_on_sync (
+    .clk    (clk_hi),
+    .data   (lo_on),
+    .synced (lo_on_hi)
+  );
+
+  always_ff @(posedge clk_hi) begin
+    hi_on <= ~grant_hi & ~lo_on_hi;
+  end
+
+  ga_clock_gate u_gate_hi (
+    .clk         (clk_hi),
+    .enable      (hi_on),
+    .test_enable (1'b0),
+    .gated_clk   (gated_hi)
+  );
+
+  // --------------------------------------------------------------------------
+  // clk_lo side
+  // --------------------------------------------------------------------------
+  logic grant_lo;
+  logic hi_on_lo;
+  logic gated_lo;
+
+  ga_sync #(.WIDTH(1)) u_grant_sync_lo (
+    .clk    (clk_lo),
+    .data   (grant),
+    .synced (grant_lo)
+  );
+
+  ga_sync #(.WIDTH(1)) u_hi_on_sync (
+    .clk    (clk_lo),
+    .data   (hi_on),
+    .synced (hi_on_lo)
+  );
+
+  always_ff @(posedge clk_lo) begin
+    lo_on <= grant_lo & ~hi_on_lo;
+  end
+
+  ga_clock_gate u_gate_lo (
+    .clk         (clk_lo),
+    .enable      (lo_on),
+    .test_enable (1'b0),
+    .gated_clk   (gated_lo)
+  );
+
+  // --------------------------------------------------------------------------
+  // Join
+  // --------------------------------------------------------------------------
+  OR2x2_ASAP7_75t_R u_join (
+    .A (gated_hi),
+    .B (gated_lo),
+    .Y (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,298 @@
+// ============================================================================
+// ga_row_tracker.sv : band slots, row masks and release rules
+// ============================================================================
+module ga_row_tracker
+  import ga_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              lookup_valid,
+  input  logic [24:0]       lookup_tag,
+  input  logic [3:0]        lookup_module,
+  input  logic [2:0]        lookup_row,
+  output logic [2:0]        lookup_result,
+  output logic              lookup_slot,
+
+  input  logic              packet_end,
+  input  logic              packet_good,
+  input  logic [2:0]        packet_result,
+  input  logic              packet_slot,
+  input  logic [24:0]       packet_tag,
+  input  logic [3:0]        packet_module,
+  input  logic [2:0]        packet_row,
+
+  input  logic              row_written,
+  input  logic              row_written_slot,
+  input  logic [3:0]        row_written_module,
+  input  logic [2:0]        row_written_row,
+  input  logic              waiting,
+
+  input  logic [23:0]       timeout,
+  input  logic              flush,
+
+  output logic [1:0]        slot_held,
+  output logic [1:0][24:0]  slot_tag,
+  output logic [1:0][127:0] slot_mask,
+  output logic [1:0]        slot_ready,
+  output logic [1:0]        slot_released,
+  output logic [1:0]        slot_flushed,
+  output logic              older_slot,
+
+  input  logic              pass_done,
+  input  logic              pass_slot,
+  input  logic              seam_missing,
+
+  output logic              event_bad,
+  output logic              event_late,
+  output logic [1:0]        event_release,
+  output logic              event_seam_missing,
+  output logic              third_waiting
+);
+
+  // Serial-number order of band tags
+  function automatic logic later(input logic [24:0] a, input logic [24:0] b);
+    logic [24:0] difference;
+    difference = a - b;
+    return !difference[24] & (difference != 25'd0);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot state
+  // --------------------------------------------------------------------------
+  logic [1:0]        held;
+  logic [1:0][24:0]  tag;
+  logic [1:0][127:0] mask;
+  logic [1:0]        released;
+  logic [1:0]        flushed;
+  logic              older;
+  logic [24:0]       newest;
+  logic              newest_valid;
+  logic [1:0]        complete;
+
+  // A claimed row whose last beat is not yet in the bank
+  logic              pending_valid;
+  logic              pending_slot;
+  logic [6:0]        pending_index;
+
+  assign complete[0] = &mask[0];
+  assign complete[1] = &mask[1];
+
+  // --------------------------------------------------------------------------
+  // Lookup
+  // --------------------------------------------------------------------------
+  logic [1:0] lookup_match;
+  logic       lookup_hit_slot;
+  logic [6:0] lookup_index;
+  logic       lookup_claimed;
+  logic       lookup_stale;
+
+  assign lookup_match[0] = held[0] & (tag[0] == lookup_tag);
+  assign lookup_match[1] = held[1] & (tag[1] == lookup_tag);
+  assign lookup_hit_slot = lookup_match[1];
+  assign lookup_index    = {lookup_module, lookup_row};
+  assign lookup_claimed  = mask[lookup_hit_slot][lookup_index]
+                         | (pending_valid & (pending_slot == lookup_hit_slot) & (pending_index == lookup_index));
+  assign lookup_stale    = newest_valid & !later(lookup_tag, newest);
+
+  // lookup_valid only qualifies the result for the ingress.
+  always_comb begin
+    lookup_slot = 1'b0;
+    if (|lookup_match) begin
+      lookup_slot   = lookup_hit_slot;
+      lookup_result = lookup_claimed ? RESULT_DUP : RESULT_HELD;
+    end else if (lookup_stale) begin
+      lookup_result = RESULT_LATE;
+    end else if (!held[0]) begin
+      lookup_result = RESULT_NEW;
+    end else if (!held[1]) begin
+      lookup_slot   = 1'b1;
+      lookup_result = RESULT_NEW;
+    end else begin
+      lookup_result = RESULT_WAIT;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet end
+  // --------------------------------------------------------------------------
+  // The result was taken at beat 0. It is checked again here, because the
+  // slot can be freed or newest can pass the tag while the packet streams.
+  logic       end_good;
+  logic       held_valid;
+  logic       new_valid;
+  logic       freed_now;
+  logic       claim;
+  logic       allocate;
+  logic [6:0] packet_index;
+
+  assign end_good     = packet_end & packet_good;
+  assign packet_index = {packet_module, packet_row};
+  assign freed_now    = pass_done & (pass_slot == packet_slot);
+  assign held_valid   = held[packet_slot] & (tag[packet_slot] == packet_tag) & !freed_now;
+  assign new_valid    = !held[packet_slot] & (!newest_valid | later(packet_tag, newest));
+  assign allocate     = end_good & (packet_result == RESULT_NEW) & new_valid;
+  assign claim        = allocate | (end_good & (packet_result == RESULT_HELD) & held_valid);
+
+  // --------------------------------------------------------------------------
+  // Row written
+  // --------------------------------------------------------------------------
+  logic pending_hit;
+  logic mask_set;
+
+  assign pending_hit = row_written & pending_valid
+                     & (row_written_slot == pending_slot)
+                     & ({row_written_module, row_written_row} == pending_index);
+  assign mask_set    = pending_hit & held[pending_slot];
+
+  // --------------------------------------------------------------------------
+  // Timeout and flush
+  // --------------------------------------------------------------------------
+  logic        waiting_delayed;
+  logic [23:0] wait_count;
+  logic [23:0] wait_count_next;
+  logic        timeout_fire;
+  logic [1:0]  incomplete;
+  logic [1:0]  timeout_release;
+  logic [1:0]  release_now;
+
+  assign incomplete[0]   = held[0] & !complete[0] & !released[0];
+  assign incomplete[1]   = held[1] & !complete[1] & !released[1];
+  assign wait_count_next = wait_count + 24'd1;
+  assign timeout_fire    = waiting_delayed & (timeout != 24'd0) & (wait_count_next >= timeout);
+
+  // Oldest incomplete band first
+  always_comb begin
+    timeout_release = 2'b00;
+    if (timeout_fire) begin
+      if (incomplete[older])
+        timeout_release[older] = 1'b1;
+      else if (incomplete[!older])
+        timeout_release[!older] = 1'b1;
+    end
+  end
+
+  assign release_now = flush ? incomplete : timeout_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_delayed <= 1'b0;
+      wait_count      <= '0;
+    end else begin
+      waiting_delayed <= waiting;
+      if (!waiting_delayed | timeout_fire)
+        wait_count <= '0;
+      else
+        wait_count <= wait_count_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Newest tag
+  // --------------------------------------------------------------------------
+  logic [24:0] missing_tag;
+  logic        missing_after_newest;
+  logic        missing_after_packet;
+
+  assign missing_tag          = tag[pass_slot] + 25'd1;
+  assign missing_after_newest = !newest_valid | later(missing_tag, newest);
+  assign missing_after_packet = later(missing_tag, packet_tag);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      newest_valid <= 1'b0;
+    end else if (seam_missing & (allocate ? missing_after_packet : missing_after_newest)) begin
+      newest_valid <= 1'b1;
+      newest       <= missing_tag;
+    end else if (allocate) begin
+      newest_valid <= 1'b1;
+      newest       <= packet_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot update
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held     <= 2'b00;
+      released <= 2'b00;
+      flushed  <= 2'b00;
+      older    <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (pass_done & (pass_slot == 1'(s))) begin
+          held[s]     <= 1'b0;
+          released[s] <= 1'b0;
+          flushed[s]  <= 1'b0;
+        end else if (allocate & (packet_slot == 1'(s))) begin
+          held[s]     <= 1'b1;
+          released[s] <= 1'b0;
+          flushed[s]  <= 1'b0;
+        end else if (held[s]) begin
+          if (flush | release_now[s])
+            released[s] <= 1'b1;
+          if (flush)
+            flushed[s] <= 1'b1;
+        end
+      end
+      if (allocate)
+        older <= held[!packet_slot] & !(pass_done & (pass_slot != packet_slot)) ? !packet_slot : packet_slot;
+      else if (pass_done)
+        older <= !pass_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (allocate & (packet_slot == 1'(s))) begin
+        tag[s]  <= packet_tag;
+        mask[s] <= '0;
+      end else if (mask_set & (pending_slot == 1'(s))) begin
+        mask[s][pending_index] <= 1'b1;
+      end
+    end
+  end
+
+  // Pending claim
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else if (claim) begin
+      pending_valid <= 1'b1;
+      pending_slot  <= packet_slot;
+      pending_index <= packet_index;
+    end else if (pending_hit | (pass_done & (pass_slot == pending_slot))) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  assign slot_held     = held;
+  assign slot_tag      = tag;
+  assign slot_mask     = mask;
+  assign slot_ready[0] = held[0] & (complete[0] | released[0]);
+  assign slot_ready[1] = held[1] & (complete[1] | released[1]);
+  assign slot_released = released;
+  assign slot_flushed  = flushed;
+  assign older_slot    = older;
+  assign third_waiting = waiting_delayed;
+
+  // Counter events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_bad          <= 1'b0;
+      event_late         <= 1'b0;
+      event_release      <= 2'd0;
+      event_seam_missing <= 1'b0;
+    end else begin
+      event_bad          <= packet_end & !packet_good;
+      event_late         <= end_good & !claim;
+      event_release      <= {1'b0, release_now[0]} + {1'b0, release_now[1]};
+      event_seam_missing <= seam_missing;
+    end
+  end
+
+endmodule
