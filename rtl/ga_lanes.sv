@@ -38,37 +38,29 @@ module ga_lanes
   end
 
   // --------------------------------------------------------------------------
-  // Sideband, L1 to L3
+  // Sideband, L1 to L4
   // --------------------------------------------------------------------------
-  logic       l1_valid;
-  logic       l2_valid;
-  logic       l1_tile_last;
-  logic       l2_tile_last;
-  logic [7:0] l1_tp_address;
-  logic [7:0] l2_tp_address;
+  logic [2:0]      stage_valid;
+  logic [2:0]      stage_tile_last;
+  logic [2:0][7:0] stage_tp_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l1_valid     <= 1'b0;
-      l2_valid     <= 1'b0;
-      l3_valid     <= 1'b0;
-      l1_tile_last <= 1'b0;
-      l2_tile_last <= 1'b0;
-      l3_tile_last <= 1'b0;
+      stage_valid     <= '0;
+      stage_tile_last <= '0;
+      l3_valid        <= 1'b0;
+      l3_tile_last    <= 1'b0;
     end else begin
-      l1_valid     <= g3_valid;
-      l2_valid     <= l1_valid;
-      l3_valid     <= l2_valid;
-      l1_tile_last <= g3_tile_last;
-      l2_tile_last <= l1_tile_last;
-      l3_tile_last <= l2_tile_last;
+      stage_valid     <= {stage_valid[1:0], g3_valid};
+      stage_tile_last <= {stage_tile_last[1:0], g3_tile_last};
+      l3_valid        <= stage_valid[2];
+      l3_tile_last    <= stage_tile_last[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    l1_tp_address <= g3_tp_address;
-    l2_tp_address <= l1_tp_address;
-    l3_tp_address <= l2_tp_address;
+    stage_tp_address <= {stage_tp_address[1:0], g3_tp_address};
+    l3_tp_address    <= stage_tp_address[2];
   end
 
 endmodule

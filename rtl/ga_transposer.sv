@@ -33,11 +33,11 @@ module ga_transposer
   localparam int BANK_BITS    = GROUP_BITS / 2;
   localparam int CREDIT_BITS  = 4;
 
-  // Nine entries cover the credit loop. An entry written to a bank in cycle n
+  // Ten entries cover the credit loop. An entry written to a bank in cycle n
   // shows as a credit in n + 1, the sequencer loads G0 at the end of n + 1,
-  // the result leaves L3 in n + 8 and can be written from the queue in n + 9.
+  // the result leaves L4 in n + 9 and can be written from the queue in n + 10.
   // With fewer entries issue stalls once in every loop.
-  localparam int RESULT_DEPTH = 9;
+  localparam int RESULT_DEPTH = 10;
 
   // --------------------------------------------------------------------------
   // Result queue

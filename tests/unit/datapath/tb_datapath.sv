@@ -441,7 +441,7 @@ module tb_datapath;
   end
 
   // --------------------------------------------------------------------------
-  // Results, six edges after the group's coordinate register
+  // Results, seven edges after the group's coordinate register
   // --------------------------------------------------------------------------
   always @(negedge clk) begin
     if (!rst && l3_valid) begin
@@ -451,8 +451,8 @@ module tb_datapath;
         group_t item;
         item = expected.pop_front();
         checked++;
-        if (item.issue_edge + 6 != edge_count) begin
-          report_error($sformatf("latency %0d, expected 6", edge_count - item.issue_edge));
+        if (item.issue_edge + 7 != edge_count) begin
+          report_error($sformatf("latency %0d, expected 7", edge_count - item.issue_edge));
         end
         if (l3_data !== item.expected) begin
           report_error($sformatf("l3_data %h, expected %h (s %0d, u0 %0d, group %0d)", l3_data, item.expected, item.step, item.start, item.group));

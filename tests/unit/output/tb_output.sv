@@ -211,27 +211,27 @@ module tb_output;
     end
   end
 
-  // G0 to L3, six cycles
-  logic [6:1]        stage_valid;
-  logic [6:1][127:0] stage_data;
-  logic [6:1][7:0]   stage_address;
-  logic [6:1]        stage_last;
+  // G0 to L3, seven cycles
+  logic [7:1]        stage_valid;
+  logic [7:1][127:0] stage_data;
+  logic [7:1][7:0]   stage_address;
+  logic [7:1]        stage_last;
 
   always @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:1], g0_valid};
+      stage_valid <= {stage_valid[6:1], g0_valid};
     end
-    stage_data    <= {stage_data[5:1], g0_data};
-    stage_address <= {stage_address[5:1], g0_tp_address};
-    stage_last    <= {stage_last[5:1], g0_tile_last};
+    stage_data    <= {stage_data[6:1], g0_data};
+    stage_address <= {stage_address[6:1], g0_tp_address};
+    stage_last    <= {stage_last[6:1], g0_tile_last};
   end
 
-  assign l3_valid      = stage_valid[6];
-  assign l3_data       = stage_data[6];
-  assign l3_tp_address = stage_address[6];
-  assign l3_tile_last  = stage_last[6];
+  assign l3_valid      = stage_valid[7];
+  assign l3_data       = stage_data[7];
+  assign l3_tp_address = stage_address[7];
+  assign l3_tile_last  = stage_last[7];
 
   // --------------------------------------------------------------------------
   // Ready and stop drivers
