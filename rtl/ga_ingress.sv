@@ -23,6 +23,7 @@ module ga_ingress
   output logic [2:0]   lookup_row,
   input  logic [2:0]   lookup_result,
   input  logic         lookup_slot,
+  input  logic [1:0]   slot_released,
 
   output logic         packet_end,
   output logic         packet_good,
@@ -49,7 +50,8 @@ module ga_ingress
   // --------------------------------------------------------------------------
   // Skid buffer
   // --------------------------------------------------------------------------
-  localparam int         DEPTH        = 4;
+  localparam int         DEPTH        = 3;
+  localparam logic [1:0] LAST_ENTRY   = 2'd2;
   localparam logic [1:0] STARTUP_LAST = 2'd2;
 
   logic                    ready;
@@ -61,7 +63,7 @@ module ga_ingress
   logic [DEPTH-1:0]        buffer_last;
   logic [1:0]              write_pointer;
   logic [1:0]              read_pointer;
-  logic [2:0]              buffer_count;
+  logic [1:0]              buffer_count;
   logic                    boundary;
   logic                    boundary_next;
   logic [1:0]              startup;
@@ -69,12 +71,16 @@ module ga_ingress
   assign s_axis_tready = ready;
   assign accept        = s_axis_tvalid & ready;
 
-  // Buffer entries
+  // While ready is high the entry under the write pointer is free, so it
+  // takes the pins on every such cycle. The enables then come from flops
+  // only, and the pins drive nothing but data inputs.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_data[write_pointer] <= s_axis_tdata;
-      buffer_user[write_pointer] <= s_axis_tuser;
-      buffer_last[write_pointer] <= s_axis_tlast;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (ready & (write_pointer == 2'(e))) begin
+        buffer_data[e] <= s_axis_tdata;
+        buffer_user[e] <= s_axis_tuser;
+        buffer_last[e] <= s_axis_tlast;
+      end
     end
   end
 
@@ -86,10 +92,10 @@ module ga_ingress
       buffer_count  <= '0;
     end else begin
       if (accept)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == LAST_ENTRY) ? 2'd0 : write_pointer + 2'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
-      buffer_count <= buffer_count + {2'b00, accept} - {2'b00, pop};
+        read_pointer <= (read_pointer == LAST_ENTRY) ? 2'd0 : read_pointer + 2'd1;
+      buffer_count <= buffer_count + {1'b0, accept} - {1'b0, pop};
     end
   end
 
@@ -112,11 +118,11 @@ module ga_ingress
   end
 
   // Ready is a flop, so the fill bound counts the beat that can still arrive
-  // in the cycle after it falls. The bound leaves out the pop of this cycle to
-  // keep the long lookup path away from the port flop.
+  // in the cycle after it falls. The bound leaves out the pop of this cycle
+  // to keep the stall path away from the port flop.
   assign ready_next = (startup == STARTUP_LAST)
                     & !(stop & boundary_next)
-                    & ((buffer_count + {2'b00, ready}) <= 3'd3);
+                    & (({1'b0, buffer_count} + {2'b00, ready}) <= 3'(DEPTH - 1));
 
   // rst_first clears ready one cycle before rst reaches the logic behind it.
   always_ff @(posedge clk) begin
@@ -137,9 +143,16 @@ module ga_ingress
   logic         head_last;
   logic         head_advance;
   logic         head_free;
+  logic         write_valid_stage;
+  logic         write_wait;
+  logic         wait_checked;
+  logic         write_store;
+  logic         write_claim;
+  logic         write_free;
 
-  assign head_free = !head_valid | head_advance;
-  assign pop       = (buffer_count != 3'd0) & head_free;
+  assign head_advance = head_valid & write_free;
+  assign head_free    = !head_valid | head_advance;
+  assign pop          = (buffer_count != 2'd0) & head_free;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -153,7 +166,7 @@ module ga_ingress
     if (rst)
       head_valid <= 1'b0;
     else if (head_free)
-      head_valid <= (buffer_count != 3'd0);
+      head_valid <= (buffer_count != 2'd0);
   end
 
   // --------------------------------------------------------------------------
@@ -166,7 +179,8 @@ module ga_ingress
   logic [2:0]  kept_result;
   logic        kept_slot;
 
-  logic [31:0] packet_user;
+  logic [3:0]  place_module;
+  logic [2:0]  place_row;
   logic [2:0]  index;
   logic [2:0]  result;
   logic        slot;
@@ -174,12 +188,9 @@ module ga_ingress
   logic        length_bad;
   logic        bad;
   logic        stored;
-  logic        write_beat;
-  logic        hold_wait;
-  logic        hold_write;
-  logic        write_load;
 
-  assign packet_user  = first ? head_user : header;
+  assign place_module = first ? head_user[9:6] : header[9:6];
+  assign place_row    = first ? head_user[2:0] : header[2:0];
   assign index        = first ? 3'd0 : beats;
   assign result       = first ? lookup_result : kept_result;
   assign slot         = first ? lookup_slot : kept_slot;
@@ -187,14 +198,6 @@ module ga_ingress
   assign length_bad   = head_last ? (index != 3'd3) : (index >= 3'd3);
   assign bad          = broken | user_changed | length_bad;
   assign stored       = (result == RESULT_HELD) | (result == RESULT_NEW);
-  assign write_beat   = stored & !bad;
-
-  // A third-band packet waits here at beat 0. A one-beat packet is already
-  // known bad, so it passes and is counted instead of waiting.
-  assign hold_wait    = first & !head_last & (lookup_result == RESULT_WAIT);
-  assign hold_write   = write_beat & write_valid & !write_ready;
-  assign head_advance = head_valid & !hold_wait & !hold_write;
-  assign write_load   = head_advance & write_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,55 +214,101 @@ module ga_ingress
     end
   end
 
+  // The repeated lookup of a waiting packet is registered before use. No
+  // other packet is allocated in between, so the result stays valid.
+  logic [2:0]  wait_result;
+  logic        wait_slot;
+  logic        wait_over;
+
+  always_ff @(posedge clk) begin
+    wait_result <= lookup_result;
+    wait_slot   <= lookup_slot;
+  end
+
+  assign wait_over = write_valid_stage & write_wait & wait_checked & (wait_result != RESULT_WAIT);
+
+  // Result kept for the later beats, updated when a waiting packet is placed
   always_ff @(posedge clk) begin
     if (head_advance & first) begin
       header      <= head_user;
       kept_result <= lookup_result;
       kept_slot   <= lookup_slot;
+    end else if (wait_over) begin
+      kept_result <= wait_result;
+      kept_slot   <= wait_slot;
     end
   end
 
-  // Tracker lookup at beat 0
-  assign lookup_valid  = head_valid & first;
+  // --------------------------------------------------------------------------
+  // Write stage
+  // --------------------------------------------------------------------------
+  // Beat 0 of a third-band packet waits here and repeats its lookup. Row
+  // ownership relies on this single stage after the packet check: a later
+  // packet cannot reach its last beat before an earlier claimed row has been
+  // written.
+  // A beat for a released band is dropped here, so no write reaches a band
+  // that is released or in its pass.
+  logic write_drop;
+
+  assign write_drop = slot_released[write_slot];
+  assign write_free = !write_valid_stage | (!write_wait & (!write_store | write_drop | write_ready));
+
+  // wait_checked marks a registered result taken from the write stage itself.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid_stage <= 1'b0;
+      write_wait        <= 1'b0;
+      wait_checked      <= 1'b0;
+    end else if (head_advance) begin
+      write_valid_stage <= 1'b1;
+      write_wait        <= first & !head_last & (lookup_result == RESULT_WAIT);
+      wait_checked      <= 1'b0;
+    end else if (write_free) begin
+      write_valid_stage <= 1'b0;
+    end else if (wait_over) begin
+      write_wait <= 1'b0;
+    end else begin
+      wait_checked <= write_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_advance) begin
+      write_store   <= stored & !bad;
+      write_slot    <= slot;
+      write_parity  <= place_row[0];
+      write_address <= {place_module, place_row[2:1], index[1:0]};
+      write_data    <= head_data;
+      write_claim   <= head_last & !bad;
+    end else if (wait_over) begin
+      write_store <= ((wait_result == RESULT_HELD) | (wait_result == RESULT_NEW)) & !(head_valid & user_changed);
+      write_slot  <= wait_slot;
+    end
+  end
+
+  assign write_valid = write_valid_stage & !write_wait & write_store & !write_drop;
+  assign waiting     = write_valid_stage & write_wait;
+
+  // --------------------------------------------------------------------------
+  // Tracker interface
+  // --------------------------------------------------------------------------
+  // Lookup from the head. While beat 0 waits in the write stage, the head
+  // still holds its tuser or holds beat 1 of the same packet. A beat 1 with
+  // another tuser makes the packet bad, and beat 0 is then not stored.
+  assign lookup_valid  = waiting | (head_valid & first);
   assign lookup_tag    = {head_user[31:10], head_user[5:3]};
   assign lookup_module = head_user[9:6];
   assign lookup_row    = head_user[2:0];
-  assign waiting       = head_valid & hold_wait;
 
-  // Packet end at the last beat
+  // Packet end at the last beat. The packet fields hold the header from the
+  // cycle after beat 0. A one-beat packet is bad and needs no fields.
   assign packet_end    = head_advance & head_last;
   assign packet_good   = !bad;
-  assign packet_result = result;
-  assign packet_slot   = slot;
-  assign packet_tag    = {packet_user[31:10], packet_user[5:3]};
-  assign packet_module = packet_user[9:6];
-  assign packet_row    = packet_user[2:0];
-
-  // --------------------------------------------------------------------------
-  // Bank write
-  // --------------------------------------------------------------------------
-  // Row ownership relies on this single write register: a later packet cannot
-  // reach its last beat before the earlier claimed row has been written.
-  logic write_claim;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      write_valid <= 1'b0;
-    else if (write_load)
-      write_valid <= 1'b1;
-    else if (write_ready)
-      write_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_load) begin
-      write_slot    <= slot;
-      write_parity  <= packet_user[0];
-      write_address <= {packet_user[9:6], packet_user[2:1], index[1:0]};
-      write_data    <= head_data;
-      write_claim   <= head_last;
-    end
-  end
+  assign packet_result = kept_result;
+  assign packet_slot   = kept_slot;
+  assign packet_tag    = {header[31:10], header[5:3]};
+  assign packet_module = header[9:6];
+  assign packet_row    = header[2:0];
 
   assign row_written        = write_valid & write_ready & write_claim;
   assign row_written_slot   = write_slot;

@@ -75,32 +75,45 @@ module ga_row_tracker
   logic              pending_slot;
   logic [6:0]        pending_index;
 
-  assign complete[0] = &mask[0];
-  assign complete[1] = &mask[1];
+  // Completion is registered. A mask is clear when its slot is allocated, so
+  // the delay only postpones a pass start or a release by one cycle.
+  always_ff @(posedge clk) begin
+    complete[0] <= &mask[0];
+    complete[1] <= &mask[1];
+  end
 
   // --------------------------------------------------------------------------
   // Lookup
   // --------------------------------------------------------------------------
+  // Row claims are looked up for both slots beside the tag match.
   logic [1:0] lookup_match;
+  logic [1:0] lookup_claimed;
   logic       lookup_hit_slot;
   logic [6:0] lookup_index;
-  logic       lookup_claimed;
+  logic       lookup_pending;
   logic       lookup_stale;
 
-  assign lookup_match[0] = held[0] & (tag[0] == lookup_tag);
-  assign lookup_match[1] = held[1] & (tag[1] == lookup_tag);
-  assign lookup_hit_slot = lookup_match[1];
-  assign lookup_index    = {lookup_module, lookup_row};
-  assign lookup_claimed  = mask[lookup_hit_slot][lookup_index]
-                         | (pending_valid & (pending_slot == lookup_hit_slot) & (pending_index == lookup_index));
-  assign lookup_stale    = newest_valid & !later(lookup_tag, newest);
+  assign lookup_index      = {lookup_module, lookup_row};
+  assign lookup_pending    = pending_valid & (pending_index == lookup_index);
+  assign lookup_match[0]   = held[0] & (tag[0] == lookup_tag);
+  assign lookup_match[1]   = held[1] & (tag[1] == lookup_tag);
+  assign lookup_claimed[0] = mask[0][lookup_index] | (lookup_pending & !pending_slot);
+  assign lookup_claimed[1] = mask[1][lookup_index] | (lookup_pending & pending_slot);
+  assign lookup_hit_slot   = lookup_match[1];
+  assign lookup_stale      = newest_valid & !later(lookup_tag, newest);
 
-  // lookup_valid only qualifies the result for the ingress.
+  // A released band takes no more rows. lookup_valid only qualifies the
+  // result for the ingress.
   always_comb begin
     lookup_slot = 1'b0;
     if (|lookup_match) begin
-      lookup_slot   = lookup_hit_slot;
-      lookup_result = lookup_claimed ? RESULT_DUP : RESULT_HELD;
+      lookup_slot = lookup_hit_slot;
+      if (released[lookup_hit_slot])
+        lookup_result = RESULT_LATE;
+      else if (lookup_claimed[lookup_hit_slot])
+        lookup_result = RESULT_DUP;
+      else
+        lookup_result = RESULT_HELD;
     end else if (lookup_stale) begin
       lookup_result = RESULT_LATE;
     end else if (!held[0]) begin
@@ -116,21 +129,39 @@ module ga_row_tracker
   // --------------------------------------------------------------------------
   // Packet end
   // --------------------------------------------------------------------------
-  // The result was taken at beat 0. It is checked again here, because the
-  // slot can be freed or newest can pass the tag while the packet streams.
-  logic       end_good;
-  logic       held_valid;
-  logic       new_valid;
-  logic       freed_now;
-  logic       claim;
-  logic       allocate;
-  logic [6:0] packet_index;
+  // The result was taken at beat 0 and is checked again here, because the
+  // band can be released or freed, or newest can pass the tag, while the
+  // packet streams.
+  // packet_tag holds the header from the cycle after beat 0, so the order
+  // against newest is taken from a register. A declaration in the last or in
+  // this cycle moves newest to the declared band, which equality covers.
+  logic [24:0] following_tag;
+  logic        packet_later;
+  logic        moved_last;
+  logic        declared_now;
+  logic        end_good;
+  logic        held_valid;
+  logic        new_valid;
+  logic        freed_now;
+  logic        claim;
+  logic        allocate;
+  logic [6:0]  packet_index;
 
+  logic [24:0] pass_tag;
+
+  always_ff @(posedge clk) begin
+    pass_tag      <= tag[pass_slot];
+    following_tag <= pass_tag + 25'd1;
+    packet_later  <= !newest_valid | later(packet_tag, newest);
+  end
+
+  assign declared_now = seam_missing & (packet_tag == following_tag);
   assign end_good     = packet_end & packet_good;
   assign packet_index = {packet_module, packet_row};
   assign freed_now    = pass_done & (pass_slot == packet_slot);
-  assign held_valid   = held[packet_slot] & (tag[packet_slot] == packet_tag) & !freed_now;
-  assign new_valid    = !held[packet_slot] & (!newest_valid | later(packet_tag, newest));
+  assign held_valid   = held[packet_slot] & !released[packet_slot] & !freed_now;
+  assign new_valid    = !held[packet_slot] & packet_later & !declared_now
+                      & !(moved_last & (packet_tag == newest));
   assign allocate     = end_good & (packet_result == RESULT_NEW) & new_valid;
   assign claim        = allocate | (end_good & (packet_result == RESULT_HELD) & held_valid);
 
@@ -149,17 +180,18 @@ module ga_row_tracker
   // Timeout and flush
   // --------------------------------------------------------------------------
   logic        waiting_delayed;
-  logic [23:0] wait_count;
-  logic [23:0] wait_count_next;
+  logic [23:0] wait_left;
   logic        timeout_fire;
   logic [1:0]  incomplete;
   logic [1:0]  timeout_release;
   logic [1:0]  release_now;
 
-  assign incomplete[0]   = held[0] & !complete[0] & !released[0];
-  assign incomplete[1]   = held[1] & !complete[1] & !released[1];
-  assign wait_count_next = wait_count + 24'd1;
-  assign timeout_fire    = waiting_delayed & (timeout != 24'd0) & (wait_count_next >= timeout);
+  assign incomplete[0] = held[0] & !complete[0] & !released[0];
+  assign incomplete[1] = held[1] & !complete[1] & !released[1];
+
+  // Down-counter, loaded with TIMEOUT whenever no packet waits and after
+  // every release. A new TIMEOUT value applies from the next load.
+  assign timeout_fire  = waiting_delayed & (wait_left == 24'd1);
 
   // Oldest incomplete band first
   always_comb begin
@@ -177,36 +209,40 @@ module ga_row_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_delayed <= 1'b0;
-      wait_count      <= '0;
+      wait_left       <= '0;
     end else begin
       waiting_delayed <= waiting;
       if (!waiting_delayed | timeout_fire)
-        wait_count <= '0;
-      else
-        wait_count <= wait_count_next;
+        wait_left <= timeout;
+      else if (wait_left > 24'd1)
+        wait_left <= wait_left - 24'd1;
     end
   end
 
   // --------------------------------------------------------------------------
   // Newest tag
   // --------------------------------------------------------------------------
-  logic [24:0] missing_tag;
-  logic        missing_after_newest;
-  logic        missing_after_packet;
+  // newest is never earlier than a held band, so the band after the pass is
+  // later than newest only when newest is the pass band itself. An allocation
+  // in the same cycle is already later than that band. following_tag is
+  // valid here because no seam group issues in the first cycles of a pass,
+  // nor in the drain cycles that select the finished slot.
+  logic missing_moves_newest;
 
-  assign missing_tag          = tag[pass_slot] + 25'd1;
-  assign missing_after_newest = !newest_valid | later(missing_tag, newest);
-  assign missing_after_packet = later(missing_tag, packet_tag);
+  assign missing_moves_newest = seam_missing & (newest == tag[pass_slot]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       newest_valid <= 1'b0;
-    end else if (seam_missing & (allocate ? missing_after_packet : missing_after_newest)) begin
-      newest_valid <= 1'b1;
-      newest       <= missing_tag;
-    end else if (allocate) begin
-      newest_valid <= 1'b1;
-      newest       <= packet_tag;
+      moved_last   <= 1'b0;
+    end else begin
+      moved_last <= missing_moves_newest & !allocate;
+      if (allocate) begin
+        newest_valid <= 1'b1;
+        newest       <= packet_tag;
+      end else if (missing_moves_newest) begin
+        newest <= following_tag;
+      end
     end
   end
 
@@ -237,20 +273,21 @@ module ga_row_tracker
         end
       end
       if (allocate)
-        older <= held[!packet_slot] & !(pass_done & (pass_slot != packet_slot)) ? !packet_slot : packet_slot;
+        older <= (held[!packet_slot] & !(pass_done & (pass_slot != packet_slot))) ? !packet_slot : packet_slot;
       else if (pass_done)
         older <= !pass_slot;
     end
   end
 
+  // A mask is cleared when its slot is freed, so allocation touches no mask.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (allocate & (packet_slot == 1'(s))) begin
-        tag[s]  <= packet_tag;
+      if (allocate & (packet_slot == 1'(s)))
+        tag[s] <= packet_tag;
+      if (rst | (pass_done & (pass_slot == 1'(s))))
         mask[s] <= '0;
-      end else if (mask_set & (pending_slot == 1'(s))) begin
+      else if (mask_set & (pending_slot == 1'(s)))
         mask[s][pending_index] <= 1'b1;
-      end
     end
   end
 

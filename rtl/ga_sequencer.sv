@@ -204,6 +204,10 @@ module ga_sequencer
   // --------------------------------------------------------------------------
   // Module parameters
   // --------------------------------------------------------------------------
+  // The next module's record is registered, and its parameters derived from
+  // it into stage registers, so the record select and the lane offset adders
+  // stay off the issue path. The next module index is stable for at least
+  // eight groups before it is loaded.
   logic [21:0]      load_step;
   logic [27:0]      load_weight;
   logic [7:0][21:0] load_offset;
@@ -211,6 +215,23 @@ module ga_sequencer
   logic [6:0]       load_right;
   logic [6:0]       load_top;
   logic [6:0]       load_bottom;
+
+  logic             stage_valid;
+  logic [1:0]       stage_index;
+  logic [21:0]      stage_u0;
+  logic [7:0]       stage_v0;
+  logic [21:0]      stage_step8;
+  logic [7:0][21:0] stage_offset;
+  logic             stage_negative;
+  logic [6:0]       stage_left;
+  logic [6:0]       stage_right;
+  logic [6:0]       stage_top;
+  logic [6:0]       stage_bottom;
+  logic [6:0]       stage_left_top;
+  logic [6:0]       stage_left_bottom;
+  logic [6:0]       stage_right_top;
+  logic [6:0]       stage_right_bottom;
+  logic             stage_ready;
 
   logic [21:0]      module_u0;
   logic [7:0]       module_v0;
@@ -227,10 +248,26 @@ module ga_sequencer
   logic [6:0]       module_right_bottom;
   logic [21:0]      row_u;
 
+  // Next record, then its parameters a cycle later
+  logic [1:0]  raw_index;
+  logic        raw_valid;
+  logic [21:0] raw_u0;
+  logic [7:0]  raw_v0;
+  logic [17:0] raw_step;
+  logic [27:0] raw_weight;
+
+  always_ff @(posedge clk) begin
+    raw_index  <= load_index;
+    raw_u0     <= record_u0[load_index];
+    raw_v0     <= record_v0[load_index];
+    raw_step   <= record_step[load_index];
+    raw_weight <= record_weight[load_index];
+  end
+
   // u stays inside 0 .. 2^22-1 by the record's range rule, so modulo 2^22
   // arithmetic on the step gives exact lane coordinates.
-  assign load_step   = {{4{record_step[load_index][17]}}, record_step[load_index]};
-  assign load_weight = record_weight[load_index];
+  assign load_step   = {{4{raw_step[17]}}, raw_step};
+  assign load_weight = raw_weight;
   assign load_left   = load_weight[6:0];
   assign load_right  = load_weight[13:7];
   assign load_top    = load_weight[20:14];
@@ -246,32 +283,62 @@ module ga_sequencer
   assign load_offset[6] = (load_step << 1) + (load_step << 2);
   assign load_offset[7] = (load_step << 3) - load_step;
 
+  always_ff @(posedge clk) begin
+    stage_index        <= raw_index;
+    stage_u0           <= raw_u0;
+    stage_v0           <= raw_v0;
+    stage_step8        <= load_step << 3;
+    stage_offset       <= load_offset;
+    stage_negative     <= raw_step[17];
+    stage_left         <= load_left;
+    stage_right        <= load_right;
+    stage_top          <= load_top;
+    stage_bottom       <= load_bottom;
+    stage_left_top     <= (load_left < load_top) ? load_left : load_top;
+    stage_left_bottom  <= (load_left < load_bottom) ? load_left : load_bottom;
+    stage_right_top    <= (load_right < load_top) ? load_right : load_top;
+    stage_right_bottom <= (load_right < load_bottom) ? load_right : load_bottom;
+  end
+
+  // A record emptied at a module change is not staged again until refilled.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raw_valid   <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      raw_valid   <= record_full[load_index] & !(issue & module_last & load_final);
+      stage_valid <= raw_valid & (raw_index == load_index);
+    end
+  end
+
+  assign stage_ready = stage_valid & (stage_index == load_index);
+
   logic load_module;
 
   assign load_module = start_idle | start_chain | (issue & module_last & !pass_last);
 
   always_ff @(posedge clk) begin
     if (load_module) begin
-      module_u0           <= record_u0[load_index];
-      module_v0           <= record_v0[load_index];
-      module_step8        <= load_step << 3;
-      module_offset       <= load_offset;
-      module_negative     <= record_step[load_index][17];
-      module_left         <= load_left;
-      module_right        <= load_right;
-      module_top          <= load_top;
-      module_bottom       <= load_bottom;
-      module_left_top     <= (load_left < load_top) ? load_left : load_top;
-      module_left_bottom  <= (load_left < load_bottom) ? load_left : load_bottom;
-      module_right_top    <= (load_right < load_top) ? load_right : load_top;
-      module_right_bottom <= (load_right < load_bottom) ? load_right : load_bottom;
+      module_u0           <= stage_u0;
+      module_v0           <= stage_v0;
+      module_step8        <= stage_step8;
+      module_offset       <= stage_offset;
+      module_negative     <= stage_negative;
+      module_left         <= stage_left;
+      module_right        <= stage_right;
+      module_top          <= stage_top;
+      module_bottom       <= stage_bottom;
+      module_left_top     <= stage_left_top;
+      module_left_bottom  <= stage_left_bottom;
+      module_right_top    <= stage_right_top;
+      module_right_bottom <= stage_right_bottom;
     end
   end
 
   // u of lane 0 for the next group
   always_ff @(posedge clk) begin
     if (load_module)
-      row_u <= record_u0[load_index];
+      row_u <= stage_u0;
     else if (issue & group_last)
       row_u <= module_u0;
     else if (issue)
@@ -291,29 +358,62 @@ module ga_sequencer
 
   // The next pass takes the other slot while the current one runs or drains.
   assign next_slot   = (running | drain_pending) ? !current_slot : older_slot;
-  assign start_ready = slot_held[next_slot] & slot_ready[next_slot] & record_full[0];
+  assign start_ready = slot_held[next_slot] & slot_ready[next_slot] & stage_ready;
   assign start_idle  = !running & start_ready;
   assign start_chain = issue & pass_last & start_ready;
 
   // --------------------------------------------------------------------------
   // Seam rule
   // --------------------------------------------------------------------------
-  logic other_slot;
-  logic other_draining;
-  logic other_following;
-  logic other_later;
-  logic other_row_set;
-  logic seam_group;
-  logic seam_wait;
-  logic seam_zero;
-  logic seam_declare;
+  // The tag comparison is registered. A slot allocated in the last cycle has
+  // no valid comparison yet, so its seam groups wait one more cycle.
+  logic [1:0] following_match;
+  logic [1:0] held_delayed;
+  logic       other_slot;
+  logic       other_known;
+  logic       other_following;
+  logic       other_later;
+  logic       other_empty;
+  logic       other_row_set;
+  logic       seam_group;
+  logic       seam_wait;
+  logic       seam_zero;
+  logic       seam_declare;
+
+  // Valid from the fourth cycle of a pass, long before its first seam group
+  logic [24:0] current_tag;
+
+  always_ff @(posedge clk) begin
+    current_tag        <= slot_tag[current_slot];
+    following_tag      <= current_tag + 25'd1;
+    following_match[0] <= (slot_tag[0] == following_tag);
+    following_match[1] <= (slot_tag[1] == following_tag);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      held_delayed <= 2'b00;
+    else
+      held_delayed <= slot_held;
+  end
+
+  // Row 0 of the other slot for the tile row's four modules. A bit seen one
+  // cycle late only delays a seam group by that cycle.
+  logic [3:0] seam_row_set;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      seam_row_set[j] <= slot_mask[other_slot][{tile, 2'(j), 3'd0}];
+  end
 
   assign other_slot      = !current_slot;
-  assign other_draining  = drain_pending & (done_slot == other_slot);
-  assign other_following = slot_held[other_slot] & !other_draining & (slot_tag[other_slot] == following_tag);
-  assign other_later     = slot_held[other_slot] & !other_draining & (slot_tag[other_slot] != following_tag);
-  assign other_row_set   = slot_mask[other_slot][{module_index, 3'd0}];
-  assign seam_group      = seam_section & (band != 3'd7);
+  assign other_known     = slot_held[other_slot] & held_delayed[other_slot]
+                         & !(drain_pending & (done_slot == other_slot));
+  assign other_following = other_known & following_match[other_slot];
+  assign other_later     = other_known & !following_match[other_slot];
+  assign other_empty     = !slot_held[other_slot] | (drain_pending & (done_slot == other_slot));
+  assign other_row_set   = seam_row_set[column];
+  assign seam_group      = running & seam_section & (band != 3'd7);
 
   always_comb begin
     seam_wait    = 1'b0;
@@ -327,7 +427,7 @@ module ga_sequencer
           seam_zero = slot_released[other_slot];
           seam_wait = !slot_released[other_slot];
         end
-      end else if (other_later | slot_flushed[current_slot]) begin
+      end else if (other_later | (other_empty & slot_flushed[current_slot])) begin
         seam_zero    = 1'b1;
         seam_declare = 1'b1;
       end else begin
@@ -340,9 +440,11 @@ module ga_sequencer
   // Issue
   // --------------------------------------------------------------------------
   assign issue = running & issue_credit & !seam_wait
-               & (!module_last | pass_last | record_full[load_index]);
+               & (!module_last | pass_last | stage_ready);
 
-  assign seam_missing = issue & seam_declare;
+  // The declaration is an event of the seam check and does not wait for
+  // credit. The group itself may issue later and then reads zero.
+  assign seam_missing = seam_declare;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,7 +459,6 @@ module ga_sequencer
         current_slot     <= next_slot;
         band             <= slot_tag[next_slot][2:0];
         frame            <= slot_tag[next_slot][24:3];
-        following_tag    <= slot_tag[next_slot] + 25'd1;
         missing_declared <= 1'b0;
         tile             <= '0;
         seam_section     <= 1'b0;
@@ -367,8 +468,6 @@ module ga_sequencer
       end else if (issue) begin
         if (pass_last)
           running <= 1'b0;
-        if (seam_declare)
-          missing_declared <= 1'b1;
         group <= group + 3'd1;
         if (group_last) begin
           if (!seam_section) begin
@@ -393,6 +492,9 @@ module ga_sequencer
         end
       end
 
+      if (seam_declare & !(start_idle | start_chain))
+        missing_declared <= 1'b1;
+
       // Bank reads of the last group are over three cycles after its issue.
       if (issue & pass_last) begin
         drain_pending <= 1'b1;
@@ -407,7 +509,9 @@ module ga_sequencer
   end
 
   assign pass_done   = drain_pending & (drain_count == 2'd2);
-  assign pass_slot   = pass_done ? done_slot : current_slot;
+  // No seam group issues within three cycles of a pass start, so the drain
+  // window alone selects the slot.
+  assign pass_slot   = drain_pending ? done_slot : current_slot;
   assign pass_active = running | drain_pending;
 
   // --------------------------------------------------------------------------
@@ -481,31 +585,25 @@ module ga_sequencer
     end
   end
 
-  // Tile row metadata
-  always_ff @(posedge clk) begin
-    if (issue & tile_first) begin
-      tile_frame    <= frame;
-      tile_row_base <= {tile, band, 3'b000};
-    end
-  end
 
+  // The bundle registers load every cycle and count only with g0_valid.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      for (int k = 0; k < LANES; k++)
-        g0_u[k] <= row_u + module_offset[k];
-      g0_fv            <= edge_bottom ? 8'd0 : module_v0;
-      g0_weight        <= lane_weight;
-      g0_top_odd       <= row[0];
-      g0_slot          <= current_slot;
-      g0_module        <= module_index;
-      g0_even_row      <= even_row;
-      g0_even_source   <= even_source;
-      g0_odd_row       <= odd_row;
-      g0_odd_source    <= odd_source;
-      g0_step_negative <= module_negative;
-      g0_tp_address    <= {row, column, group};
-      g0_tile_last     <= tile_last;
-    end
+    for (int k = 0; k < LANES; k++)
+      g0_u[k] <= row_u + module_offset[k];
+    g0_fv            <= edge_bottom ? 8'd0 : module_v0;
+    g0_weight        <= lane_weight;
+    g0_top_odd       <= row[0];
+    g0_slot          <= current_slot;
+    g0_module        <= module_index;
+    g0_even_row      <= even_row;
+    g0_even_source   <= even_source;
+    g0_odd_row       <= odd_row;
+    g0_odd_source    <= odd_source;
+    g0_step_negative <= module_negative;
+    g0_tp_address    <= {row, column, group};
+    g0_tile_last     <= tile_last;
+    tile_frame       <= frame;
+    tile_row_base    <= {tile, band, 3'b000};
   end
 
 endmodule

@@ -123,6 +123,24 @@ module geo_assembler (
   logic [255:0] write_data;
   logic         write_ready;
 
+  logic [23:0]        timeout;
+  logic               flush;
+  logic [1:0]         slot_held;
+  logic [1:0][24:0]   slot_tag;
+  logic [1:0][127:0]  slot_mask;
+  logic [1:0]         slot_ready;
+  logic [1:0]         slot_released;
+  logic [1:0]         slot_flushed;
+  logic               older_slot;
+  logic               pass_done;
+  logic               pass_slot;
+  logic               seam_missing;
+  logic               event_bad;
+  logic               event_late;
+  logic [1:0]         event_release;
+  logic               event_seam_missing;
+  logic               third_waiting;
+
   ga_ingress u_ingress (
     .clk                (core_clk),
     .rst_first          (core_rst_first),
@@ -140,6 +158,7 @@ module geo_assembler (
     .lookup_row         (lookup_row),
     .lookup_result      (lookup_result),
     .lookup_slot        (lookup_slot),
+    .slot_released      (slot_released),
     .packet_end         (packet_end),
     .packet_good        (packet_good),
     .packet_result      (packet_result),
@@ -159,24 +178,6 @@ module geo_assembler (
     .write_data         (write_data),
     .write_ready        (write_ready)
   );
-
-  logic [23:0]        timeout;
-  logic               flush;
-  logic [1:0]         slot_held;
-  logic [1:0][24:0]   slot_tag;
-  logic [1:0][127:0]  slot_mask;
-  logic [1:0]         slot_ready;
-  logic [1:0]         slot_released;
-  logic [1:0]         slot_flushed;
-  logic               older_slot;
-  logic               pass_done;
-  logic               pass_slot;
-  logic               seam_missing;
-  logic               event_bad;
-  logic               event_late;
-  logic [1:0]         event_release;
-  logic               event_seam_missing;
-  logic               third_waiting;
 
   ga_row_tracker u_row_tracker (
     .clk                (core_clk),

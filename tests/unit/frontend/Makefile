@@ -2,9 +2,8 @@
 # Makefile : unit testbench of the front end
 # ============================================================================
 ROOT   := $(abspath ../../..)
-BUILD  := $(ROOT)/build/frontend
-RTL    := $(ROOT)/rtl
-MODELS := $(ROOT)/models
+BUILD  ?= $(ROOT)/build/frontend
+RTL    ?= $(ROOT)/rtl
 
 SOURCES := $(RTL)/ga_pkg.sv \
            $(RTL)/ga_ingress.sv \
@@ -12,15 +11,21 @@ SOURCES := $(RTL)/ga_pkg.sv \
            $(RTL)/ga_sequencer.sv \
            tb_frontend.sv
 
-.PHONY: run clean
+.PHONY: run lint clean
 
 run: $(BUILD)/Vtb_frontend
 	$(BUILD)/Vtb_frontend
 
 $(BUILD)/Vtb_frontend: $(SOURCES)
-	verilator --binary --timing -j 4 --top-module tb_frontend \
-	  -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	verilator --binary --timing -j 4 --top-module tb_frontend --unroll-count 4 \
+	  -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD \
 	  --Mdir $(BUILD) -o Vtb_frontend $(SOURCES)
 
 clean:
 	rm -rf $(BUILD)
+
+# Strict elaboration of each unit
+lint:
+	for unit in ga_ingress ga_row_tracker ga_sequencer; do \
+	  yosys -q -p "read_slang $(RTL)/ga_pkg.sv $(RTL)/$$unit.sv --top $$unit" || exit 1; \
+	done

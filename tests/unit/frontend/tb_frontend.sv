@@ -128,6 +128,7 @@ module tb_frontend;
     .lookup_row         (lookup_row),
     .lookup_result      (lookup_result),
     .lookup_slot        (lookup_slot),
+    .slot_released      (slot_released),
     .packet_end         (packet_end),
     .packet_good        (packet_good),
     .packet_result      (packet_result),
@@ -231,11 +232,13 @@ module tb_frontend;
   // Reference data
   // ==========================================================================
   function automatic logic [24:0] make_tag(input int frame, input int band);
+    /*verilator no_inline_task*/
     return {frame[21:0], band[2:0]};
   endfunction
 
   function automatic logic [15:0] pixel(input logic [24:0] tag, input int module_number,
                                         input int row, input int column, input bit corrupt);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     value = {7'd0, tag} * 32'd40503 + module_number * 977 + row * 131 + column * 7 + 32'h5a5a;
     value = value ^ (value >> 13);
@@ -243,6 +246,7 @@ module tb_frontend;
   endfunction
 
   function automatic bit later(input logic [24:0] a, input logic [24:0] b);
+    /*verilator no_inline_task*/
     logic [24:0] difference;
     difference = a - b;
     return !difference[24] && (difference != 25'd0);
@@ -259,12 +263,26 @@ module tb_frontend;
     logic [31:0]  key;
   } beat_t;
 
-  beat_t source_queue[$];
-  bit    source_gaps      = 1'b0;
-  bit    source_accepted  = 1'b0;
-  int    accepted_beats   = 0;
-  bit    port_boundary    = 1'b1;
-  int    delivered[logic [31:0]];
+  typedef struct {
+    int frame;
+    int band;
+    int module_number;
+    int row;
+    int beats;
+    int last_beat;
+    int change_beat;
+    logic [31:0] change_user;
+    bit accepted;
+    bit corrupt;
+  } request_t;
+
+  request_t request_queue[$];
+  beat_t    source_queue[$];
+  bit       source_gaps      = 1'b0;
+  bit       source_accepted  = 1'b0;
+  int       accepted_beats   = 0;
+  bit       port_boundary    = 1'b1;
+  int       delivered[logic [31:0]];
 
   initial begin
     s_axis_tvalid = 1'b0;
@@ -273,8 +291,28 @@ module tb_frontend;
     s_axis_tlast  = 1'b0;
   end
 
-  // A presented beat is held until it is taken, as the stream protocol asks.
+  // Requests become beats here, once, to keep the scenario code small.
   always @(negedge clk) begin
+    while (request_queue.size() > 0) begin
+      request_t    request;
+      beat_t       beat;
+      logic [24:0] tag;
+      request = request_queue.pop_front();
+      tag     = make_tag(request.frame, request.band);
+      for (int k = 0; k < request.beats; k++) begin
+        beat.user = {request.frame[21:0], request.module_number[3:0], request.band[2:0], request.row[2:0]};
+        if (k == request.change_beat)
+          beat.user = request.change_user;
+        for (int i = 0; i < 16; i++)
+          beat.data[16*i +: 16] = pixel(tag, request.module_number, request.row, 16*(k % 4) + i, request.corrupt);
+        beat.last    = (k == request.last_beat);
+        beat.counted = request.accepted && (k == request.beats - 1);
+        beat.key     = {tag, request.module_number[3:0], request.row[2:0]};
+        source_queue.push_back(beat);
+      end
+    end
+
+    // A presented beat is held until it is taken, as the stream protocol asks.
     if (!s_axis_tvalid | source_accepted) begin
       if ((source_queue.size() > 0) && !(source_gaps && ($urandom_range(0, 3) == 0))) begin
         s_axis_tvalid = 1'b1;
@@ -301,24 +339,30 @@ module tb_frontend;
     end
   end
 
-  // Packet builder: beats, tlast position, tuser change and expected outcome
+  // Packet request: beats, tlast position, tuser change and expected outcome
   task automatic push_packet(input int frame, input int band, input int module_number,
                              input int row, input int beats, input int last_beat,
                              input int change_beat, input bit accepted, input bit corrupt);
-    beat_t       beat;
-    logic [24:0] tag;
-    tag = make_tag(frame, band);
-    for (int k = 0; k < beats; k++) begin
-      beat.user = {frame[21:0], module_number[3:0], band[2:0], row[2:0]};
-      if (k == change_beat)
-        beat.user[0] = !beat.user[0];
-      for (int i = 0; i < 16; i++)
-        beat.data[16*i +: 16] = pixel(tag, module_number, row, 16*(k % 4) + i, corrupt);
-      beat.last    = (k == last_beat);
-      beat.counted = accepted && (k == beats - 1);
-      beat.key     = {tag, module_number[3:0], row[2:0]};
-      source_queue.push_back(beat);
-    end
+    request_t request;
+    request.frame         = frame;
+    request.band          = band;
+    request.module_number = module_number;
+    request.row           = row;
+    request.beats         = beats;
+    request.last_beat     = last_beat;
+    request.change_beat   = change_beat;
+    request.change_user   = {frame[21:0], module_number[3:0], band[2:0], row[2:0]} ^ 32'd1;
+    request.accepted      = accepted;
+    request.corrupt       = corrupt;
+    request_queue.push_back(request);
+  endtask
+
+  // A packet whose beat 1 carries the tuser of another row
+  task automatic changed_packet(input int frame, input int band, input int module_number, input int row,
+                                input int other_band, input int other_module, input int other_row);
+    push_packet(frame, band, module_number, row, 4, 3, 1, 1'b0, 1'b1);
+    request_queue[request_queue.size() - 1].change_user =
+      {frame[21:0], other_module[3:0], other_band[2:0], other_row[2:0]};
   endtask
 
   task automatic good(input int frame, input int band, input int module_number, input int row);
@@ -426,6 +470,7 @@ module tb_frontend;
   end
 
   task automatic make_record(input int m, input int variant, output logic [27:0] words [4]);
+    /*verilator no_inline_task*/
     logic [21:0] u0;
     logic [27:0] step;
     logic [6:0]  left;
@@ -495,10 +540,10 @@ module tb_frontend;
     if (read_valid) begin
       read_checks++;
       if (read_even && !row_matches(int'(read_even_slot), read_module, read_even_row, read_even_tag))
-        fail($sformatf("even row read taken it is in the bank: tag %h module %0d row %0d",
+        fail($sformatf("even row read before it is in the bank: tag %h module %0d row %0d",
                        read_even_tag, read_module, read_even_row));
       if (read_odd && !row_matches(int'(read_slot), read_module, read_odd_row, read_odd_tag))
-        fail($sformatf("odd row read taken it is in the bank: tag %h module %0d row %0d",
+        fail($sformatf("odd row read before it is in the bank: tag %h module %0d row %0d",
                        read_odd_tag, read_module, read_odd_row));
     end
     if (write_valid && write_ready) begin
@@ -506,6 +551,11 @@ module tb_frontend;
       index = {write_address[7:4], write_address[3:2], write_parity};
       if (slot_held[write_slot] && slot_mask[write_slot][index])
         fail("write into a row whose mask bit is set");
+      if (slot_released[write_slot])
+        fail("write into a released band");
+      if ((u_sequencer.running && (u_sequencer.current_slot == write_slot))
+          || (u_sequencer.drain_pending && (u_sequencer.done_slot == write_slot)))
+        fail("write into a slot while its pass reads it");
       bank[{write_slot, write_parity, 1'b0}][write_address] = write_data[127:0];
       bank[{write_slot, write_parity, 1'b1}][write_address] = write_data[255:128];
     end
@@ -522,12 +572,12 @@ module tb_frontend;
   logic [24:0] last_pass_tag;
   bit          last_pass_valid  = 1'b0;
   int          last_issue_cycle = 0;
+  int          pass_end_cycle   = 0;
   int          issue_total      = 0;
   int          zero_rows        = 0;
   int          seam_zero_groups = 0;
   int          pass_tags[$];
   int          pass_versions[$];
-  int          first_seam_cycle = -1;
   int          idle_cycles      = 0;
   bit          measure          = 1'b0;
 
@@ -681,8 +731,6 @@ module tb_frontend;
         if (g0_even_source != SOURCE_ZERO)
           fail("band 7 row 63 reads a second row");
       end else begin
-        if (first_seam_cycle < 0)
-          first_seam_cycle = cycle;
         if (seam_missing)
           fail("seam_missing seen after the issue cycle");
         if (g0_even_source == SOURCE_ZERO) begin
@@ -716,6 +764,7 @@ module tb_frontend;
 
       pass_issue = n + 1;
       if (pass_issue == 1024) begin
+        pass_end_cycle  = cycle;
         pass_issue      = 0;
         pass_count++;
         last_pass_tag   = pass_tag;
@@ -736,8 +785,8 @@ module tb_frontend;
   // pass_done in the third cycle after the last issue, which the group
   // checker books one cycle late
   always @(posedge clk) begin
-    if (!rst && pass_done && (cycle - last_issue_cycle != 2))
-      fail($sformatf("pass_done %0d cycles after the last issue", cycle - last_issue_cycle));
+    if (!rst && pass_done && (cycle - pass_end_cycle != 2))
+      fail($sformatf("pass_done %0d cycles after the last issue", cycle - pass_end_cycle + 1));
   end
 
   // ==========================================================================
@@ -745,7 +794,6 @@ module tb_frontend;
   // ==========================================================================
   int  ready_low_after_reset = -1;
   bit  counting_startup      = 1'b0;
-  bit  stop_seen_boundary    = 1'b0;
 
   always @(posedge clk) begin
     if (rst && s_axis_tready)
@@ -775,6 +823,7 @@ module tb_frontend;
     reset_request = 1'b1;
     cycles(4);
     @(negedge clk);
+    request_queue.delete();
     source_queue.delete();
     s_axis_tvalid = 1'b0;
     port_boundary = 1'b1;
@@ -787,14 +836,15 @@ module tb_frontend;
     last_issue_cycle = 0;
     measure         = 1'b0;
     reset_request   = 1'b0;
-    @(negedge clk);
+    while (rst_first || rst)
+      @(negedge clk);
     clear_counts();
   endtask
 
   task automatic wait_drained(input string name, input int limit);
     int waited;
     waited = 0;
-    while ((source_queue.size() > 0) || s_axis_tvalid || u_ingress.head_valid || write_valid) begin
+    while ((request_queue.size() > 0) || (source_queue.size() > 0) || s_axis_tvalid || u_ingress.head_valid || write_valid) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin
@@ -825,6 +875,19 @@ module tb_frontend;
     flush = 1'b0;
   endtask
 
+  int wait_cycles = 0;
+  always @(posedge clk)
+    if (!rst && waiting)
+      wait_cycles++;
+
+  task automatic summary(input string name);
+    $display("   %-16s bad %0d late %0d release %0d seam_missing %0d passes %0d zero_rows %0d seam_zero %0d wait_cycles %0d",
+             name, count_bad, count_late, count_release, count_seam, pass_count, zero_rows, seam_zero_groups, wait_cycles);
+    zero_rows        = 0;
+    seam_zero_groups = 0;
+    wait_cycles      = 0;
+  endtask
+
   task automatic expect_mask(input string name, input int slot, input int index, input bit value);
     if (slot_mask[slot][index] !== value)
       fail($sformatf("%s: slot %0d mask bit %0d is %0b", name, slot, index, slot_mask[slot][index]));
@@ -851,6 +914,7 @@ module tb_frontend;
     good(frame, 0, 3, 5);
     dropped(frame, 1, 0, 0);                                  // duplicate in slot 1
     wait_drained("classification", 400);
+    summary("classification");
     expect_counts("classification", 4, 4, 0, 0);
     if (slot_held != 2'b11 || slot_tag[0] != make_tag(frame, 0) || slot_tag[1] != make_tag(frame, 1))
       fail("classification: slots");
@@ -874,6 +938,7 @@ module tb_frontend;
     timeout = 24'd300;
     band_packets(frame, 0, 5, 3);                             // band 0 misses module 5 row 3
     band_packets(frame, 1, 2, 0);                             // band 1 misses module 2 row 0
+    changed_packet(frame, 2, 4, 0, 1, 2, 0);                  // beat 1 names the row band 1 misses
     good(frame, 2, 0, 0);
     good(frame, 2, 1, 0);
     waited = 0;
@@ -916,7 +981,8 @@ module tb_frontend;
     pulse_flush();
     wait_passes("timeout", 3, 3000);
     cycles(8);
-    expect_counts("timeout", 0, 0, 3, 1);
+    summary("timeout");
+    expect_counts("timeout", 1, 0, 3, 1);
   endtask
 
   task automatic scenario_flush();
@@ -929,18 +995,27 @@ module tb_frontend;
       good(frame, 3, m, 2);
     wait_drained("flush", 500);
     if (pass_active)
-      fail("flush: pass taken flush");
+      fail("flush: pass before flush");
+    // flush while a row of the band streams: the row is dropped
+    dropped(frame, 3, 0, 5);
+    while (accepted_beats != 66)
+      @(negedge clk);
     pulse_flush();
     cycles(2);
     if (!slot_flushed[0] || !slot_released[0])
       fail("flush: slot not released and flushed");
+    // a row of the released band is late
+    dropped(frame, 3, 1, 6);
     wait_passes("flush", 1, 3000);
+    if (u_row_tracker.pending_valid)
+      fail("flush: claim left after the pass");
     // newest is now band 4, so band 4 is late and band 5 is new
     dropped(frame, 4, 0, 0);
     good(frame, 5, 0, 0);
     wait_drained("flush", 500);
     cycles(8);
-    expect_counts("flush", 0, 1, 1, 1);
+    summary("flush");
+    expect_counts("flush", 0, 3, 1, 1);
     if (!slot_held[0] || slot_tag[0] != make_tag(frame, 5) || slot_held[1])
       fail("flush: band 5 not allocated alone");
     // A complete band flushed counts no release
@@ -948,8 +1023,9 @@ module tb_frontend;
     band_packets(frame + 1, 7, -1, -1);
     wait_drained("flush", 1000);
     pulse_flush();
-    wait_passes("flush", 2, 3000);
+    wait_passes("flush", 1, 3000);
     cycles(8);
+    summary("flush complete");
     expect_counts("flush complete band", 0, 0, 0, 0);
   endtask
 
@@ -977,6 +1053,7 @@ module tb_frontend;
     pulse_flush();
     wait_passes("seam", 2, 3000);
     cycles(8);
+    summary("seam wait");
     expect_counts("seam wait", 0, 0, 0, 1);
 
     // other slot holds band 2, so band 1 is missing at band 0's seams
@@ -988,8 +1065,9 @@ module tb_frontend;
     wait_drained("missing band", 500);
     cycles(8);
     expect_counts("missing band", 0, 1, 0, 1);
-    if (seam_zero_groups == 0)
-      fail("missing band: no seam group read zero");
+    if (seam_zero_groups != 128)
+      fail($sformatf("missing band: %0d seam groups read zero, expected 128", seam_zero_groups));
+    summary("missing band");
   endtask
 
   task automatic scenario_throughput(input int frames, input bit random_credit, input bit with_commit);
@@ -1006,7 +1084,7 @@ module tb_frontend;
       for (int b = 0; b < 8; b++)
         band_packets(frame + f, b, -1, -1);
     expected_passes = 8 * frames;
-    wait_passes("throughput", 1, 2000);
+    wait_passes("throughput", 1, 4000);
     measure     = !random_credit;
     idle_cycles = 0;
     if (with_commit) begin
@@ -1021,6 +1099,7 @@ module tb_frontend;
     measure     = 1'b0;
     source_gaps = 1'b0;
     cycles(8);
+    summary("stream");
     expect_counts("throughput", 0, 0, 0, 0);
     if (!random_credit) begin
       $display("   passes %0d, idle cycles between first and last issue %0d", pass_count, idle_cycles);
@@ -1103,6 +1182,7 @@ module tb_frontend;
     @(negedge clk);
     stop = 1'b0;
     wait_drained("stop", 4000);
+    summary("stop");
   endtask
 
   task automatic scenario_reset();
@@ -1110,13 +1190,13 @@ module tb_frontend;
     frame = 800;
     $display("-- reset in mid-traffic");
     reset_all();
+    cycles(6);
     if (ready_low_after_reset != 3)
       fail($sformatf("reset: tready low for %0d cycles after release, expected 3", ready_low_after_reset));
     band_packets(frame, 0, -1, -1);
     while (accepted_beats % 4 != 1 || accepted_beats < 40)
       @(negedge clk);
     // core reset with the source still driving the rest of its packet
-    @(negedge clk);
     reset_request = 1'b1;
     cycles(6);
     @(negedge clk);
@@ -1125,6 +1205,7 @@ module tb_frontend;
     while (rst)
       @(negedge clk);
     clear_counts();
+    $display("   cut packet: %0d beats of it left", source_queue.size() % 4);
     delivered.delete();
     wait_drained("reset", 2000);
     cycles(8);
@@ -1134,6 +1215,7 @@ module tb_frontend;
       fail($sformatf("reset: %0d bad packets after reset, expected the cut packet only", count_bad));
     if (slot_held != 2'b01 || slot_tag[0] != make_tag(frame, 0))
       fail("reset: band 0 not allocated again");
+    summary("reset");
   endtask
 
   // ==========================================================================
