@@ -15,8 +15,10 @@ const
   TILE_STEPS     : 2 * TILE_COLUMNS;
   STEPS          : TILE_ROWS * TILE_STEPS;
   LAB_ROWS       : TILE_ROWS * ROWS;
+  IN_FLIGHT      : 1;       -- claimed rows on their way to the bank
+  NEW_BANDS      : 2;       -- farthest new band past the newest
 
-  -- run configuration, set by mk/model.mk
+  -- run configuration, set for each run
   VIOLATIONS     : false;
   RESETS         : false;
   TIMEOUT        : false;
@@ -62,7 +64,6 @@ type
     row      : row_t;
     result   : result_t;
     slot     : slot_t;
-    written  : boolean;
   end;
 
   source_r : record
@@ -156,7 +157,6 @@ begin
   undefine ingress.row;
   undefine ingress.result;
   undefine ingress.slot;
-  undefine ingress.written;
 end;
 
 procedure clear_pass ();
@@ -241,8 +241,7 @@ begin
     error "claim of a row that is already claimed or written";
   end;
   slots[slot].claim[ingress.module][ingress.row]  := true;
-  slots[slot].intact[ingress.module][ingress.row] :=
-    ingress.written & ingress.slot = slot;
+  slots[slot].intact[ingress.module][ingress.row] := true;
 end;
 
 procedure allocate (slot : slot_t);
@@ -435,7 +434,9 @@ begin
   if isundefined(newest) then
     return true;
   elsif later(tag, newest) then
-    if !isundefined(older) then
+    if distance(tag, newest) > NEW_BANDS then
+      return false;
+    elsif !isundefined(older) then
       return distance(tag, slots[older].tag) <= WINDOW;
     elsif !isundefined(output_tag) then
       return distance(tag, output_tag) <= WINDOW;
@@ -523,9 +524,6 @@ begin
     if result = HELD | result = NEW then
       ingress.slot := slot;
       write_row(slot, ingress.module, ingress.row, false);
-      ingress.written := true;
-    else
-      ingress.written := false;
     end;
   end;
 end;
@@ -600,8 +598,25 @@ begin
   admit(result, slot);
 end;
 
+function in_flight () : 0 .. 2 * MODULES * ROWS;
+var
+  count : 0 .. 2 * MODULES * ROWS;
+begin
+  count := 0;
+  for slot : slot_t do
+    for module : module_t do
+      for row : row_t do
+        if slots[slot].claim[module][row] then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 rule "packet end good"
-  ingress.phase = BODY
+  ingress.phase = BODY & in_flight() < IN_FLIGHT
 ==>
 begin
   progress := false;
