@@ -1,6 +1,7 @@
 # ============================================================================
 # clocks.sdc : clocks, port electrics and derates of every mode
 # ============================================================================
+# Sign-off and the flow after the tree set clock_tree_built
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # ============================================================================
@@ -14,16 +15,17 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # ============================================================================
 # Core clocks
 # ============================================================================
+# OR of the glitch-free mux
 set mux_output [get_pins u_clocking.u_clock_mux.u_join/Y]
 
 if {$tree_built} {
-  # clk_hi through the glitch-free mux, at its OR. Combinational, so the
-  # latency follows the clock gate's clock arc and never its enable flop.
-  # Two generated clocks on one pin stop the tree builder (CTS-0114), so
-  # both are created once the tree is built.
+  # clk_hi through the glitch-free mux. Combinational, so the latency
+  # follows the clock gate's clock arc and never its enable flop. Two
+  # generated clocks on one pin stop the tree builder (CTS-0114), so both
+  # are created once the tree is built.
   create_generated_clock -name core_clk_hi -combinational \
     -source [get_ports clk_hi] -master_clock clk_hi -divide_by 1 $mux_output
-  # clk_lo through the glitch-free mux, on the same pin as core_clk_hi
+  # clk_lo through the glitch-free mux, on the same pin
   create_generated_clock -name core_clk_lo -combinational -add \
     -source [get_ports clk_lo] -master_clock clk_lo -divide_by 1 $mux_output
   set core_clock_hi core_clk_hi
@@ -40,21 +42,17 @@ if {$tree_built} {
     -group core_clk_hi \
     -group core_clk_lo
 } else {
-  # Before the tree the sources reach the core through the mux themselves.
-  # Until then the group also removes the bound on the mux's own clk_hi and
+  # Before the tree the sources themselves reach the core through the mux.
+  # Until then the group also lifts the bound on the mux's own clk_hi and
   # clk_lo synchronizers.
   set_clock_groups -name rate_mux -physically_exclusive \
     -group clk_hi \
     -group clk_lo
 }
 
-# test_mode switches the core and the APB trees to scan_clk together, so
-# scan_clk never meets a functional clock of either tree.
-set_clock_groups -name test_mux -logically_exclusive \
-  -group scan_clk \
-  -group [list $core_clock_hi $core_clock_lo pclk]
-
 # ---- pulse width -------------------------------------------------------------
+# The rate switch may stretch a core clock phase but never shorten one below
+# 400 ps, at either rate.
 set_min_pulse_width 400 [get_clocks [list $core_clock_hi $core_clock_lo]]
 
 # ============================================================================
@@ -71,7 +69,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The macros have a typical view only.
+# Typical-only macro views
 set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells

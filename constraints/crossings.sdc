@@ -24,14 +24,18 @@ set_false_path -hold -to [get_ports rate_ack]
 # ============================================================================
 # Glitch-free mux
 # ============================================================================
-# Each side of the mux synchronizes the other side's enable flop.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks clk_lo]
-# The clk_hi side synchronizes the clk_lo side's enable flop.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_lo] -to [get_clocks clk_hi]
-# No hold check into the clk_lo side's synchronizer.
-set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks clk_lo]
-# No hold check into the clk_hi side's synchronizer.
-set_false_path -hold -from [get_clocks clk_lo] -to [get_clocks clk_hi]
+# Before the tree the rate_mux group keeps clk_hi and clk_lo apart, and they
+# reach the whole core, so these bounds exist only once the tree is built.
+if {$tree_built} {
+  # The clk_lo side synchronizes the clk_hi side's enable flop.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks clk_lo]
+  # The clk_hi side synchronizes the clk_lo side's enable flop.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_lo] -to [get_clocks clk_hi]
+  # No hold check into the clk_lo side's synchronizer.
+  set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks clk_lo]
+  # No hold check into the clk_hi side's synchronizer.
+  set_false_path -hold -from [get_clocks clk_lo] -to [get_clocks clk_hi]
+}
 
 # ============================================================================
 # Core and mux

@@ -13,6 +13,16 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 source $constraints_dir/clocks.sdc
 
 # ============================================================================
+# Test clock selects
+# ============================================================================
+# test_mode switches the core and the APB trees to scan_clk together, so
+# scan_clk never meets a functional clock of either tree. The mode SDCs hold
+# test_mode constant instead.
+set_clock_groups -name test_mux -logically_exclusive \
+  -group scan_clk \
+  -group [list $core_clock_hi $core_clock_lo pclk]
+
+# ============================================================================
 # Uncertainty
 # ============================================================================
 # Each clock takes the setup uncertainty of the modes in which it runs

@@ -11,6 +11,7 @@ export NUM_CORES   = 8
 # ----------------------------------------------------------------------------
 # Sources and constraints
 # ----------------------------------------------------------------------------
+# RTL and flow SDC
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
@@ -30,15 +31,15 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NL
 # ----------------------------------------------------------------------------
 # Corners and threshold voltages
 # ----------------------------------------------------------------------------
-# Synthesis maps at the slow corner. Every later stage loads the slow and the
-# fast corner, with the macros' typical-only views in both.
+# Slow corner for synthesis, both for the rest
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# LVT first, so flops, clock buffers, taps and ties are LVT. SLVT is left to
-# the repair steps, which swap only critical cells (at most 28% of cells).
+# LVT first, so flops, clock buffers, taps and ties are LVT. SLVT comes only
+# from ABC and the repair steps on critical paths, which keeps it under 28%
+# of the cells.
 export ASAP7_USE_VT   = LVT RVT SLVT
 
 # DONT_USE_CELLS is set on make's command line (mk/flow.mk), because the
@@ -47,6 +48,7 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Own script and target period
 export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
@@ -55,31 +57,37 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
+# Clock gates
 export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core 297.00 x 148.50 um (2:1, 5,500 sites by 550 rows) for 8,967 um2 of
-# cells, 14,133 um2 of macros and about 230 um2 of taps at 53%. The core's
+# Core 288.36 x 144.18 um (2:1, 5,340 sites by 534 rows). Synthesis gives
+# 7,405 um2 of cells, the floorplan's sizing adds about 4%, the macros are
+# 14,133 um2 and the taps about 170 um2, which is 53% of the core. The core's
 # corner sits 2.16 um into the die, a multiple of the row height and of the
 # M4 pitch, so macros flush with the south edge have their pins on track.
-export DIE_AREA  = 0 0 301.32 152.82
-export CORE_AREA = 2.16 2.16 299.16 150.66
+export DIE_AREA  = 0 0 292.68 148.50
+export CORE_AREA = 2.16 2.16 290.52 146.34
 
+# Hooks
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
+# Row halo around macros
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Signal layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY         = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl

@@ -1,9 +1,6 @@
 # ============================================================================
 # macros.tcl : macro placement, halos and channel blockages
 # ============================================================================
-# Sourced as MACRO_PLACEMENT_TCL. Every macro is found by its instance name
-# and placed from the core's corners, so the script follows the outline.
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -14,7 +11,7 @@ set core_right  [expr {[$core xMax] / double($dbu)}]
 set core_top    [expr {[$core yMax] / double($dbu)}]
 
 # ---- lookup ------------------------------------------------------------------
-# One macro instance whose hierarchical name ends in the given path.
+# Macro by the end of its instance path
 proc find_macro {path} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,7 +39,7 @@ proc macro_height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 }
 
-# Place a macro with its lower left corner at x, y (um) and fix it there.
+# Lower left corner in um, then fixed
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
@@ -51,20 +48,19 @@ proc place_at {inst x y orientation} {
 # ============================================================================
 # Sizes
 # ============================================================================
-# The pins of every macro are on its left edge (M4). A facing pair puts one
-# macro mirrored (MY) on the west and one upright on the east, so both pin
-# edges face a channel between them.
+# Every macro has its pins on its left edge (M4). In a facing pair the west
+# macro is mirrored (MY), so both pin edges face the channel between them.
 set channel_width 14.0
 set mouth_depth   6.0
-set halo_width    [expr {$::env(MACRO_ROWS_HALO_X)}]
+set halo_width    $::env(MACRO_ROWS_HALO_X)
 
 # ============================================================================
 # Reassembly banks
 # ============================================================================
-# Bank = slot*4 + row parity*2 + group parity. Each pair holds slot 0 (west,
-# MY) and slot 1 (east) of one row and group parity, so each channel serves
-# one window bank of both slots. The even-row pairs come first from the west
-# edge, then the odd-row pairs, all flush with the south edge.
+# Bank = slot*4 + row parity*2 + group parity. A pair holds slot 0 (west) and
+# slot 1 (east) of one row and group parity, so its channel serves one window
+# bank of both slots. Even-row pairs first from the west edge, then odd-row
+# pairs, all flush with the south edge.
 set bank_pairs {
   {0 4}
   {1 5}
@@ -72,7 +68,7 @@ set bank_pairs {
   {3 7}
 }
 
-set x $core_left
+set x        $core_left
 set channels {}
 foreach pair $bank_pairs {
   lassign $pair west_bank east_bank
@@ -92,8 +88,7 @@ set banks_right $x
 # ============================================================================
 # Transposer banks
 # ============================================================================
-# Two facing pairs, one for each half (banks 0 and 1, banks 2 and 3),
-# stacked against the east edge.
+# One pair for each half, stacked against the east edge
 set transposer_pairs {
   {0 1}
   {2 3}
@@ -117,9 +112,8 @@ lappend channels [list $channel_left [expr {$channel_left + $channel_width}] $y]
 # ============================================================================
 # Geometry table
 # ============================================================================
-# At the west edge, mirrored so that its pins face the core, midway between
-# the bank row and the top edge, beside the APB pins.
-set table [find_macro u_core_regs/u_geometry_table/u_macro]
+# West edge, beside the APB pins, pins facing the core
+set table    [find_macro u_core_regs/u_geometry_table/u_macro]
 set bank_top [expr {$core_bottom + [macro_height [find_macro u_banks/u_bank_0/u_macro]]}]
 set table_y  [expr {($bank_top + $core_top - [macro_height $table]) / 2.0}]
 place_at $table $core_left $table_y MY
@@ -127,8 +121,9 @@ place_at $table $core_left $table_y MY
 # ============================================================================
 # Channel mouths
 # ============================================================================
-# Each channel keeps its first-level tap selects. A soft blockage over the top
-# of its mouth and just above it leaves room for the wires that leave it.
+# Each channel keeps its pair's first-level tap selects. A soft blockage over
+# the top of the channel and just above it keeps the mouth free for the wires
+# that leave it, which would otherwise overflow there.
 foreach channel $channels {
   lassign $channel left right top
   create_blockage -soft -region [list \

@@ -11,23 +11,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Core grid
 # ============================================================================
-# The top joins the block on its M9 straps.
+# Block pins on M9, where the top connects
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # ---- rails and straps ----------------------------------------------------------
-# M5 straps run over the macros too, where they take the macros' M4 supply
-# pins. M8 and M9 carry the top's current across the block.
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.500 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.500 -pitch 21.60 -offset 2.000
+# The M5 straps also cross the macros, which take them on their M4 supply
+# pins. M8 and M9 carry the top's current over the block.
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40  -offset 0.300 -spacing 0.072
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.40  -offset 0.513 -spacing 0.096
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 1.000 -spacing 0.096
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.60 -offset 2.000 -spacing 0.500
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 21.60 -offset 2.000 -spacing 0.500
 
-# ---- vias ------------------------------------------------------------------------
-# pdngen packs V6, V7 and V8 cuts closer than the deck allows, so those
-# connections get the cut pitches of the rules (cut width plus spacing).
+# ---- vias --------------------------------------------------------------------
+# pdngen packs V6, V7 and V8 cuts closer than the rules allow, so these
+# connections get the rules' cut pitch (cut width plus cut spacing).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,10 +36,9 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
-# Macro grids
+# Macro grid
 # ============================================================================
-# The macros' M4 supply pins meet the core grid's M5 straps above them. The
-# halo keeps the cell rails off the macros' edges.
+# M4 supply pins to the core grid's M5 straps, rails kept off the macro edges
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -orient {R0 MY MX R180} \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \

@@ -1,21 +1,16 @@
 # ============================================================================
 # pins.tcl : pin placement of geo_assembler
 # ============================================================================
-# Sourced as IO_CONSTRAINTS at the end of the floorplan. North edge: both
-# streams on M5 and M7, ingress from the west corner and egress from the
-# east corner, each with tdata[0] first, then tuser, then the handshakes.
-# West edge: APB, clocks, resets, mode select and scan on M4 and M6.
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-set die_left  [expr {[$die xMin] / double($dbu)}]
-set die_top   [expr {[$die yMax] / double($dbu)}]
-set core_left [expr {[$core xMin] / double($dbu)}]
+set die_left   [expr {[$die xMin] / double($dbu)}]
+set die_top    [expr {[$die yMax] / double($dbu)}]
+set core_left  [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set core_top  [expr {[$core yMax] / double($dbu)}]
+set core_top   [expr {[$core yMax] / double($dbu)}]
 
 # ---- pin lists ---------------------------------------------------------------
 proc bus {name width} {
@@ -36,6 +31,7 @@ set egress_pins [concat \
   [bus m_axis_tuser 32] \
   m_axis_tvalid m_axis_tlast m_axis_tready]
 
+# North to south; an empty entry is a gap between groups
 set west_pins [concat \
   [bus paddr 12] psel penable pwrite [bus pwdata 32] \
   [bus prdata 32] pready pslverr irq \
@@ -45,12 +41,12 @@ set west_pins [concat \
   scan_en [bus scan_in 16] [bus scan_out 16]]
 
 # ---- tracks ------------------------------------------------------------------
-# Nearest track of a layer to a coordinate (um), from the floorplan's tracks.
+# Nearest track of a layer to a coordinate in um
 proc on_track {layer_name coordinate} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid  [$block findTrackGrid $layer]
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set layer  [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid   [$block findTrackGrid $layer]
   if {[$layer getDirection] == "VERTICAL"} {
     set tracks [$grid getGridX]
   } else {
@@ -66,12 +62,14 @@ proc on_track {layer_name coordinate} {
   return [expr {$best / double($dbu)}]
 }
 
-# Pin sizes (um) across and along the edge, by layer.
+# ---- sizes -------------------------------------------------------------------
 array set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
-set pin_depth 0.192
+set pin_depth   0.192
+set corner_gap  2.0
+set gap_pitches 4
 
-# Pitch between neighbouring pins, which alternate between two layers. The
-# west pins are denser, to stay above the bank row.
+# Neighbouring pins alternate between two layers, so each layer's own pitch
+# is twice these. The west pins are denser to stay above the bank row.
 set north_pitch 0.576
 set west_pitch  0.384
 
@@ -79,27 +77,27 @@ set west_pitch  0.384
 # North edge
 # ============================================================================
 # Ingress from the west corner eastwards, egress from the east corner
-# westwards, so each stream's bit 0 is at its neighbour's end.
+# westwards, so each stream starts at its neighbour's end.
 set north_layers {M5 M7}
-set corner_gap   2.0
+set pin_y        [expr {$die_top - $pin_depth / 2.0}]
 
+# ---- ingress -----------------------------------------------------------------
 set index 0
 foreach pin $ingress_pins {
   set layer [lindex $north_layers [expr {$index % 2}]]
   set x     [on_track $layer [expr {$core_left + $corner_gap + $index * $north_pitch}]]
-  place_pin -pin_name $pin -layer $layer \
-    -location [list $x [expr {$die_top - $pin_depth / 2.0}]] \
+  place_pin -pin_name $pin -layer $layer -location [list $x $pin_y] \
     -pin_size [list $pin_width($layer) $pin_depth]
   incr index
 }
 set ingress_end [expr {$core_left + $corner_gap + $index * $north_pitch}]
 
+# ---- egress ------------------------------------------------------------------
 set index 0
 foreach pin $egress_pins {
   set layer [lindex $north_layers [expr {$index % 2}]]
   set x     [on_track $layer [expr {$core_right - $corner_gap - $index * $north_pitch}]]
-  place_pin -pin_name $pin -layer $layer \
-    -location [list $x [expr {$die_top - $pin_depth / 2.0}]] \
+  place_pin -pin_name $pin -layer $layer -location [list $x $pin_y] \
     -pin_size [list $pin_width($layer) $pin_depth]
   incr index
 }
@@ -112,21 +110,21 @@ if {$egress_end <= $ingress_end} {
 # ============================================================================
 # West edge
 # ============================================================================
-# From the north corner southwards, above the bank row. An empty entry leaves
-# a gap of four pitches between groups.
+# APB, then clocks, resets and mode select, then scan, from the north corner
+# southwards and above the bank row
 set west_layers {M4 M6}
+set pin_x       [expr {$die_left + $pin_depth / 2.0}]
 
 set index 0
 set slot  0
 foreach pin $west_pins {
   if {$pin eq {}} {
-    incr slot 4
+    incr slot $gap_pitches
     continue
   }
   set layer [lindex $west_layers [expr {$index % 2}]]
   set y     [on_track $layer [expr {$core_top - $corner_gap - $slot * $west_pitch}]]
-  place_pin -pin_name $pin -layer $layer \
-    -location [list [expr {$die_left + $pin_depth / 2.0}] $y] \
+  place_pin -pin_name $pin -layer $layer -location [list $pin_x $y] \
     -pin_size [list $pin_depth $pin_width($layer)]
   incr index
   incr slot

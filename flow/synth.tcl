@@ -6,9 +6,11 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # ---- generic synthesis, flat -----------------------------------------------
+set synth_arguments [concat $::env(SYNTH_ARGS) \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+synth -flatten -run :fine {*}$synth_arguments
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_arguments
 chformal -remove
 delete t:\$print
 opt -purge
@@ -27,7 +29,7 @@ clockgate \
   -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
-# ---- technology mapping ------------------------------------------------------
+# ---- flops and gates ---------------------------------------------------------
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }

@@ -1,6 +1,7 @@
 # ============================================================================
 # flow.mk : ORFS flow of geo_assembler through placement
 # ============================================================================
+BUILD         ?= build
 VARIANT       ?= base
 FLOW_BUILD    ?= $(BUILD)/flow/$(VARIANT)
 FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/geo_assembler/base
@@ -20,7 +21,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
 
-.PHONY: flow-home flow-synth flow-floorplan flow-place flow-check flow-early flow-ci flow-clean
+FLOOR_CASES    = $(filter-out %/apply.tcl,$(wildcard tests/cases/floorplan/*.tcl))
+
+.PHONY: flow-home flow-synth flow-floorplan flow-place flow-check flow-cases flow-early flow-image flow-ci flow-clean
 
 flow-home:
 	@test -n "$(FLOW_HOME)" -a -f "$(FLOW_HOME)/Makefile" || \
@@ -37,26 +40,56 @@ flow-place: flow-home
 	$(FLOW_MAKE) place
 
 # ---- checks on the placed design ------------------------------------------
-# Unconstrained endpoints, unmatched constraints, illegal macros and open
-# supplies fail here, then the floorplan targets.
+# Unconstrained endpoints and queries that match nothing in every mode, then
+# illegal macros and open supplies, then the floorplan targets.
 flow-check: flow-home
-	FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CONSTRAINTS_DIR=$(abspath constraints) \
-	  openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/flow_check.log \
-	  scripts/check_placed.tcl
-	openroad -no_init -exit -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/check_floorplan.log \
-	  scripts/check_floorplan.tcl $(abspath $(FLOW_RESULTS)/3_place.odb) $(abspath flow/config.mk)
+	@for mode in flow $(MODES); do \
+	  CHECK_MODE=$$mode FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CONSTRAINTS_DIR=$(abspath constraints) \
+	    openroad -no_init -exit -threads $(FLOW_THREADS) \
+	    flow/check_placed.tcl > $(FLOW_BUILD)/check_placed_$$mode.log 2>&1; \
+	  grep -E '^(PASS|FAIL|PLACED)' $(FLOW_BUILD)/check_placed_$$mode.log; \
+	  grep -q '^PLACED PASS' $(FLOW_BUILD)/check_placed_$$mode.log || exit 1; \
+	done
+	PLACED_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) FLOW_CONFIG=$(abspath flow/config.mk) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|INFO|FLOORPLAN)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
-# One early sign-off run for each mode, each in its own folder.
-flow-early:
-	@for mode in $(MODES); do \
-	  echo "signoff early: $$mode"; \
-	  signoff run signoff/geo_assembler.toml \
-	    --early $(FLOW_RESULTS)/3_place.odb \
-	    --out $(FLOW_BUILD)/signoff/$$mode \
-	    -D mode=$$mode || exit 1; \
+# Each bad case must fail the floorplan check on the targets it names.
+flow-cases: flow-home
+	@mkdir -p $(FLOW_BUILD)/cases
+	@for case in $(FLOOR_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  PLACED_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) CASE=$(abspath $$case) BAD_ODB=$(abspath $(FLOW_BUILD)/cases/$$name.odb) \
+	    openroad -no_init -exit tests/cases/floorplan/apply.tcl > $(FLOW_BUILD)/cases/$$name.apply.log 2>&1 || exit 1; \
+	  PLACED_ODB=$(abspath $(FLOW_BUILD)/cases/$$name.odb) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS)/2_floorplan.odb) \
+	  FLOW_CONFIG=$(abspath flow/config.mk) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/cases/$$name.log 2>&1 \
+	    && { echo "CASE FAIL $$name: the check passed"; exit 1; }; \
+	  for target in $$(sed -n 's/^# expect: //p' $$case); do \
+	    grep -q "^FAIL $$target:" $(FLOW_BUILD)/cases/$$name.log \
+	      || { echo "CASE FAIL $$name: no failure of $$target"; exit 1; }; \
+	  done; \
+	  echo "CASE PASS $$name: $$(grep -c '^FAIL' $(FLOW_BUILD)/cases/$$name.log) targets failed"; \
 	done
 
-flow-ci: flow-place flow-check flow-early
+# signoff's early run covers every mode and corner of its configuration.
+flow-early:
+	signoff run signoff/geo_assembler.toml -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_BUILD)/signoff
+
+# ---- picture of the placed layout ------------------------------------------
+flow-image: flow-home
+	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) \
+	  IMAGE=$(abspath $(FLOW_BUILD)/placed.png) \
+	  openroad -no_init -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+
+# ---- continuous integration --------------------------------------------------
+# One stage after the other, each holding the thread budget alone.
+FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+flow-ci:
+	$(FLOW_SELF) flow-place
+	$(FLOW_SELF) flow-check
+	$(FLOW_SELF) flow-early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
