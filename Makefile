@@ -6,7 +6,9 @@ BUILD   ?= build
 CONFIG  := signoff/geo_assembler.toml
 THREADS ?= 8
 
-.PHONY: ci bench mutants model-test
+.DEFAULT_GOAL := test
+
+.PHONY: test ci bench mutants bench-ci model-test unit
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -21,7 +23,21 @@ mutants:
 model-test:
 	python3 tests/test_model.py
 
+# ---- unit benches ------------------------------------------------------------
+unit:
+	$(MAKE) -C tests/unit/datapath run
+	$(MAKE) -C tests/unit/frontend run
+	$(MAKE) -C tests/unit/output run
+	$(MAKE) -C tests/unit/regs run
+
 # ---- continuous integration ------------------------------------------------
+# The bench with mutants, the clock mux, the reference model, the unit benches,
+# then the flow through placement with its checks and signoff's early run.
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+test: bench-ci clock-mux model-test unit flow-ci flow-cases
+
 ci:
 	.ci/run
 

@@ -80,9 +80,9 @@ and the Murphi models run with ``make model``.
      - test=rate_switch (both directions, mid-frame and mid-packet, bit-exact),
        ``make clock-mux`` (switch time and shortest core_clk pulse)
    * - DR6
-     - Each transposer half idles about 6 cycles at its turnaround, because a group issued
-       at G0 reaches its write 7 cycles later. This gives 0.988 lab pixels per lane per
-       cycle.
+     - Each transposer half idles about 6 cycles at its turnaround, because in the plan a
+       group issued at G0 reaches its write 7 cycles later. This gives 0.988 lab pixels per
+       lane per cycle.
      - serious
      - The planned fix issued a group once the egress had read the address that it would
        write. It was replaced by the fix of R1, because it needs a half to be written and
@@ -95,7 +95,7 @@ and the Murphi models run with ``make model``.
      - serious
      - 8 lanes. A trial count far from 50,000 corrects the size estimate, not the lane
        count.
-     - trial synthesis cell count at 8 lanes in runs/
+     - trial synthesis cell count at 8 lanes by scripts/count_cells.sh, recorded in runs/
    * - DR8
      - The mode constants hold the clk_hi gate's enable at 1. OpenSTA passes no edge
        through an ASAP7 clock gate whose enable is held at 1, so the flow leaves every
@@ -110,7 +110,7 @@ and the Murphi models run with ``make model``.
        west-edge pin has no legal track.
      - minor
      - West pins on M4 and M6, north pins on M5 and M7 (section 15.3).
-     - CI's floorplan check (scripts/check_floorplan) of pin sides, order and layers
+     - CI's floorplan check (scripts/check_floorplan.tcl) of pin sides, order and layers
    * - DR10
      - rst_n falls just before a core_clk edge. s_axis_tready, a flop with synchronous
        reset, is still high at that edge, and the source completes a beat that the reset

@@ -79,7 +79,9 @@ fourth cycle is margin.
 The two resets are independent, and either may be applied alone at any time. At
 power-up both are applied, and their release order is free. The geometry table
 has no reset, so every record is committed over APB after the core leaves reset
-and before the first frame.
+and before the first frame. Core-domain registers refuse every access with PSLVERR
+for 63 core_clk cycles after the core leaves reset (interface description, section
+4.4), so software repeats an access that is refused in that time.
 
 A core reset cuts a lab row in progress on the egress, so the next packet's tuser
 changes before a tlast. The DMA neighbour either drops a row whose tuser changes

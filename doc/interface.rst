@@ -59,8 +59,9 @@ The limits give 5.0 ns to every port that has no budget of its own in the rate
 modes. The scan ports have no timed path there, because test_mode and scan_en are
 constants. rst_n, presetn and rate_sel are asynchronous and are taken only through
 two-flop synchronizers, so their budget bounds the wire to the first flop. rate_ack
-is a level from a core_clk flop for receivers that synchronize it. scan_out is
-forced low while test_mode is low.
+is a level from a core_clk flop for receivers that synchronize it. prdata, pready,
+pslverr and irq come straight from pclk flops. scan_out is forced low while
+test_mode is low.
 
 Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives a 5 fF load.
 
@@ -127,7 +128,9 @@ costs one cycle of throughput.
 The APB3 slave decodes paddr[11:0] with word-aligned 32-bit accesses. The rules
 below apply to every access.
 
-- A register in the pclk domain (P) answers with no wait state.
+- A register in the pclk domain (P) answers with no wait state. A transfer whose
+  setup phase fell inside the APB reset starts when the reset ends, with wait
+  states (section 4.4).
 - A register in the core domain (C) is reached through one request and acknowledge
   channel and adds wait states. Their number depends on the phase of the clocks
   and on the sequencer's use of the table port. With the core clock running and
@@ -137,6 +140,8 @@ below apply to every access.
   change nothing.
 - A C access while the core is in reset, as seen in the pclk domain, or one in
   flight when the core enters reset, completes with PSLVERR and changes nothing.
+  So does a C access that reaches the core in the first 63 core_clk cycles after
+  the core reset ends.
 - prdata is 0 for a write, for an access with PSLVERR and in every unused bit.
 - Bits of pwdata outside a register's fields are ignored.
 
@@ -226,8 +231,11 @@ of the write's completion, unless another enabled flag is set.
 -------------------
 
 TIMEOUT[23:0] is the wait in core_clk cycles after which a waiting third-band
-packet releases the oldest incomplete held band. 0 disables the release. The reset
-value is 4096.
+packet releases the oldest incomplete held band, and again after every further
+TIMEOUT cycles of the same wait. 0 disables the release. The reset value is 4096.
+The counter is loaded with TIMEOUT in every cycle in which no packet waits and
+each time the timeout fires, so a value written during a wait applies from the
+next load (specification, section 7.4).
 
 3.7 Counters (0x018 to 0x024)
 -----------------------------
@@ -260,12 +268,15 @@ GEO_COMMIT is write-only, and [3:0] is the module. A write is checked as follows
    and nothing changes.
 3. Otherwise the write completes without error, the staged record is copied for
    the module, and STATUS.COMMIT_PENDING is set. The record is written into the
-   table at the next frame boundary, and IRQ_STATUS.COMMIT is set. The staged
-   words may be written again once the commit is no longer pending.
+   table at the first frame boundary after the request and acknowledge handshake
+   of the commit has closed, and IRQ_STATUS.COMMIT is set. The staged words may
+   be written again once the commit is no longer pending.
 
 The frame boundary is before the first geometry fetch of a band-0 pass, or at once
 when no band is held and no pass is active. A commit may therefore wait for a
-whole frame, and longer when no band-0 pass follows.
+whole frame, and longer when no band-0 pass follows. A commit still pending at a
+core reset is dropped, unless its four table writes have begun, in which case they
+complete through the reset. In neither case is IRQ_STATUS.COMMIT set.
 
 3.9 GEO_TABLE (0x100 to 0x1FC)
 ------------------------------
@@ -305,31 +316,38 @@ third-band packet                               It waits at the head of ingress 
                                                 slot is freed, or after a timeout release and the
                                                 pass that follows. STATUS.THIRD_WAITING is high
                                                 while it waits.
-duplicate of a row in flight                    A packet that repeats a row delivered by an earlier
-                                                good packet is dropped and counted in CNT_LATE,
-                                                however close the two packets are.
+duplicate of a row in flight                    The row is claimed at the last beat of the first
+                                                good copy, so a later copy is dropped and counted in
+                                                CNT_LATE, however close the two packets are.
 packet of a released band                       It is dropped and counted in CNT_LATE, also when its
-                                                first beats were taken before the release.
+                                                first beats were taken before the release. Its
+                                                beats are not written after the release.
+packet of band b + 1 against a seam of band b   A packet whose last beat would allocate band b + 1
+declaring b + 1 missing in the same cycle       is late and counted in CNT_LATE. Band b + 1 is not
+                                                held afterwards.
 event in the cycle of CLEAR_COUNTERS            The event is counted after the clear, so the counter
-                                                reads 1.
+                                                holds the events of that cycle.
 flag event in the cycle of its W1C write        The flag stays set.
 GEO_STAGE write while a commit is pending       PSLVERR, the staged word is unchanged.
 GEO_COMMIT while a commit is pending            PSLVERR, the pending commit is unchanged.
-TIMEOUT write while a third-band packet waits   The new value applies from the next wait. Whether it
-                                                also applies to the wait in progress is free, so
-                                                software changes TIMEOUT only while
-                                                STATUS.THIRD_WAITING is low.
+TIMEOUT write while a third-band packet waits   The wait in progress keeps the value loaded at its
+                                                start until the timeout next fires. The new value
+                                                applies from then, or from the next wait. A wait
+                                                that started with TIMEOUT = 0 releases nothing.
 ==============================================  ====================================================
 
 4.2 Flush while traffic arrives
 -------------------------------
 
-A flush releases every band held at the cycle it reaches the core. A packet of a
-released band that ends after that cycle is late and is dropped, and its row reads
-as zero in the pass. A packet of a later band allocates a slot when one is free,
-or waits as a third-band packet. The released bands' passes run in tag order. A
-pass of a flushed band whose other slot is empty declares the next band missing at
-its seam instead of waiting.
+A flush releases every band held before the clock edge at which it reaches the
+core. A band allocated at that edge or later is not flushed, and a timeout in the
+same cycle has no further effect. A packet of a released band that ends after the
+release is late and is dropped, and its row reads as zero in the pass. A row 0
+whose last beat is written at the edge of the flush reads as the row or as zero at
+the seam of the band before, so that order is free. A packet of a later band
+allocates a slot when one is free, or waits as a third-band packet. The released
+bands' passes run in tag order. A pass of a flushed band whose other slot is empty
+declares the next band missing at its seam instead of waiting.
 
 4.3 Rate change during traffic
 ------------------------------
@@ -352,9 +370,10 @@ equals it.
 4.4 Access during a reset
 -------------------------
 
-The outcome of an access in each reset case is given below. An APB reset is
-counted from presetn falling until its synchronized reset ends, two or three pclk
-cycles after presetn rises.
+The outcome of an access in each reset case is given below. The APB reset takes
+effect two or three pclk edges after presetn falls and ends two or three pclk edges
+after presetn rises, through its synchronizer. The pclk side sees the core reset
+and its end two or three pclk edges late in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -374,19 +393,30 @@ cycles after presetn rises.
    * - C access during a core reset
      - PSLVERR, nothing changes.
    * - C access in flight when the core enters reset
-     - PSLVERR, nothing changes.
+     - PSLVERR, nothing changes. A GEO_COMMIT that the core had accepted is dropped.
    * - C access just after a core reset
-     - PSLVERR until the pclk side has seen the release, two or three pclk cycles after
-       core_rst falls, then a normal access.
+     - PSLVERR and nothing changes while the pclk side still sees the reset, and for
+       every access that reaches the core in the first 63 core_clk cycles after
+       core_rst falls (59.3 ns at full rate, 100.8 ns at reduced rate). Later
+       accesses are normal.
+   * - commit pending at a core reset
+     - Dropped. STATUS.COMMIT_PENDING is low after the reset and IRQ_STATUS.COMMIT is
+       not set. A record whose four table writes have begun is written completely, so
+       the table holds the old or the new record of the module, never a mix.
    * - P access during a core reset
      - Normal, with no wait state.
    * - any access during an APB reset
      - Not completed, pready is low.
-   * - access starting just after presetn rises
-     - Held with pready low until the APB reset ends, then completed normally.
-   * - C write in flight when presetn falls
+   * - transfer whose setup phase falls inside the APB reset, including one that
+       starts just after presetn rises
+     - Held with pready low until the APB reset ends. A transfer that is still
+       presented then is served with at least one wait state, with the outcome of a
+       normal access to the registers as they are after the reset.
+   * - C write in flight when the APB reset takes effect
      - The APB transfer is not completed. The write may or may not have taken effect
-       in the core, so the order is free.
+       in the core, so the order is free. A master that still presents the transfer
+       when the reset ends has it served again as a new transfer, with GEO_STAGE0 to
+       3 then zero.
    * - C access just after an APB reset
      - Extra wait states while the pclk side waits for the core to close the previous
        handshake, then a normal access.

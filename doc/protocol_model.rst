@@ -1,5 +1,5 @@
 7.7 Protocol model
-==================
+------------------
 
 The row tracker's protocol is model-checked in Murphi before its RTL is
 written. Two models are checked with Rumur. The message model
@@ -13,7 +13,7 @@ section are part of the row tracker protocol and bind the RTL and the
 testbench.
 
 7.7.1 Models
-------------
+~~~~~~~~~~~~
 
 The two models cover the parts of the protocol listed below.
 
@@ -41,7 +41,7 @@ The two models cover the parts of the protocol listed below.
        seam wait and the issue credit. There is no bypass.
 
 7.7.2 Properties
-----------------
+~~~~~~~~~~~~~~~~
 
 Each model checks the properties below in every reachable state.
 
@@ -90,7 +90,7 @@ Deadlock freedom is checked as a Rumur liveness property, which requires that
 a state with a completed pass be reachable from every reachable state.
 
 7.7.3 Reduction
----------------
+~~~~~~~~~~~~~~~
 
 The models keep the sizes below. Two modules are the fewest at which a seam
 read of one module's row meets the write of another module's row in the same
@@ -166,7 +166,7 @@ cycle in which a third-band packet waits, so the results hold for every
 TIMEOUT value.
 
 7.7.4 Design rules
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The rules below were settled by the models. They complete the row tracker
 protocol of the sections named beside them.
@@ -247,7 +247,7 @@ protocol of the sections named beside them.
      - 7.5
 
 7.7.5 Counterexamples
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The checker found the failing cases below in the protocol as first written.
 Each was fixed by the rule given, and each is now run as a self-test with the
@@ -293,7 +293,7 @@ rule taken out (section 7.7.6).
      - P10
 
 7.7.6 Results
--------------
+~~~~~~~~~~~~~
 
 The runs below were made with Rumur 2025.02.02, the checker compiled with
 ``cc -O2 -mcx16`` and run with four threads. Every run explores its whole state
@@ -380,7 +380,7 @@ taken out of one model, and the run must report the counterexample shown.
      - band allocated when declared missing
 
 7.7.7 Running the checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make model`` generates, compiles and runs every check of section 7.7.6 in
 turn, under ``build/murphi``. It installs nothing and stops with a message when

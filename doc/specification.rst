@@ -18,9 +18,9 @@ geometry table are reached over a 32-bit APB3 slave.
 
 The main figures of the design are listed below.
 
-=============================  ==============================================
+=============================  ==========================================================
 Item                           Value
-=============================  ==============================================
+=============================  ==========================================================
 Core clock                     1,062.5 MHz (full), 625 MHz (reduced)
 Lanes                          8
 Throughput                     1 lab pixel per lane per core_clk cycle
@@ -29,10 +29,10 @@ Frame time                     8,192 cycles, 7.71 us (full), 13.1 us (reduced)
 Reassembly banks               8 x fakeram_256x128 (two slots of four)
 Transposer banks               4 x fakeram_256x64 (two halves of two)
 Geometry table                 1 x fakeram7_64x28
-Standard cells                 about 47,500 (estimate at 8 lanes)
+Standard cells                 above the planned 50,000 at trial synthesis (section 15.4)
 Core outline                   about 290 x 145 um, 53% utilization
 Signal pins                    454 north, 124 west
-=============================  ==============================================
+=============================  ==========================================================
 
 The frame time is 8 band passes of 1,024 cycles (section 5).
 
@@ -355,77 +355,110 @@ released rows read as zero.
 
 The row tracker keeps the state below.
 
-===================  ==================================================================
+===================  ====================================================================
 State                Content
-===================  ==================================================================
+===================  ====================================================================
 held (per slot)      the slot holds a band
 tag (per slot)       the band tag of section 2.1
-mask (per slot)      128 bits, bit = module x 8 + row, set when the row is in the banks
+mask (per slot)      128 bits, bit = module x 8 + row, set at the clock edge at which the
+                     row's last beat is written into the bank (P6)
 released (per slot)  the band runs its pass with its missing rows read as zero
 flushed (per slot)   the band was released by a flush
 older slot           the slot allocated first
-newest tag           the latest tag allocated since reset, with a valid bit
-===================  ==================================================================
+newest tag           the latest tag allocated or declared missing since reset, with a
+                     valid bit
+claim                the row and slot claimed at a packet's last beat, held until that
+                     beat is written into the bank or the slot is freed
+===================  ====================================================================
 
 Allocation is in arrival order, so the older held slot always has the earlier tag.
-After a core reset both slots are empty and the newest tag is invalid.
+At most one claimed row is on its way to the banks, because the bank write
+register holds one beat and a claimed row's last beat is in the bank before the
+next packet's last beat is checked (P7). After a core reset both slots are empty
+and the newest tag is invalid.
 
 7.2 Packet classes
 ------------------
 
-Every good packet is looked up by its band tag T and classed as shown below. The
-outcome for each class is given beside it.
+Every packet is looked up by its band tag T, module and row when its first beat
+reaches the check stage, and the result is kept for its later beats. Every beat is
+written into the slot chosen by that lookup, at the address given by the first
+beat's tuser, and beats after the fourth are not written (P4). The classes of a
+good packet and their outcomes are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 16 44 40
 
    * - Class
-     - Condition
+     - Condition at the first beat
      - Outcome
    * - held
-     - T is held, not released, and its mask bit is clear
-     - row written, mask bit set after the fourth beat is in the banks
-   * - duplicate
-     - T is held and an earlier good packet has delivered the same row
-     - dropped, CNT_LATE + 1, flag LATE
-   * - late
-     - T is not held and is not later than the newest tag, or T is held and released
-     - dropped, CNT_LATE + 1, flag LATE
+     - T is held and not released, and the row is neither claimed nor written
+     - beats written, row claimed at the last beat, mask bit set when the last
+       beat is in the bank
    * - new
      - T is later than the newest tag and a slot is free
-     - slot allocated with its mask cleared, newest tag = T, row written
+     - beats written into the free slot, which is allocated at the last beat
+       with newest tag = T, and the row claimed
+   * - duplicate
+     - T is held and not released, and the row is claimed or written (P2)
+     - dropped, CNT_LATE + 1, flag LATE
+   * - late
+     - T is held and released (P1), or T is not held and not later than the
+       newest tag
+     - dropped, CNT_LATE + 1, flag LATE
    * - third band
      - T is later than the newest tag and both slots are held
-     - waits at the head of ingress until a slot is free (section 7.3)
+     - waits at the head of ingress and repeats its lookup until a slot is free
+       (section 7.3)
 
-When both slots are free, slot 0 is allocated first. A bad packet (section 2.2)
-is dropped, counts in CNT_BAD and sets flag BAD. It allocates nothing and sets no
-mask bit.
+When both slots are free, slot 0 is allocated first. A claimed row counts as
+written for the duplicate check, so a second copy of a row is a duplicate from the
+cycle after the first copy's last beat, although its mask bit is set later.
 
-The beats of a held or new packet may be written into the banks before the packet
-is known to be good. They land only in a row whose mask bit is clear, in the held
-slot or in the free slot that the packet would allocate, so the beats of a bad
-packet are never read as data. A
-dropped packet never writes a row whose mask bit is set. Once a band is released
-its mask no longer changes, so a packet of that band that ends after the release
-is late, even if its first beats were taken before.
+At the last beat the kept result is checked again (P3). A held result claims the
+row only if the slot still holds the band and the band is not released. A new
+result allocates the kept slot only if that slot is still free, T is still later
+than the newest tag, and T is not declared missing at a seam in the same cycle
+(P10). A packet that fails this check is late.
+
+A bad packet (section 2.2) is dropped, counts in CNT_BAD and sets flag BAD. It
+allocates nothing and claims no row. The beats of a held or new packet are written
+before the packet is known to be good, but only into a row that is neither claimed
+nor written, in the held slot or in the free slot that the packet would allocate.
+The beats of a bad or late packet are therefore never read as data, and a dropped
+packet never writes a claimed or written row.
+
+A beat for a released slot is discarded, in the check stage and in the bank write
+register while it waits for a lane read (P5). No row of a band is written after
+its release, and a row claimed in a released band never gets its mask bit and
+reads as missing.
 
 7.3 Pass start and slot release
 -------------------------------
 
 The older held slot starts its pass when its mask is full (all 128 bits) or when it
-is released. The slot is freed a few cycles after its last group has read the
-banks. A waiting third-band packet then allocates it.
+is released, once the geometry of its first module is fetched. The bank read of the
+pass's last group is two cycles after its issue, and pass_done frees the slot three
+cycles after that issue (P9). A waiting third-band packet then finds the slot free
+and allocates it at its last beat.
 
 7.4 Timeout
 -----------
 
-While a third-band packet waits, a counter counts core_clk cycles. When it reaches
-the TIMEOUT register (default 4,096, 0 disables the timeout), the oldest held band
-that is incomplete and not yet released is released. CNT_RELEASE is incremented
-and flag RELEASE is set. The counter then restarts. When no held band is
-incomplete, nothing is released, because both passes are then able to run.
+A counter is loaded with the TIMEOUT register (default 4,096) in every cycle in
+which no third-band packet waits. While one waits the counter counts down, so a
+packet that starts to wait in cycle w fires the timeout in cycle w + TIMEOUT. The
+oldest held band that is incomplete and not yet released is then released,
+CNT_RELEASE is incremented and flag RELEASE is set. The counter is loaded again at
+every firing, so a packet that goes on waiting fires the timeout every TIMEOUT
+cycles. When no held band is incomplete, a firing releases nothing, because both
+passes are then able to run.
+
+A TIMEOUT value written during a wait applies from the next load. A value of 0
+disables the timeout, and a 0 loaded at the start of a wait holds for the whole
+wait.
 
 At the default value the timeout is 4,096 x 0.941 ns = 3.85 us at full rate and
 4,096 x 1.6 ns = 6.55 us at reduced rate. The largest value, 2^24 - 1 cycles, is
@@ -437,9 +470,12 @@ breaks the order rule, whichever held band is incomplete.
 7.5 Flush
 ---------
 
-CTRL.FLUSH releases every held band and marks it flushed. CNT_RELEASE is
-incremented for each held band that was incomplete, and flag RELEASE is set when
-there was one. The passes then run with the missing rows read as zero.
+CTRL.FLUSH releases every band held before the clock edge at which it acts, complete
+bands included, and marks it flushed. A band allocated in the same cycle or later is
+not flushed, and a further FLUSH releases it (P11). CNT_RELEASE is incremented for
+each band that was incomplete and not yet released, and flag RELEASE is set when
+there was one. A timeout that fires in the cycle of a FLUSH has no further effect.
+The passes then run with the missing rows read as zero.
 
 7.6 Seam rule and missing band
 ------------------------------
@@ -459,18 +495,24 @@ empty, slot i flushed          band b + 1 is missing
 =============================  ===============================================================
 
 A band held in slot j other than b + 1 is necessarily later, because allocation is
-in tag order. Once a pass has declared band b + 1 missing, it stays missing for the
-rest of that pass. CNT_SEAM_MISSING is incremented once for the pass, flag SEAM is
-set, and the newest tag becomes at least b + 1, so later packets of band b + 1 are
-late.
+in tag order. A slot allocated in the cycle before is compared with b + 1 a cycle
+later, so a seam group waits that cycle. Once a pass has declared band b + 1
+missing, it stays missing for the rest of that pass. CNT_SEAM_MISSING is
+incremented once for the pass, flag SEAM is set, and the newest tag becomes at
+least b + 1, so later packets of band b + 1 are late. A packet of b + 1 that would
+allocate a slot in the cycle of the declaration is late too (P10).
+
+The seam condition is evaluated when the group is issued, and the bank read
+follows two cycles later. A set mask bit stays set while its band is held, so the
+read needs no second check (P8). The sequencer sees the mask bits of row 0 one
+cycle late, which only delays a seam group by that cycle, except at a flush. A
+row 0 whose last beat is written at the edge at which band b + 1 is flushed can
+read as zero in a seam group issued in the next cycle.
 
 A pass that waits at a seam with slot j empty resumes when any later band arrives
 or a flush is written. The last band of a frame (b = 7) has no seam.
 
-.. toctree::
-   :maxdepth: 1
-
-   protocol_model
+.. include:: protocol_model.rst
 
 8. Gather pipeline
 ==================
@@ -519,19 +561,23 @@ and is an estimate.
 9.1 Lanes
 ---------
 
-Each lane takes its taps at G3 and computes the pixel in three register stages,
-as shown in the table below.
+Each lane takes its taps at G3 and computes the pixel in four register stages,
+as shown in the table below. The sums stay in carry-save form from L1 to L3, so the
+only carry-propagate adders are the 16-bit rounding carry in L3 and the final add
+in L4.
 
-=======  ===========================================
+=======  ==========================================================================
 Stage    Work
-=======  ===========================================
-L1       horizontal interpolation of both rows
-L2       vertical interpolation
-L3       edge weight, rounding and saturation
-=======  ===========================================
+=======  ==========================================================================
+L1       horizontal interpolation of both rows, left in carry-save form
+L2       vertical interpolation of the carry-save values, left in carry-save form
+L3       rounding carry, and the edge weight multiply in radix-4 Booth rows
+L4       final add and saturation
+=======  ==========================================================================
 
-The lanes have a fixed latency of three cycles. A group issued at G0 reaches the
-transposer seven cycles later (G1, G2, G3, L1, L2, L3 and the result queue).
+The lanes have a fixed latency of four cycles. From G0 to the lane output a group
+takes seven cycles (G1, G2, G3 and L1 to L4). It is stored in the result queue at
+the end of its L4 cycle and can be written into the transposer in the next cycle.
 
 9.2 Transposer halves
 ---------------------
@@ -562,11 +608,11 @@ and the first write of a half is in the cycle after its last read.
 
 A zero hand-back needs the next tile row's results ready before the half is free.
 Lane results therefore wait in a result queue, and the sequencer issues against
-credits counted at issue. The queue has 9 entries, one for each cycle of the
-credit loop. A write frees an entry and the count shows it a cycle later. The
-sequencer loads G0 in the cycle after, and the group then takes six cycles through
-G1 to L3 and one into the queue register. With fewer entries issue stalls once in
-every loop.
+credits counted at issue. The queue has 10 entries, one for each cycle of the
+credit loop, which is the G0-to-output latency plus 3 cycles. A write in cycle n
+frees an entry, the count shows it in cycle n + 1, and the sequencer loads G0 at
+the end of that cycle. The group leaves L4 in cycle n + 9 and is written from the
+queue in cycle n + 10. With fewer entries issue stalls once in every loop.
 
 With m_axis_tready high the pass then runs at exactly one group per cycle, 256
 cycles per tile row and 1,024 per pass. Egress backpressure stops issue at G0
@@ -592,12 +638,17 @@ four words into GEO_STAGE0 to GEO_STAGE3 and then the module number into
 GEO_COMMIT. The commit is checked against the range of section 2.4. A record out
 of range is refused with PSLVERR and nothing changes.
 
-An accepted record is copied into a core shadow and written into the table at the
-next frame boundary. The frame boundary is before the first geometry fetch of a
-band-0 pass, or at once when no band is held and no pass is active. The four table
-writes take about five cycles, during which the sequencer's fetches wait. Every
-band of a frame therefore uses one geometry. Flag COMMIT is set when the record is
-in the table. A commit that is pending when the core is reset is dropped.
+An accepted record is copied into a core shadow. It is written into the table at
+the first frame boundary after the commit's request and acknowledge handshake has
+closed, so a commit whose APB transfer ends with PSLVERR never changes the table.
+The frame boundary is before the first geometry fetch of a band-0 pass, or at once
+when no band is held and no pass is active. The four table writes take about five
+cycles, during which the sequencer's fetches wait. Every band of a frame therefore
+uses one geometry. Flag COMMIT is set when the record is in the table.
+
+A commit that is still pending when the core is reset is dropped. Once the four
+table writes have begun they complete through a core reset, because the table keeps
+its contents and must never hold a mix of two records.
 
 The sequencer fetches four words per module, 64 per pass, and always wins the
 table port. An APB read of GEO_TABLE waits for a free cycle and returns the
@@ -633,7 +684,7 @@ rates.
 12.2 Glitch-free mux
 --------------------
 
-The mux has one ICGx1 clock gate per source and an OR2 that joins the gated
+The mux has one ICGx1 clock gate per source and an OR2x2 that joins the gated
 clocks. Each side has an enable flop in its own domain and two 2-flop
 synchronizers, one for the core's grant and one for the other side's enable flop.
 The clk_hi side opens when the grant selects it and the clk_lo enable is seen
@@ -644,14 +695,15 @@ the output is a whole phase of one source.
 
 The mux has no reset. From any state it settles within a few cycles of each source
 once the grant is known. The fixed instance names that the constraints use are
-u_clocking/u_clock_mux/u_gate_hi, u_gate_lo and u_join (the OR2).
+u_clocking/u_clock_mux/u_gate_hi, u_gate_lo and u_join (the OR2x2).
 
 12.3 Test clock selects
 -----------------------
 
 Two test clock selects follow. The core tree takes test_mode ? scan_clk : mux
 output (u_clocking/u_core_select). The APB tree takes test_mode ? scan_clk : pclk
-(u_clocking/u_apb_select).
+(u_clocking/u_apb_select). ASAP7 has no 2:1 mux cell, so each select is an INVx2 on
+test_mode and an AO22x2, both instantiated in the RTL.
 
 12.4 Modes
 ----------
@@ -704,9 +756,9 @@ synchronized into the core domain, and a change starts the sequence below.
    the rate in use, and both ports resume.
 
 Every other core state is kept through the gap, including the held bands, a pass
-waiting at a seam, the transposer and the result queue. The core sees only a longer clock
-phase. A rate_sel change that is undone before the grant changes cancels the
-switch, and the ports resume at the old rate.
+waiting at a seam, the transposer and the result queue. The core sees only a
+longer clock phase. A rate_sel change that is undone before the grant changes
+cancels the switch, and the ports resume at the old rate.
 
 Step 2 exists because a partly taken third-band packet can complete only after a
 pass frees a slot, and the pass needs the egress. Stopping the egress first would
@@ -722,24 +774,30 @@ ingress.
 The switch time runs from the grant flop's change to the first core_clk edge from
 the new source. It is at most 8 clk_lo cycles (12.8 ns). Each side needs two edges
 of its synchronizer and one of its enable flop, plus up to one cycle of the new
-source for phase. The bound is derived below.
+source for phase. The bound and the measured worst case are given below in clk_lo
+cycles.
 
-==================  =========================================  ==========  ==============
-Direction           Time                                       Total       clk_lo cycles
-==================  =========================================  ==========  ==============
-clk_hi to clk_lo    3 x 0.941 ns (close) + 4 x 1.6 ns (open)    9.2 ns      5.8
-clk_lo to clk_hi    3 x 1.6 ns (close) + 4 x 0.941 ns (open)    8.6 ns      5.4
-==================  =========================================  ==========  ==============
+==================  ========================================  =======  ========
+Direction           Derivation                                Bound    Measured
+==================  ========================================  =======  ========
+clk_hi to clk_lo    3 x 0.941 ns (close) + 4 x 1.6 ns (open)  5.76     5.76
+clk_lo to clk_hi    3 x 1.6 ns (close) + 4 x 0.941 ns (open)  5.35     5.35
+==================  ========================================  =======  ========
 
-The margin to the limit is at least 2.2 clk_lo cycles. rate_ack and the ports
-follow two new-clock cycles later, through the core's synchronizer of the new
-enable.
+The margin to the limit is at least 2.2 clk_lo cycles. One more synchronizer cycle
+on each side would give about 7.3 clk_lo cycles. rate_ack and the ports follow two
+new-clock cycles later, through the core's synchronizer of the new enable.
 
 No core_clk pulse, high or low, is shorter than 400 ps. Every pulse is a whole
 phase of one source, and the shortest is half of clk_hi, 470.5 ps at 50% duty
 cycle. The 70.5 ps margin allows a clk_hi duty cycle of 42.5% to 57.5% at the
-mux. The gap between the two sources is low, and it is longer than a phase. The
-clock-mux simulation measures both figures.
+mux. The gap between the two sources is low, and it is longer than a phase.
+
+The measured figures come from the clock-mux simulation (tests/clock_mux, run by
+``make clock-mux``). It drives the RTL of the clocking and the rate control with
+zero-delay models of the kit cells, switches 411 times at grant phases that never
+repeat, and measures a shortest pulse of 470.5 ps, high and low. Cell and wire
+delays are not included.
 
 14. Resets
 ==========
@@ -778,15 +836,22 @@ A core reset alone (presetn high) does the following:
 - the geometry table keeps its contents,
 - the APB registers (IRQ_ENABLE, GEO_STAGE0 to 3) keep their values,
 - a core-domain APB access during the reset, or one in flight when the core enters
-  reset, completes with PSLVERR and changes nothing,
+  reset, completes with PSLVERR and changes nothing, and so does every core-domain
+  access that reaches the core in the first 63 core_clk cycles after the reset,
 - a lab row in progress on the egress is cut, and the rest of an ingress packet
   in progress is later seen as a bad packet, because its tlast comes before its
   fourth beat.
 
-A core reset that lands in the cycles in which a committed record is written into
-the table can leave that record partly written, because the table keeps its
-contents. Software that resets the core commits again any record whose COMMIT
-flag it has not seen.
+The pclk side sees the core reset and its end two or three pclk cycles late, and
+refuses with PSLVERR what it has in flight in that time. The core therefore refuses
+every request for 63 core_clk cycles after the reset (59.3 ns at full rate and
+100.8 ns at reduced rate), so that it never acts on an access that the pclk side
+has refused.
+
+A commit still pending at a core reset is dropped, and its COMMIT flag is never
+set. A record whose four table writes have begun is written completely through the
+reset (section 11), also without the flag. Software that resets the core commits
+again any record whose COMMIT flag it has not seen.
 
 14.2 APB reset (presetn)
 ------------------------
@@ -800,11 +865,16 @@ An APB reset alone (rst_n high) does the following:
 
 - IRQ_ENABLE and GEO_STAGE0 to 3 become 0, irq is low,
 - no APB transfer completes while the pclk side is in reset (pready low),
+- a transfer whose setup phase fell inside the reset and that is still presented
+  when the reset ends is then served, starting with wait states,
 - the core's registers, counters, flags, table and traffic are untouched,
 - a core-domain write in flight may or may not have taken effect,
 - after release the pclk side waits until the core has closed the last request
   handshake before it sends a new one, so a core-domain access in the first
   cycles after release gets extra wait states.
+
+The reset takes effect two or three pclk edges after presetn falls, and a transfer
+that completes before then is a normal transfer.
 
 15. Floorplan
 =============
@@ -823,7 +893,7 @@ reassembly banks  8 x 16.72 x 84.00 = 11,235.8 um2
 transposer banks  4 x 16.72 x 42.00 = 2,809.0 um2
 geometry table    14.63 x 6.00 = 87.8 um2
 macros            14,132.6 um2
-standard cells    about 8,000 um2 (47,500 cells at about 0.17 um2)
+standard cells    about 8,000 um2 (planned estimate)
 core at 53%       (8,000 + 14,133) / 0.53 = 41,760 um2
 core at 2:1       sqrt(2 x 41,760) = 289 um wide, so 290 x 145 um = 42,050 um2 (52.6%)
 ================  ====================================================================
@@ -885,14 +955,14 @@ The west edge's 124 pins have about 1.1 um each of its 145 um. The north pins ar
 on the vertical layers and the west pins on the horizontal layers, so every pin has
 a legal track.
 
-15.4 Size estimate
-------------------
+15.4 Cell count
+---------------
 
-The cell estimate below is by unit, at 8 lanes.
+The planned cell estimate below is by unit, at 8 lanes.
 
-==================================  ==========
+==================================  ============
 Unit                                Cells
-==================================  ==========
+==================================  ============
 ingress and write path              3,000
 row tracker and sequencer           4,000
 gather (tap selects and registers)  13,000
@@ -901,12 +971,14 @@ transposer and egress               4,000
 registers and crossings             3,000
 clocking                            500
 total                               about 47,500
-==================================  ==========
+==================================  ============
 
-A trial synthesis count far from 50,000 corrects this estimate, not the lane
-count. At 6 or 7 lanes a 64-pixel module row takes 11 or 10 cycles (0.97 and 0.91
-lab pixels per lane per cycle), and a group would cross an 8-pixel transposer word
-that has no write mask. SLVT cells are at most 28% of all cells.
+The count of each unit at trial synthesis is made by scripts/count_cells.sh and
+recorded in runs/. It exceeds the planned 50,000. A count far from 50,000 corrects
+the estimate, not the lane count. At 6 or 7 lanes a 64-pixel module row takes 11 or
+10 cycles (0.97 and 0.91 lab pixels per lane per cycle), and a group would cross an
+8-pixel transposer word that has no write mask. SLVT cells are at most 28% of all
+cells.
 
 16. Power
 =========
