@@ -183,3 +183,100 @@ and the Murphi models run with ``make model``.
      - test=seam_commit, test=geometry, test=apb_errors
 
 Section numbers in the table refer to the specification.
+
+3. Review of the later changes
+==============================
+
+The changes made after the first review were reviewed in the same way, from the
+requirements and the documents alone. They are the four-stage lanes with the
+ten-entry result queue and half ownership, the row tracker rules P1 to P11, the
+APB refusal window and reset behaviour, and the rate switch sequence. The review
+found the six cases F1 to F6 in the table below. It also listed figures and rules
+that the documents left open, and these are now given in the specification and
+the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The newest tag is cleared only by a core reset. A second run whose frame
+       numbers restart at 0, or move on by 2^21 frames or more (a frame counter
+       that runs through a long pause), is older than the newest tag. Every packet
+       is dropped as late until the frame number passes the last one of the run
+       before.
+     - serious
+     - Rule. Tags are ordered only within 2^24 tags (2^21 frames) of the newest
+       band. A source that restarts its frame numbers or moves them that far must
+       be preceded by a core reset (rst_n), which clears the newest tag (integration
+       notes, section 2.4, interface description, section 2.1). No register clears
+       the tag. This is a known limitation, listed in the README.
+     - test=reset_core (traffic after the reset), rule of the integration notes,
+       section 2.4
+   * - F2
+     - A timeout releases band b + 1 at the edge that writes its row 0 of module m.
+       The sequencer sees the release at once and the mask bit a cycle late, so the
+       seam group reads zero although the bit is set, which section 7.6 allowed
+       only at a flush. The band is also counted as released incomplete.
+     - minor
+     - No RTL change. The outcome is free at that edge for a timeout and for a
+       flush. The row reads as zero or as data, and the release is counted
+       (interface description, section 4.1, sections 7.4 and 7.6).
+     - test=seam_commit (a flush swept across the write of a row 0, every
+       outcome accepted). The timeout at that edge is not swept.
+   * - F3
+     - An APB reset during a GEO_COMMIT, with the master still presenting the
+       transfer after the reset. The block serves it again as a new transfer, the
+       all-zero staged record passes the range check and replaces the module's
+       record with OKAY. A CTRL write with FLUSH flushes twice in the same way.
+     - minor
+     - No RTL change. The APB master is reset with presetn and ends its transfer,
+       as the APB protocol requires (integration notes, section 2.2, interface
+       description, section 4.4). A master that is not reset is a known
+       limitation, listed in the README.
+     - test=reset_apb (a core-domain read cut by an APB reset and ended by the
+       master, an access in the first cycle after the reset)
+   * - F4
+     - The interface said that s_axis_tready is low for a cycle at a seam conflict.
+       An even-row beat of the band being filled waits for the whole seam run of a
+       tile row, and at 0.75 beat per cycle s_axis_tready stays low for 25 to 28
+       cycles. A source model or assertion that expects one-cycle stalls fails.
+     - minor
+     - Wording corrected. s_axis_tready is low for up to 32 consecutive cycles at a
+       seam run and for at most 128 cycles in a pass, a derived bound (interface
+       description, section 2.1, section 4.4).
+     - test=workload_full at full ingress rate, test=backpressure (the testbench
+       reports the longest source stall)
+   * - F5
+     - The integration notes bounded the switch by 8 clk_lo cycles plus two cycles
+       of the new clock. From rate_sel to rate_ack the rate_sel synchronizer and
+       the cycles in which the ports go quiet come on top, so a switch controller
+       timer set from that figure times out.
+     - minor
+     - The integration notes, section 3.1, derive the bound from rate_sel to
+       rate_ack. The synchronizer takes 3 cycles and the ports and grant 5 cycles
+       of the old clock, then the clock gap, and rate_ack 2 cycles of the new
+       clock. This gives 19.9 ns (clk_hi to clk_lo) and 23.2 ns (clk_lo to clk_hi),
+       and 27.5 ns with the 8-cycle gap limit. The 8 cycles are the gap from the
+       grant flop's change.
+     - test=rate_switch (rate_ack time after the ports go quiet, checked against a
+       bound), ``make clock-mux`` (gap from the grant)
+   * - F6
+     - The trial count exceeds 50,000 cells, but the outline was still derived
+       from 8,000 um2 for 47,500 cells. At that cell density 50,000 cells give
+       53.6% in 290 x 145 um, above the 53% target.
+     - minor
+     - The outline is derived again from the trial synthesis (section 15.1). The
+       statistics report gives a chip area of 21,478.4 um2, of which 7,643.7 um2
+       are 58,257 standard cells. With the macros and taps this is 21,939 um2, or
+       52.8% of the flow's core of 288.36 x 144.18 um.
+     - CI's flow run (floorplan utilization), CI's floorplan check
+       (scripts/check_floorplan.tcl, 53% within 1%)
+
+Section numbers in this table also refer to the specification unless a document
+is named.

@@ -73,6 +73,13 @@ presetn is held low for at least 4 pclk cycles (40 ns) with pclk running. Its
 synchronizer takes 2 edges and the registers are reset on the third, and the
 fourth cycle is margin.
 
+The APB master is reset with presetn, and it ends any transfer in progress as the
+APB protocol requires, so no transfer is presented across the APB reset. The block
+serves a transfer that is still presented when its APB reset ends as a new
+transfer. With a master that is not reset, a GEO_COMMIT held across the reset
+would commit the staged words as they are after the reset (all zero), and a CTRL
+write with FLUSH would flush twice. This is a known limitation.
+
 2.3 Order of the resets
 -----------------------
 
@@ -81,13 +88,34 @@ power-up both are applied, and their release order is free. The geometry table
 has no reset, so every record is committed over APB after the core leaves reset
 and before the first frame. Core-domain registers refuse every access with PSLVERR
 for 63 core_clk cycles after the core leaves reset (interface description, section
-4.4), so software repeats an access that is refused in that time.
+4.4). Software starts its first core-domain access 12 pclk cycles or more after
+rst_n rises, or repeats an access that is refused before then.
 
 A core reset cuts a lab row in progress on the egress, so the next packet's tuser
 changes before a tlast. The DMA neighbour either drops a row whose tuser changes
 before its tlast or is reset together with the block. The ingress source may keep
 sending across a core reset, because the tail of a cut packet is dropped as a bad
 packet.
+
+2.4 Frame numbers between runs
+------------------------------
+
+The row tracker keeps the newest band tag that it has allocated or declared
+missing, and only a core reset clears it. Tags are ordered only within 2^24 tags,
+which is 2^21 frames, of the newest band. A packet whose tag is not later than the
+newest tag is dropped as late.
+
+Frame numbers must therefore continue from one run to the next. A source that
+restarts its frame numbers, or moves them by 2^21 frames or more from the last
+band sent, must be preceded by a core reset (rst_n). This holds also for a frame
+counter that keeps running through a long pause, which reaches 2^21 frames after
+16.2 s at the full-rate pass time. Without the reset every packet is dropped as
+late until the frame number passes the last one of the run before. No register
+clears the newest tag.
+
+The reset keeps the geometry table, so the records need not be committed again.
+A commit still pending at the reset is dropped (interface description, section
+4.4).
 
 3. Rate switch
 ==============
@@ -111,8 +139,29 @@ both streams are drained, in the steps below.
 4. Each neighbour resumes when it runs on the new source and sees rate_ack equal to
    rate_sel.
 
-rate_sel is held until rate_ack equals it. The switch of the block takes at most
-8 clk_lo cycles plus two cycles of the new clock for rate_ack.
+rate_sel is held until rate_ack equals it. The 8 clk_lo cycles of the
+specification's limit are the clock gap, measured from the change of the block's
+grant flop to the first edge of the new clock. From rate_sel to rate_ack a
+drained switch also takes the rate_sel synchronizer, the cycles in which the
+ports go quiet and the grant changes, and two cycles of the new clock for
+rate_ack. The bound is derived in the table below.
+
+==============================  ==================  ==================
+Interval                        clk_hi to clk_lo    clk_lo to clk_hi
+==============================  ==================  ==================
+rate_sel synchronizer           3 x 0.941 ns        3 x 1.6 ns
+ports quiet and grant flop      5 x 0.941 ns        5 x 1.6 ns
+clock gap, derived bound        9.22 ns             8.56 ns
+rate_ack                        2 x 1.6 ns          2 x 0.941 ns
+sum                             19.9 ns (12.5)      23.2 ns (14.5)
+sum with the 8-cycle gap limit  23.5 ns (14.7)      27.5 ns (17.2)
+==============================  ==================  ==================
+
+The figures in parentheses are clk_lo cycles. In the five cycles after the
+synchronizer the block stops ingress, takes s_axis_tready low, stops the egress,
+waits a cycle before it samples the egress's quiet flag, and changes the grant.
+The synchronizer is counted at its longest, three edges. A switch controller
+allows 27.5 ns from a change of rate_sel to rate_ack.
 
 3.2 rate_ack
 ------------

@@ -98,16 +98,28 @@ flop. It is low in the cases below and high otherwise:
 
 - during a core reset and for at least 3 core_clk cycles after it,
 - while a rate switch is in progress, from the tlast of the packet in progress
-  until the ports resume,
+  until the ports resume (section 4.3),
 - while a third-band packet waits at the head of ingress and the skid buffer is
   full,
-- for a cycle when a beat waits for a bank that a seam read uses, once the skid
+- while an even-row beat waits for the seam reads of a tile row, once the skid
   buffer is full.
+
+The seam groups of a tile row read the even banks of the band being filled in up
+to 32 consecutive cycles. s_axis_tready is therefore low for up to 32 consecutive
+cycles at each seam run, and for at most 128 cycles in a pass. This is a derived
+bound (specification, section 4.4).
 
 The source may hold s_axis_tvalid high while s_axis_tready is low, as the stream
 protocol allows. Under the source order rule of the specification, section 6, and
-a source rate of at least 0.5 beat per cycle, s_axis_tready is low only in short
-stalls and while a third-band packet waits.
+a source rate of at least 0.5 beat per cycle, s_axis_tready is low only in the
+stalls above and while a third-band packet waits.
+
+Frame numbers must continue from one run to the next. A packet is late unless its
+band tag is held or later than the newest tag (specification, section 7.2), and
+tags are ordered only within 2^24 tags (2^21 frames). The newest tag is cleared by
+a core reset and by no register. A source that restarts its frame numbers, or
+moves them on by 2^21 frames or more, must therefore be preceded by a core reset
+(integration notes, section 2.4).
 
 2.2 Egress
 ----------
@@ -134,14 +146,16 @@ below apply to every access.
 - A register in the core domain (C) is reached through one request and acknowledge
   channel and adds wait states. Their number depends on the phase of the clocks
   and on the sequencer's use of the table port. With the core clock running and
-  no rate switch in progress, a C access completes within 16 pclk cycles.
+  no rate switch in progress, a C access completes within 16 pclk cycles of its
+  setup phase, and within 32 pclk cycles when it is the first C access after an
+  APB reset.
 - An unmapped address, a write to a read-only register, a read of a write-only
   register and an unaligned access (paddr[1:0] not 0) complete with PSLVERR and
   change nothing.
 - A C access while the core is in reset, as seen in the pclk domain, or one in
   flight when the core enters reset, completes with PSLVERR and changes nothing.
   So does a C access that reaches the core in the first 63 core_clk cycles after
-  the core reset ends.
+  the core reset ends. Section 4.4 gives this window in port terms.
 - prdata is 0 for a write, for an access with PSLVERR and in every unused bit.
 - Bits of pwdata outside a register's fields are ignored.
 
@@ -199,6 +213,7 @@ STATUS is read-only. Its bits are levels sampled when the read reaches the core.
 Bit   Name                Meaning when 1
 ====  ==================  =================================================
 0     RATE                rate in use is reduced (clk_lo), equal to rate_ack
+                          (section 4.3)
 1     SLOT0_HELD          slot 0 holds a band
 2     SLOT1_HELD          slot 1 holds a band
 3     PASS_ACTIVE         a band pass is running
@@ -233,9 +248,15 @@ of the write's completion, unless another enabled flag is set.
 TIMEOUT[23:0] is the wait in core_clk cycles after which a waiting third-band
 packet releases the oldest incomplete held band, and again after every further
 TIMEOUT cycles of the same wait. 0 disables the release. The reset value is 4096.
-The counter is loaded with TIMEOUT in every cycle in which no packet waits and
-each time the timeout fires, so a value written during a wait applies from the
-next load (specification, section 7.4).
+
+A wait starts in the cycle w in which the packet's first beat reaches the write
+stage with a third-band result. With no earlier beat in the ingress pipeline, w is
+the third cycle after the edge that takes the first beat. The timeout fires in
+cycles w + TIMEOUT, w + 2 TIMEOUT and so on while the packet waits, and each
+release takes effect at the end of its cycle. TIMEOUT = 1 fires in every cycle of
+the wait. The counter is loaded with TIMEOUT at the start of a wait and at each
+firing, so a value written during a wait applies from the next firing
+(specification, section 7.4).
 
 3.7 Counters (0x018 to 0x024)
 -----------------------------
@@ -261,11 +282,21 @@ GEO_STAGE0 to GEO_STAGE3 hold the words w = 0 to 3 of one record in [27:0], in t
 format of the specification, section 2.4. A read returns the staged word. A write
 while a commit is pending completes with PSLVERR and changes nothing.
 
+Pending is decided for a GEO_STAGE write by the pclk side's copy of
+STATUS.COMMIT_PENDING at the setup phase. The copy follows the core through a
+synchronizer with no reset, two or three pclk edges late, and it keeps following
+the core through an APB reset. After a core reset it shows the dropped commit as
+pending for two or three more pclk edges, and a GEO_STAGE write in that time is
+refused.
+
 GEO_COMMIT is write-only, and [3:0] is the module. A write is checked as follows.
 
-1. When a commit is pending, the write completes with PSLVERR.
+1. When a commit is pending, the write completes with PSLVERR. The pclk side's
+   copy is checked at the setup phase and the core's own flag when the request
+   reaches the core.
 2. When the staged record breaks the range rule, the write completes with PSLVERR
-   and nothing changes.
+   and nothing changes. The check is made on the pclk side, on the GEO_STAGE words
+   at the setup phase, and a refused commit sends no request to the core.
 3. Otherwise the write completes without error, the staged record is copied for
    the module, and STATUS.COMMIT_PENDING is set. The record is written into the
    table at the first frame boundary after the request and acknowledge handshake
@@ -308,9 +339,10 @@ GEO_TABLE read against a pending commit         The read returns the old word un
 commit table write against a sequencer fetch    The commit writes only at a frame boundary and holds
                                                 the fetches for its four writes, so a pass never
                                                 uses a partly written record.
-seam read against an ingress write on one bank  The read wins. The write waits a cycle, and
-                                                s_axis_tready falls once the skid buffer is full. No
-                                                beat is lost.
+seam read against an ingress write on one bank  The read wins. The write waits for a cycle in which
+                                                the bank is not read, up to 32 cycles at a seam run
+                                                (section 2.1), and s_axis_tready falls once the skid
+                                                buffer is full. No beat is lost.
 third-band packet                               It waits at the head of ingress with s_axis_tready
                                                 low once the skid buffer is full. It is taken when a
                                                 slot is freed, or after a timeout release and the
@@ -325,6 +357,10 @@ packet of a released band                       It is dropped and counted in CNT
 packet of band b + 1 against a seam of band b   A packet whose last beat would allocate band b + 1
 declaring b + 1 missing in the same cycle       is late and counted in CNT_LATE. Band b + 1 is not
                                                 held afterwards.
+release of band b + 1 by the timeout or a       The order is free. The seam group of that module
+flush at the edge that writes its row 0 of      reads the row or zero. The band counts in CNT_RELEASE
+module m                                        and flag RELEASE as released incomplete, because
+                                                completeness is judged before that edge.
 event in the cycle of CLEAR_COUNTERS            The event is counted after the clear, so the counter
                                                 holds the events of that cycle.
 flag event in the cycle of its W1C write        The flag stays set.
@@ -347,7 +383,8 @@ whose last beat is written at the edge of the flush reads as the row or as zero 
 the seam of the band before, so that order is free. A packet of a later band
 allocates a slot when one is free, or waits as a third-band packet. The released
 bands' passes run in tag order. A pass of a flushed band whose other slot is empty
-declares the next band missing at its seam instead of waiting.
+declares the next band missing at its seam instead of waiting. A timeout release at
+the edge that writes a row 0 has the same free outcome as a flush (section 4.1).
 
 4.3 Rate change during traffic
 ------------------------------
@@ -355,12 +392,19 @@ declares the next band missing at its seam instead of waiting.
 A change of rate_sel is seen at the ports as follows.
 
 1. Ingress completes the packet in progress, a third-band packet included, and
-   then holds s_axis_tready low.
+   then holds s_axis_tready low. Between packets s_axis_tready is low from the
+   fourth or fifth core_clk edge after the change, depending on the phase of the
+   rate_sel synchronizer. A packet whose first beat is taken at or before that
+   edge is completed first.
 2. Egress keeps sending until ingress is at its packet boundary, then completes the
    lab row in progress and holds m_axis_tvalid low.
-3. core_clk stops for the switch time, at most 8 clk_lo cycles, and restarts on
-   the new source.
-4. rate_ack and STATUS.RATE change to the new rate, and both ports resume.
+3. The grant changes. core_clk stops for the switch time, at most 8 clk_lo cycles
+   from the grant's change, and restarts on the new source.
+4. rate_ack and STATUS.RATE change to the new rate two cycles of the new clock
+   after its first edge, and both ports resume.
+
+From rate_sel to rate_ack a drained switch takes at most 27.5 ns. The derivation
+is in the integration notes, section 3.1.
 
 No beat is lost or repeated, and the output is bit-exact with an unswitched run.
 A change undone before the clock switch begins cancels it. A C access in the gap
@@ -398,7 +442,13 @@ and its end two or three pclk edges late in the same way.
      - PSLVERR and nothing changes while the pclk side still sees the reset, and for
        every access that reaches the core in the first 63 core_clk cycles after
        core_rst falls (59.3 ns at full rate, 100.8 ns at reduced rate). Later
-       accesses are normal.
+       accesses are normal. The pclk side synchronizes core_rst, not rst_n.
+       core_rst falls at the third or fourth core_clk edge after rst_n rises, so
+       the refusal ends at most 67 core_clk cycles after rst_n rises (63.0 ns at
+       full rate, 107.2 ns at reduced rate), and 120 ns after it when the core
+       switches rate just after the reset. An access whose setup phase begins
+       12 pclk cycles or more after rst_n rises is normal. An earlier one may be
+       refused or served.
    * - commit pending at a core reset
      - Dropped. STATUS.COMMIT_PENDING is low after the reset and IRQ_STATUS.COMMIT is
        not set. A record whose four table writes have begun is written completely, so
@@ -410,15 +460,24 @@ and its end two or three pclk edges late in the same way.
    * - transfer whose setup phase falls inside the APB reset, including one that
        starts just after presetn rises
      - Held with pready low until the APB reset ends. A transfer that is still
-       presented then is served with at least one wait state, with the outcome of a
-       normal access to the registers as they are after the reset.
+       presented then is served with the outcome of a normal access to the
+       registers as they are after the reset. A P access completes after one more
+       wait state, and a C access as the first C access after an APB reset.
    * - C write in flight when the APB reset takes effect
      - The APB transfer is not completed. The write may or may not have taken effect
-       in the core, so the order is free. A master that still presents the transfer
-       when the reset ends has it served again as a new transfer, with GEO_STAGE0 to
-       3 then zero.
+       in the core, so the order is free. The APB master is reset with presetn and
+       ends its transfer (integration notes, section 2.2). A master that still
+       presents the transfer when the reset ends has it served again as a new
+       transfer, with GEO_STAGE0 to 3 then zero, which is a known limitation.
    * - C access just after an APB reset
      - Extra wait states while the pclk side waits for the core to close the previous
-       handshake, then a normal access.
+       handshake, then a normal access. It completes within 32 pclk cycles of its
+       setup phase with the core clock running and no rate switch in progress.
    * - rate_sel change during a core reset
      - The grant follows rate_sel, and the ports open on the new rate after the reset.
+   * - rate_ack during and after a core reset
+     - rate_ack has no reset value. During the reset it is loaded with the grant
+       whenever core_clk runs on the granted source, so it follows the rate in use.
+       With rate_sel held through the reset, rate_ack equals rate_sel when the
+       minimum reset of the integration notes ends. After the reset it changes only
+       at the end of a switch. STATUS.RATE is rate_ack.

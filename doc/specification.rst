@@ -29,8 +29,8 @@ Frame time                     8,192 cycles, 7.71 us (full), 13.1 us (reduced)
 Reassembly banks               8 x fakeram_256x128 (two slots of four)
 Transposer banks               4 x fakeram_256x64 (two halves of two)
 Geometry table                 1 x fakeram7_64x28
-Standard cells                 above the planned 50,000 at trial synthesis (section 15.4)
-Core outline                   about 290 x 145 um, 53% utilization
+Standard cells                 58,257 at trial synthesis, 7,644 um2 (section 15.4)
+Core outline                   288.36 x 144.18 um, 52.8% utilization at floorplan
 Signal pins                    454 north, 124 west
 =============================  ==========================================================
 
@@ -265,12 +265,14 @@ from the even banks of the other slot, so a seam group also reads each bank once
 4.4 Read and write conflicts
 ----------------------------
 
-A lane read always wins a bank. An ingress beat whose bank is being read in that
-cycle is held for a cycle, and s_axis_tready falls once the skid buffer is full.
-Reads of the slot in its pass never meet a write (section 7.2), so conflicts occur
-only in seam groups, which read the even banks of the slot being filled. A pass
-has 4 x 32 = 128 seam groups, so an ingress that delivers a band's 512 beats
-needs at most 512 + 128 = 640 cycles of the 1,024-cycle pass.
+A lane read always wins a bank. An ingress beat whose bank is being read is held
+until a cycle in which it is not, and s_axis_tready falls once the skid buffer is
+full. Reads of the slot in its pass never meet a write (section 7.2), so conflicts
+occur only in seam groups, which read the even banks of the slot being filled. The
+32 seam groups of a tile row issue in consecutive cycles when nothing stalls, so an
+even-row beat can wait for up to 32 cycles. A pass has 4 x 32 = 128 seam groups,
+so an ingress that delivers a band's 512 beats needs at most 512 + 128 = 640
+cycles of the 1,024-cycle pass.
 
 5. Band pass
 ============
@@ -311,9 +313,17 @@ first seam at cycle 224 of the pass        the seams of tile row t occupy cycles
 
 Ingress therefore needs an average of 0.5 beat per cycle, and egress needs one
 beat per cycle. Every cycle with m_axis_tready low in steady state costs one
-cycle of throughput. The testbench's workload prints FIGURE
-lab_pixels_per_lane_cycle, the lab pixels per lane per core_clk cycle over whole
-bands in steady state, and it must be 1.0 in both rate modes.
+cycle of throughput. A source that averages only 0.5 beat per cycle has no
+margin, because the next band can enter only after the pass before it frees its
+slot (P9), and it must then be complete, seam stalls included, within the 1,024
+cycles of the current pass.
+
+The testbench's workload prints FIGURE lab_pixels_per_lane_cycle, and it must be
+1.0 in both rate modes. The workload sends two frames in the order of section 6,
+with the modules of each row in a random order, and offers one beat in every
+core_clk cycle. m_axis_tready is held high. The figure is the egress beats over
+the core_clk cycles from the first beat of the second pass to the last beat of the
+fifteenth, so the first and the last of the 16 passes are outside the window.
 
 5.3 Issue conditions
 --------------------
@@ -447,14 +457,21 @@ and allocates it at its last beat.
 7.4 Timeout
 -----------
 
-A counter is loaded with the TIMEOUT register (default 4,096) in every cycle in
-which no third-band packet waits. While one waits the counter counts down, so a
-packet that starts to wait in cycle w fires the timeout in cycle w + TIMEOUT. The
-oldest held band that is incomplete and not yet released is then released,
-CNT_RELEASE is incremented and flag RELEASE is set. The counter is loaded again at
-every firing, so a packet that goes on waiting fires the timeout every TIMEOUT
-cycles. When no held band is incomplete, a firing releases nothing, because both
-passes are then able to run.
+A wait starts in the cycle w in which a packet's first beat reaches the write
+stage of ingress with a third-band result. With no earlier beat in the ingress
+pipeline, w is the third cycle after the edge that takes the beat. A counter is
+loaded with the TIMEOUT register (default 4,096) at the end of every cycle that
+follows a cycle with no wait, cycle w included. While the packet waits the
+counter counts down, and the timeout fires in cycle w + TIMEOUT. The oldest held
+band that is incomplete and not yet released is then released at the end of that
+cycle, CNT_RELEASE is incremented and flag RELEASE is set. The counter is loaded
+again at every firing, and the compare is made on its next value, so a packet that
+goes on waiting fires the timeout in cycles w + n TIMEOUT. TIMEOUT = 1 fires in
+every cycle of the wait. When no held band is incomplete, a firing releases
+nothing, because both passes are then able to run.
+
+A band counts as incomplete when its mask is not full before the edge of the
+release. A row written at that edge does not change the count.
 
 A TIMEOUT value written during a wait applies from the next load. A value of 0
 disables the timeout, and a 0 loaded at the start of a wait holds for the whole
@@ -505,9 +522,11 @@ allocate a slot in the cycle of the declaration is late too (P10).
 The seam condition is evaluated when the group is issued, and the bank read
 follows two cycles later. A set mask bit stays set while its band is held, so the
 read needs no second check (P8). The sequencer sees the mask bits of row 0 one
-cycle late, which only delays a seam group by that cycle, except at a flush. A
-row 0 whose last beat is written at the edge at which band b + 1 is flushed can
-read as zero in a seam group issued in the next cycle.
+cycle late and the released flag at once. The late view only delays a seam group
+by that cycle, except at a release by a flush or the timeout. A row 0 whose last
+beat is written at the edge at which band b + 1 is released can read as zero in a
+seam group issued in the next cycle, so that outcome is free (interface
+description, section 4.1).
 
 A pass that waits at a seam with slot j empty resumes when any later band arrives
 or a flush is written. The last band of a frame (b = 7) has no seam.
@@ -731,7 +750,7 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. The core_clk
 insertion from clk_hi or clk_lo through the mux to the registers is at most
 380 ps, and the skew is at most 80 ps in each domain. The mux path (clock gate,
 OR2 and test select) takes about 120 ps of the insertion, which leaves about
-260 ps for the tree across the 290 um core. The port budgets are given in the
+260 ps for the tree across the 288 um core. The port budgets are given in the
 interface description, section 1.
 
 13. Rate switch
@@ -884,7 +903,13 @@ that completes before then is a normal transfer.
 
 The outline is a rectangle of about 2:1 with the long edge north. Utilization,
 counted as standard cells, taps and macros over the core at floorplan, is 53%.
-The area is derived in the table below.
+
+The cell area is taken from the flow's trial synthesis. Its statistics report
+(synth_stat, "Chip area") give 21,478.4 um2 for the block, which holds the 13
+macros at their Liberty area of 13,834.7 um2 (8 x 1,375.9, 4 x 688.0 and 75.2).
+The standard cells are the rest, 7,643.7 um2 in 58,257 cells. The macros are
+counted at their LEF footprint in the floorplan. The area is derived in the table
+below.
 
 ================  ====================================================================
 Item              Area
@@ -893,13 +918,19 @@ reassembly banks  8 x 16.72 x 84.00 = 11,235.8 um2
 transposer banks  4 x 16.72 x 42.00 = 2,809.0 um2
 geometry table    14.63 x 6.00 = 87.8 um2
 macros            14,132.6 um2
-standard cells    about 8,000 um2 (planned estimate)
-core at 53%       (8,000 + 14,133) / 0.53 = 41,760 um2
-core at 2:1       sqrt(2 x 41,760) = 289 um wide, so 290 x 145 um = 42,050 um2 (52.6%)
+standard cells    21,478.4 - 13,834.7 = 7,643.7 um2 (trial synthesis)
+taps              163 um2 (floorplan)
+sum               21,939 um2
+core at 53%       21,939 / 0.53 = 41,395 um2
+core at 2:1       sqrt(2 x 41,395) = 287.7 um wide, rounded up to whole sites and rows
+core              5,340 sites x 0.054 um by 534 rows x 0.27 um = 288.36 x 144.18 um
+                  = 41,575.7 um2, 52.8%
 ================  ====================================================================
 
-The cell area is an estimate until trial synthesis. The outline is fixed at RTL
-freeze and never grows. Until then the figures above are estimates.
+The floorplan reports 21,944 um2 of cells, taps and macros, which is 52.8% of the
+core. Timing repair in placement adds about 500 um2. The core is set in the
+flow configuration with its corner 2.16 um inside a die of 292.68 x 148.50 um. The
+outline is fixed at RTL freeze and never grows.
 
 15.2 Macro placement
 --------------------
@@ -923,9 +954,9 @@ egress pins in the north-east.
 - The geometry table, the APB registers and the clocking sit at the west edge. The
   clock mux sits near the clock pins, so that the insertion stays within 380 ps.
 
-The five macro columns take 5 x 47.4 = 237 um of the 290 um width, which leaves
-about 53 um for the west column, halos and gaps. The macro row is 84 um of the
-145 um height, which leaves 61 um north of it for the lanes, ingress and egress.
+The five macro columns take 5 x 47.4 = 237 um of the 288 um width, which leaves
+about 51 um for the west column, halos and gaps. The macro row is 84 um of the
+144 um height, which leaves 60 um north of it for the lanes, ingress and egress.
 Macros are flush with the south core edge, with halos and soft blockages over the
 channels' mouths as the trial placement shows. Every macro pin is on its left edge
 in M4, and the macros obstruct M1 to M4 only.
@@ -950,8 +981,8 @@ clocks and control  5     west on M4 and M6
 scan                35    west on M4 and M6
 ==================  ====  ==========================================================================
 
-The north edge's 454 pins take 272 um of the 290 um core width at a 0.6 um pitch.
-The west edge's 124 pins have about 1.1 um each of its 145 um. The north pins are
+The north edge's 454 pins take 272 um of the 288 um core width at a 0.6 um pitch.
+The west edge's 124 pins have about 1.1 um each of its 144 um. The north pins are
 on the vertical layers and the west pins on the horizontal layers, so every pin has
 a legal track.
 
@@ -974,11 +1005,12 @@ total                               about 47,500
 ==================================  ============
 
 The count of each unit at trial synthesis is made by scripts/count_cells.sh and
-recorded in runs/. It exceeds the planned 50,000. A count far from 50,000 corrects
-the estimate, not the lane count. At 6 or 7 lanes a 64-pixel module row takes 11 or
-10 cycles (0.97 and 0.91 lab pixels per lane per cycle), and a group would cross an
-8-pixel transposer word that has no write mask. SLVT cells are at most 28% of all
-cells.
+recorded in runs/. The flat trial synthesis gives 58,257 cells in 7,643.7 um2,
+above the planned 50,000, and the outline of section 15.1 is derived from that
+area. A count far from 50,000 corrects the estimate, not the lane count. At 6 or
+7 lanes a 64-pixel module row takes 11 or 10 cycles (0.97 and 0.91 lab pixels per
+lane per cycle), and a group would cross an 8-pixel transposer word that has no
+write mask. SLVT cells are at most 28% of all cells.
 
 16. Power
 =========
