@@ -2,6 +2,7 @@
   "top": "geo_assembler",
   "files": [
     "rtl/ga_pkg.sv",
+    "rtl/ga_adder.sv",
     "rtl/ga_banks.sv",
     "rtl/ga_clock_gate.sv",
     "rtl/ga_clock_mux.sv",

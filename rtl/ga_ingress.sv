@@ -141,8 +141,11 @@ module ga_ingress
   logic [255:0] head_data;
   logic [31:0]  head_user;
   logic         head_last;
+  logic         head_changed;
   logic         head_advance;
   logic         head_free;
+  logic [31:0]  pop_user;
+  logic         pop_changed;
   logic         write_valid_stage;
   logic         write_wait;
   logic         wait_checked;
@@ -150,15 +153,25 @@ module ga_ingress
   logic         write_claim;
   logic         write_free;
 
+  logic        first;
+  logic [31:0] header;
+
   assign head_advance = head_valid & write_free;
   assign head_free    = !head_valid | head_advance;
   assign pop          = (buffer_count != 2'd0) & head_free;
 
+  // The tuser compare against the packet header is made as the beat enters
+  // the head, so the packet check at the head starts from registers. The
+  // header is loaded from the head in the cycle that beat 0 leaves it.
+  assign pop_user    = buffer_user[read_pointer];
+  assign pop_changed = (head_advance & first) ? (pop_user != head_user) : (pop_user != header);
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_data <= buffer_data[read_pointer];
-      head_user <= buffer_user[read_pointer];
-      head_last <= buffer_last[read_pointer];
+      head_data    <= buffer_data[read_pointer];
+      head_user    <= pop_user;
+      head_last    <= buffer_last[read_pointer];
+      head_changed <= pop_changed;
     end
   end
 
@@ -172,9 +185,7 @@ module ga_ingress
   // --------------------------------------------------------------------------
   // Packet check
   // --------------------------------------------------------------------------
-  logic        first;
   logic [2:0]  beats;
-  logic [31:0] header;
   logic        broken;
   logic [2:0]  kept_result;
   logic        kept_slot;
@@ -189,15 +200,24 @@ module ga_ingress
   logic        bad;
   logic        stored;
 
+  // Lookup result of the cycle before
+  logic [2:0]  found_result;
+  logic        found_slot;
+  logic        found_stored;
+
+  // Beat 0 in the write stage for its first cycle
+  logic        write_fresh;
+
   assign place_module = first ? head_user[9:6] : header[9:6];
   assign place_row    = first ? head_user[2:0] : header[2:0];
   assign index        = first ? 3'd0 : beats;
-  assign result       = first ? lookup_result : kept_result;
-  assign slot         = first ? lookup_slot : kept_slot;
-  assign user_changed = !first & (head_user != header);
+  assign result       = write_fresh ? found_result : kept_result;
+  assign slot         = write_fresh ? found_slot : kept_slot;
+  assign user_changed = !first & head_changed;
   assign length_bad   = head_last ? (index != 3'd3) : (index >= 3'd3);
   assign bad          = broken | user_changed | length_bad;
   assign stored       = (result == RESULT_HELD) | (result == RESULT_NEW);
+  assign found_stored = (found_result == RESULT_HELD) | (found_result == RESULT_NEW);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,28 +234,29 @@ module ga_ingress
     end
   end
 
-  // The repeated lookup of a waiting packet is registered before use. No
-  // other packet is allocated in between, so the result stays valid.
-  logic [2:0]  wait_result;
-  logic        wait_slot;
+  // The lookup is registered before use. Beat 0 takes the lookup of the cycle
+  // in which it left the head, in its first cycle in the write stage, and a
+  // waiting packet repeats it there. The packet ahead ended in an earlier
+  // cycle, so the result already sees its allocation and row claim.
   logic        wait_over;
 
   always_ff @(posedge clk) begin
-    wait_result <= lookup_result;
-    wait_slot   <= lookup_slot;
+    found_result <= lookup_result;
+    found_slot   <= lookup_slot;
   end
 
-  assign wait_over = write_valid_stage & write_wait & wait_checked & (wait_result != RESULT_WAIT);
+  assign wait_over = write_valid_stage & write_wait & wait_checked & (found_result != RESULT_WAIT);
 
-  // Result kept for the later beats, updated when a waiting packet is placed
+  // Header and the result kept for the later beats
   always_ff @(posedge clk) begin
-    if (head_advance & first) begin
-      header      <= head_user;
-      kept_result <= lookup_result;
-      kept_slot   <= lookup_slot;
-    end else if (wait_over) begin
-      kept_result <= wait_result;
-      kept_slot   <= wait_slot;
+    if (head_advance & first)
+      header <= head_user;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fresh | wait_over) begin
+      kept_result <= found_result;
+      kept_slot   <= found_slot;
     end
   end
 
@@ -248,46 +269,70 @@ module ga_ingress
   // written.
   // A beat for a released band is dropped here, so no write reaches a band
   // that is released or in its pass.
+  logic write_slot_stage;
+  logic write_bad;
+  logic write_wait_allowed;
+  logic fresh_wait;
+  logic fresh_store;
+  logic wait_now;
+  logic store_now;
+  logic slot_now;
   logic write_drop;
 
-  assign write_drop = slot_released[write_slot];
-  assign write_free = !write_valid_stage | (!write_wait & (!write_store | write_drop | write_ready));
+  assign fresh_wait  = write_wait_allowed & (found_result == RESULT_WAIT);
+  assign fresh_store = found_stored & !write_bad;
+  assign wait_now    = write_fresh ? fresh_wait : write_wait;
+  assign store_now   = write_fresh ? fresh_store : write_store;
+  assign slot_now    = write_fresh ? found_slot : write_slot_stage;
+
+  assign write_drop = slot_released[slot_now];
+  assign write_free = !write_valid_stage | (!wait_now & (!store_now | write_drop | write_ready));
 
   // wait_checked marks a registered result taken from the write stage itself.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid_stage <= 1'b0;
+      write_fresh       <= 1'b0;
       write_wait        <= 1'b0;
       wait_checked      <= 1'b0;
-    end else if (head_advance) begin
-      write_valid_stage <= 1'b1;
-      write_wait        <= first & !head_last & (lookup_result == RESULT_WAIT);
-      wait_checked      <= 1'b0;
-    end else if (write_free) begin
-      write_valid_stage <= 1'b0;
-    end else if (wait_over) begin
-      write_wait <= 1'b0;
     end else begin
-      wait_checked <= write_wait;
+      write_fresh <= head_advance & first;
+      if (head_advance) begin
+        write_valid_stage <= 1'b1;
+        write_wait        <= 1'b0;
+        wait_checked      <= 1'b0;
+      end else if (write_free) begin
+        write_valid_stage <= 1'b0;
+      end else if (wait_over) begin
+        write_wait <= 1'b0;
+      end else begin
+        write_wait   <= wait_now;
+        wait_checked <= wait_now;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_advance) begin
-      write_store   <= stored & !bad;
-      write_slot    <= slot;
-      write_parity  <= place_row[0];
-      write_address <= {place_module, place_row[2:1], index[1:0]};
-      write_data    <= head_data;
-      write_claim   <= head_last & !bad;
+      write_store        <= stored & !bad;
+      write_slot_stage   <= slot;
+      write_bad          <= bad;
+      write_wait_allowed <= first & !head_last;
+      write_parity       <= place_row[0];
+      write_address      <= {place_module, place_row[2:1], index[1:0]};
+      write_data         <= head_data;
+      write_claim        <= head_last & !bad;
     end else if (wait_over) begin
-      write_store <= ((wait_result == RESULT_HELD) | (wait_result == RESULT_NEW)) & !(head_valid & user_changed);
-      write_slot  <= wait_slot;
+      write_store      <= found_stored & !(head_valid & user_changed);
+      write_slot_stage <= found_slot;
+    end else if (write_fresh) begin
+      write_store      <= fresh_store;
+      write_slot_stage <= found_slot;
     end
   end
 
-  assign write_valid = write_valid_stage & !write_wait & write_store & !write_drop;
-  assign waiting     = write_valid_stage & write_wait;
+  assign write_valid = write_valid_stage & !wait_now & store_now & !write_drop;
+  assign waiting     = write_valid_stage & wait_now;
 
   // --------------------------------------------------------------------------
   // Tracker interface
@@ -301,7 +346,10 @@ module ga_ingress
   assign lookup_row    = head_user[2:0];
 
   // Packet end at the last beat. The packet fields hold the header from the
-  // cycle after beat 0. A one-beat packet is bad and needs no fields.
+  // cycle after beat 0, and the kept result from the cycle after that. A
+  // packet shorter than four beats is bad and needs neither. Everything but
+  // the advance itself comes from registers, so the tracker can prepare its
+  // update and gate it with packet_end alone.
   assign packet_end    = head_advance & head_last;
   assign packet_good   = !bad;
   assign packet_result = kept_result;
@@ -310,8 +358,9 @@ module ga_ingress
   assign packet_module = header[9:6];
   assign packet_row    = header[2:0];
 
+  assign write_slot         = slot_now;
   assign row_written        = write_valid & write_ready & write_claim;
-  assign row_written_slot   = write_slot;
+  assign row_written_slot   = slot_now;
   assign row_written_module = write_address[7:4];
   assign row_written_row    = {write_address[3:2], write_parity};
 

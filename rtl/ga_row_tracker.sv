@@ -50,13 +50,6 @@ module ga_row_tracker
   output logic              third_waiting
 );
 
-  // Serial-number order of band tags
-  function automatic logic later(input logic [24:0] a, input logic [24:0] b);
-    logic [24:0] difference;
-    difference = a - b;
-    return !difference[24] & (difference != 25'd0);
-  endfunction
-
   // --------------------------------------------------------------------------
   // Slot state
   // --------------------------------------------------------------------------
@@ -100,7 +93,18 @@ module ga_row_tracker
   assign lookup_claimed[0] = mask[0][lookup_index] | (lookup_pending & !pending_slot);
   assign lookup_claimed[1] = mask[1][lookup_index] | (lookup_pending & pending_slot);
   assign lookup_hit_slot   = lookup_match[1];
-  assign lookup_stale      = newest_valid & !later(lookup_tag, newest);
+
+  // Order against newest. A tag is later when the difference is 1 .. 2^24-1.
+  logic [24:0] lookup_difference;
+
+  ga_adder #(.WIDTH(25), .CUT(1'b0)) u_lookup_order (
+    .a        (lookup_tag),
+    .b        (~newest),
+    .carry_in (1'b1),
+    .sum      (lookup_difference)
+  );
+
+  assign lookup_stale = newest_valid & (lookup_difference[24] | (lookup_tag == newest));
 
   // A released band takes no more rows. lookup_valid only qualifies the
   // result for the ingress.
@@ -149,10 +153,19 @@ module ga_row_tracker
 
   logic [24:0] pass_tag;
 
+  logic [24:0] packet_difference;
+
+  ga_adder #(.WIDTH(25), .CUT(1'b0)) u_packet_order (
+    .a        (packet_tag),
+    .b        (~newest),
+    .carry_in (1'b1),
+    .sum      (packet_difference)
+  );
+
   always_ff @(posedge clk) begin
     pass_tag      <= tag[pass_slot];
-    following_tag <= pass_tag + 25'd1;
-    packet_later  <= !newest_valid | later(packet_tag, newest);
+    following_tag <= {pass_tag[24:3], pass_tag[2:0] + 3'd1};
+    packet_later  <= !newest_valid | (!packet_difference[24] & (packet_tag != newest));
   end
 
   assign declared_now = seam_missing & (packet_tag == following_tag);
@@ -181,6 +194,9 @@ module ga_row_tracker
   // --------------------------------------------------------------------------
   logic        waiting_delayed;
   logic [23:0] wait_left;
+  logic        wait_at_one;
+  logic        wait_at_zero;
+  logic        wait_reload;
   logic        timeout_fire;
   logic [1:0]  incomplete;
   logic [1:0]  timeout_release;
@@ -190,8 +206,10 @@ module ga_row_tracker
   assign incomplete[1] = held[1] & !complete[1] & !released[1];
 
   // Down-counter, loaded with TIMEOUT whenever no packet waits and after
-  // every release. A new TIMEOUT value applies from the next load.
-  assign timeout_fire  = waiting_delayed & (wait_left == 24'd1);
+  // every release. A new TIMEOUT value applies from the next load. Its
+  // compares with one and zero are made a cycle ahead, on the next value.
+  assign timeout_fire = waiting_delayed & wait_at_one;
+  assign wait_reload  = !waiting_delayed | timeout_fire;
 
   // Oldest incomplete band first
   always_comb begin
@@ -206,16 +224,24 @@ module ga_row_tracker
 
   assign release_now = flush ? incomplete : timeout_release;
 
+  // A loaded zero never fires and never counts. A count from two or more
+  // reaches one and fires before it could reach zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_delayed <= 1'b0;
       wait_left       <= '0;
+      wait_at_one     <= 1'b0;
+      wait_at_zero    <= 1'b1;
     end else begin
       waiting_delayed <= waiting;
-      if (!waiting_delayed | timeout_fire)
-        wait_left <= timeout;
-      else if (wait_left > 24'd1)
-        wait_left <= wait_left - 24'd1;
+      if (wait_reload) begin
+        wait_left    <= timeout;
+        wait_at_one  <= (timeout == 24'd1);
+        wait_at_zero <= (timeout == 24'd0);
+      end else if (!wait_at_zero) begin
+        wait_left   <= wait_left - 24'd1;
+        wait_at_one <= (wait_left == 24'd2);
+      end
     end
   end
 
@@ -226,7 +252,8 @@ module ga_row_tracker
   // later than newest only when newest is the pass band itself. An allocation
   // in the same cycle is already later than that band. following_tag is
   // valid here because no seam group issues in the first cycles of a pass,
-  // nor in the drain cycles that select the finished slot.
+  // nor in the drain cycles that select the finished slot. Band 7 has no
+  // seam, so the band field of following_tag never carries into the frame.
   logic missing_moves_newest;
 
   assign missing_moves_newest = seam_missing & (newest == tag[pass_slot]);

@@ -274,20 +274,53 @@ module ga_sequencer
   assign load_bottom = load_weight[27:21];
 
   // Lane offsets s*k
+  logic [21:0] step_twice;
+  logic [21:0] step_four;
+  logic [21:0] step_eight;
+
+  assign step_twice = load_step << 1;
+  assign step_four  = load_step << 2;
+  assign step_eight = load_step << 3;
+
   assign load_offset[0] = 22'd0;
   assign load_offset[1] = load_step;
-  assign load_offset[2] = load_step << 1;
-  assign load_offset[3] = load_step + (load_step << 1);
-  assign load_offset[4] = load_step << 2;
-  assign load_offset[5] = load_step + (load_step << 2);
-  assign load_offset[6] = (load_step << 1) + (load_step << 2);
-  assign load_offset[7] = (load_step << 3) - load_step;
+  assign load_offset[2] = step_twice;
+  assign load_offset[4] = step_four;
+
+  ga_adder #(.WIDTH(22)) u_offset_three (
+    .a        (load_step),
+    .b        (step_twice),
+    .carry_in (1'b0),
+    .sum      (load_offset[3])
+  );
+
+  ga_adder #(.WIDTH(22)) u_offset_five (
+    .a        (load_step),
+    .b        (step_four),
+    .carry_in (1'b0),
+    .sum      (load_offset[5])
+  );
+
+  ga_adder #(.WIDTH(22)) u_offset_six (
+    .a        (step_twice),
+    .b        (step_four),
+    .carry_in (1'b0),
+    .sum      (load_offset[6])
+  );
+
+  // 8s - s as 8s + ~s + 1
+  ga_adder #(.WIDTH(22)) u_offset_seven (
+    .a        (step_eight),
+    .b        (~load_step),
+    .carry_in (1'b1),
+    .sum      (load_offset[7])
+  );
 
   always_ff @(posedge clk) begin
     stage_index        <= raw_index;
     stage_u0           <= raw_u0;
     stage_v0           <= raw_v0;
-    stage_step8        <= load_step << 3;
+    stage_step8        <= step_eight;
     stage_offset       <= load_offset;
     stage_negative     <= raw_step[17];
     stage_left         <= load_left;
@@ -336,13 +369,22 @@ module ga_sequencer
   end
 
   // u of lane 0 for the next group
+  logic [21:0] row_u_step;
+
+  ga_adder #(.WIDTH(22)) u_row_step (
+    .a        (row_u),
+    .b        (module_step8),
+    .carry_in (1'b0),
+    .sum      (row_u_step)
+  );
+
   always_ff @(posedge clk) begin
     if (load_module)
       row_u <= stage_u0;
     else if (issue & group_last)
       row_u <= module_u0;
     else if (issue)
-      row_u <= row_u + module_step8;
+      row_u <= row_u_step;
   end
 
   // --------------------------------------------------------------------------
@@ -383,9 +425,10 @@ module ga_sequencer
   // Valid from the fourth cycle of a pass, long before its first seam group
   logic [24:0] current_tag;
 
+  // Band 7 has no seam, so the band field never carries into the frame.
   always_ff @(posedge clk) begin
     current_tag        <= slot_tag[current_slot];
-    following_tag      <= current_tag + 25'd1;
+    following_tag      <= {current_tag[24:3], current_tag[2:0] + 3'd1};
     following_match[0] <= (slot_tag[0] == following_tag);
     following_match[1] <= (slot_tag[1] == following_tag);
   end
@@ -586,10 +629,23 @@ module ga_sequencer
   end
 
 
+  // Lane coordinates
+  logic [LANES-1:0][21:0] lane_u;
+
+  assign lane_u[0] = row_u;
+
+  for (genvar k = 1; k < LANES; k++) begin : g_lane_u
+    ga_adder #(.WIDTH(22)) u_lane_u (
+      .a        (row_u),
+      .b        (module_offset[k]),
+      .carry_in (1'b0),
+      .sum      (lane_u[k])
+    );
+  end
+
   // The bundle registers load every cycle and count only with g0_valid.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++)
-      g0_u[k] <= row_u + module_offset[k];
+    g0_u             <= lane_u;
     g0_fv            <= edge_bottom ? 8'd0 : module_v0;
     g0_weight        <= lane_weight;
     g0_top_odd       <= row[0];

@@ -6,6 +6,7 @@ BUILD  ?= $(ROOT)/build/frontend
 RTL    ?= $(ROOT)/rtl
 
 SOURCES := $(RTL)/ga_pkg.sv \
+           $(RTL)/ga_adder.sv \
            $(RTL)/ga_ingress.sv \
            $(RTL)/ga_row_tracker.sv \
            $(RTL)/ga_sequencer.sv \
@@ -27,5 +28,5 @@ clean:
 # Strict elaboration of each unit
 lint:
 	for unit in ga_ingress ga_row_tracker ga_sequencer; do \
-	  yosys -q -p "read_slang $(RTL)/ga_pkg.sv $(RTL)/$$unit.sv --top $$unit" || exit 1; \
+	  yosys -q -p "read_slang $(RTL)/ga_pkg.sv $(RTL)/ga_adder.sv $(RTL)/$$unit.sv --top $$unit" || exit 1; \
 	done
