@@ -323,6 +323,7 @@ class Slot:
         self.held     = False
         self.tag      = None
         self.rows     = {}
+        self.claimed  = set()
         self.released = False
         self.flushed  = False
         self.age      = 0
@@ -382,6 +383,7 @@ class Assembler:
         self.timeout       = TIMEOUT_RESET
         self.pending       = None
         self.waiting       = False
+        self.lose_next     = False
         if start_phase:
             self.phases.append([])
 
@@ -399,8 +401,11 @@ class Assembler:
 
     # lookup
     def lookup(self, tag):
+        # a released band takes no more rows, so its packets are late
         for index, slot in enumerate(self.slots):
             if slot.held and slot.tag == tag:
+                if slot.released:
+                    return ("late", None)
                 return ("held", index)
         if self.newest is not None and not tag_later(tag, self.newest):
             return ("late", None)
@@ -428,12 +433,14 @@ class Assembler:
             self.age += 1
             self.newest = packet.tag
         key = (packet.module, packet.band_row)
-        if key in slot.rows:
+        if key in slot.rows or key in slot.claimed:
             self.count(COUNTER_LATE, FLAG_LATE)
             return "duplicate"
-        if slot.released:
-            raise TimingDependent("packet of released band %x row %d module %d"
-                                  % (packet.tag, packet.row, packet.module))
+        if self.lose_next:
+            # claimed at the last beat, released before its last beat is in the bank
+            self.lose_next = False
+            slot.claimed.add(key)
+            return kind
         slot.rows[key] = packet.pixels
         return kind
 
@@ -680,6 +687,13 @@ class Assembler:
 # A schedule decides how far the band passes run between the events and when a
 # timeout fires. The outcome must not depend on it. A TIMEOUT of TIMEOUT_LONG or more
 # is longer than any stimulus, so it never fires.
+#
+# Where the port timing decides a race, the stimulus holds ("choice", id, branches),
+# a list of event lists, one for each outcome. The run takes the branch that its
+# choices name (branch 0 by default). Branches may hold these events too:
+#   ("freeze", on)          no band pass step between events while on
+#   ("advance",)            steps until the pass in progress declares its next band missing
+#   ("lose",)               the next accepted row is claimed, but its last beat meets a release
 
 class Outcome:
 
@@ -689,14 +703,26 @@ class Outcome:
         self.classes = []
 
 
-def run_schedule(events, policy, seed=0):
+def flatten(events, choices):
+    for event in events:
+        if event[0] == "choice":
+            branch = event[2][choices.get(event[1], 0)]
+            yield from flatten(branch, choices)
+        else:
+            yield event
+
+
+def run_schedule(events, policy, seed=0, choices=None):
     rng       = random.Random(seed)
     assembler = Assembler()
     parser    = PacketParser()
     outcome   = Outcome()
     stall     = None
+    frozen    = False
 
     def wander():
+        if frozen:
+            return
         if policy == "eager":
             assembler.settle()
         elif policy == "random":
@@ -776,7 +802,7 @@ def run_schedule(events, policy, seed=0):
             raise ModelError("stall actions given for a packet that does not wait")
         outcome.classes.append(assembler.accept(packet, result))
 
-    for event in events:
+    for event in flatten(events, choices or {}):
         kind = event[0]
         if kind == "beat":
             packet = parser.feed(event[1])
@@ -788,9 +814,19 @@ def run_schedule(events, policy, seed=0):
                 perform(action)
         elif kind == "stall":
             stall = event[1]
+        elif kind == "freeze":
+            frozen = event[1]
+        elif kind == "advance":
+            while assembler.current is None or not assembler.current.missing:
+                if not assembler.step():
+                    raise Deadlock("no pass declares its next band missing")
+        elif kind == "lose":
+            assembler.lose_next = True
         else:
             raise ModelError("unknown event %r" % (kind,))
 
+    if frozen:
+        raise ModelError("stimulus ends frozen")
     assembler.settle()
     if parser.beats:
         raise ModelError("stimulus ends inside a packet")
@@ -799,11 +835,11 @@ def run_schedule(events, policy, seed=0):
     return outcome
 
 
-def explore(events, random_runs=6, seed=1):
-    reference = run_schedule(events, "eager")
-    others = [run_schedule(events, "lazy")]
+def explore(events, random_runs=6, seed=1, choices=None):
+    reference = run_schedule(events, "eager", choices=choices)
+    others = [run_schedule(events, "lazy", choices=choices)]
     for index in range(random_runs):
-        others.append(run_schedule(events, "random", seed + index))
+        others.append(run_schedule(events, "random", seed + index, choices))
     for other in others:
         if len(other.phases) != len(reference.phases):
             raise TimingDependent("phase count differs")

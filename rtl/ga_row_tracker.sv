@@ -181,13 +181,19 @@ module ga_row_tracker
   // --------------------------------------------------------------------------
   // Row written
   // --------------------------------------------------------------------------
-  logic pending_hit;
-  logic mask_set;
+  logic       pending_hit;
+  logic       mask_set;
+  logic [1:0] release_now;
 
   assign pending_hit = row_written & pending_valid
                      & (row_written_slot == pending_slot)
                      & ({row_written_module, row_written_row} == pending_index);
-  assign mask_set    = pending_hit & held[pending_slot];
+  // A released band's mask no longer changes, so a row whose last beat lands
+  // at or after the release edge stays missing (rule P6). The sequencer sees
+  // a mask bit a cycle later than the release, so a bit set at that edge
+  // would turn a seam row from zero to data between two of its groups.
+  assign mask_set    = pending_hit & held[pending_slot] & !released[pending_slot]
+                     & !flush & !release_now[pending_slot];
 
   // --------------------------------------------------------------------------
   // Timeout and flush
@@ -200,7 +206,6 @@ module ga_row_tracker
   logic        timeout_fire;
   logic [1:0]  incomplete;
   logic [1:0]  timeout_release;
-  logic [1:0]  release_now;
 
   assign incomplete[0] = held[0] & !complete[0] & !released[0];
   assign incomplete[1] = held[1] & !complete[1] & !released[1];

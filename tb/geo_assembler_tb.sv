@@ -11,10 +11,13 @@ module geo_assembler_tb;
   // ---------------------------------------------------------------------------
 
   localparam int  IMAGE_WORDS     = 8192;
-  localparam int  SOURCE_WORDS    = 8192;
-  localparam int  CONTROL_WORDS   = 2048;
-  localparam int  EXPECTED_BEATS  = 16384;
+  localparam int  SOURCE_WORDS    = 32768;
+  localparam int  CONTROL_WORDS   = 4096;
+  localparam int  EXPECTED_BEATS  = 131072;
   localparam int  EXPECTED_ROWS   = EXPECTED_BEATS / 32;
+  localparam int  CHOICE_WORDS    = 8192;
+  localparam int  MAX_CHOICES     = 64;
+  localparam int  MAX_SEGMENTS    = 64;
   localparam int  MAX_PHASES      = 8;
 
   localparam real CLK_LO_PERIOD   = 1.600;
@@ -34,12 +37,14 @@ module geo_assembler_tb;
   localparam logic [3:0] SRC_GAP    = 4'd3;
   localparam logic [3:0] SRC_SYNC   = 4'd4;
   localparam logic [3:0] SRC_END    = 4'd5;
+  localparam logic [3:0] SRC_REPEAT = 4'd6;
 
   // control commands
   localparam logic [7:0] OP_APB         = 8'h01;
   localparam logic [7:0] OP_POLL        = 8'h02;
   localparam logic [7:0] OP_RETRY       = 8'h03;
   localparam logic [7:0] OP_ABORT       = 8'h04;
+  localparam logic [7:0] OP_CHOICE_READ = 8'h05;
   localparam logic [7:0] OP_WAIT_PCLK   = 8'h10;
   localparam logic [7:0] OP_WAIT_TICKS  = 8'h11;
   localparam logic [7:0] OP_WAIT_EGRESS = 8'h12;
@@ -56,11 +61,17 @@ module geo_assembler_tb;
   localparam logic [7:0] OP_GAPS        = 8'h25;
   localparam logic [7:0] OP_MEASURE     = 8'h26;
   localparam logic [7:0] OP_CHECK_IRQ   = 8'h27;
+  localparam logic [7:0] OP_SPREAD      = 8'h28;
   localparam logic [7:0] OP_END         = 8'h30;
 
   localparam logic [1:0] ERROR_NONE = 2'd0;
   localparam logic [1:0] ERROR_YES  = 2'd1;
   localparam logic [1:0] ERROR_FREE = 2'd2;
+
+  // race lines
+  localparam logic [3:0] CHOICE_DECLARE = 4'd1;
+  localparam logic [3:0] CHOICE_BEAT    = 4'd2;
+  localparam logic [3:0] CHOICE_SEGMENT = 4'd3;
 
   // ---------------------------------------------------------------------------
   // Design ports
@@ -145,6 +156,20 @@ module geo_assembler_tb;
   logic [255:0] image_memory    [IMAGE_WORDS];
   logic [127:0] expected_memory [EXPECTED_BEATS];
   logic [31:0]  row_memory      [EXPECTED_ROWS];
+  logic [199:0] choice_memory   [CHOICE_WORDS];
+
+  // race outcomes
+  int           choice_count;
+  int           choice_kind     [MAX_CHOICES];
+  logic [7:0]   choice_allowed  [MAX_CHOICES];
+  int           beat_choice     [EXPECTED_BEATS];
+  logic [7:0]   beat_mask       [EXPECTED_BEATS];
+  logic [127:0] beat_other      [EXPECTED_BEATS];
+  int           segment_count;
+  int           segment_first   [MAX_SEGMENTS];
+  int           segment_beats   [MAX_SEGMENTS];
+  int           segment_choice  [MAX_SEGMENTS];
+  logic [7:0]   segment_present [MAX_SEGMENTS];
 
   string test_name;
   string source_case;
@@ -185,6 +210,7 @@ module geo_assembler_tb;
   int          source_stall_ticks;
   int          source_longest_stall;
   int          source_reset_offers;
+  int          source_repeat;
   logic        ready_seen;
 
   // sink
@@ -204,6 +230,7 @@ module geo_assembler_tb;
 
   // rate switch
   bit          switch_armed;
+  bit          switch_cancelled;
   bit          switch_target;
   int          switch_ticks;
   bit          switch_in_quiet;
@@ -275,6 +302,10 @@ module geo_assembler_tb;
       expected_memory[index] = '0;
     for (int index = 0; index < EXPECTED_ROWS; index++)
       row_memory[index] = '1;
+    for (int index = 0; index < CHOICE_WORDS; index++)
+      choice_memory[index] = '0;
+    for (int index = 0; index < EXPECTED_BEATS; index++)
+      beat_choice[index] = -1;
 
     directory = "tests/cases/";
     $readmemh({directory, test_name, "/control.hex"}, control_memory);
@@ -282,6 +313,8 @@ module geo_assembler_tb;
     $readmemh({directory, image_case, "/image.hex"}, image_memory);
     $readmemh({directory, expected_case, "/expected.hex"}, expected_memory);
     $readmemh({directory, expected_case, "/rows.hex"}, row_memory);
+    $readmemh({directory, expected_case, "/choices.hex"}, choice_memory);
+    load_choices();
 
     // totals and phase starts from the control stream
     total_beats = -1;
@@ -308,6 +341,108 @@ module geo_assembler_tb;
     if (image_memory[0] == '0 && image_memory[1] == '0)
       fail({"image not loaded for ", image_case});
     files_loaded = 1;
+  endtask
+
+  task automatic load_choices();
+    logic [199:0] line;
+    int           ident;
+    int           index;
+
+    choice_count  = 0;
+    segment_count = 0;
+    for (int number = 0; number < CHOICE_WORDS; number++) begin
+      line  = choice_memory[number];
+      ident = int'(line[195:188]);
+      index = int'(line[179:156]);
+      case (line[199:196])
+        4'd0: begin
+        end
+        CHOICE_DECLARE: begin
+          if (ident != choice_count || ident >= MAX_CHOICES || line[155:132] > 8)
+            fail($sformatf("race %0d declared out of order", ident));
+          choice_kind[ident]    = index;
+          choice_allowed[ident] = 8'((1 << int'(line[155:132])) - 1);
+          choice_count++;
+        end
+        CHOICE_BEAT: begin
+          if (ident >= choice_count || index >= EXPECTED_BEATS)
+            fail($sformatf("outcome beat %0d of race %0d out of range", index, ident));
+          beat_choice[index] = ident;
+          beat_mask[index]   = line[187:180];
+          beat_other[index]  = line[127:0];
+        end
+        CHOICE_SEGMENT: begin
+          if (ident >= choice_count || segment_count >= MAX_SEGMENTS)
+            fail($sformatf("rows of race %0d out of range", ident));
+          segment_first[segment_count]   = index;
+          segment_beats[segment_count]   = int'(line[155:132]);
+          segment_choice[segment_count]  = ident;
+          segment_present[segment_count] = line[187:180];
+          segment_count++;
+        end
+        default: begin
+          fail($sformatf("unknown race line %h", line));
+        end
+      endcase
+    end
+  endtask
+
+  function automatic string race_name(input int kind);
+    case (kind)
+      1:       return "flush across the last beats of a seam row";
+      2:       return "first packet of the next band against the first seam";
+      default: return "race";
+    endcase
+  endfunction
+
+  // An observation keeps the outcomes that agree with it. An outcome set that
+  // becomes empty means that the block mixed two outcomes.
+  task automatic narrow_choice(input int ident, input logic [7:0] agreeing, input string what);
+    logic [7:0] left;
+    left = choice_allowed[ident] & agreeing;
+    if (left == 8'h00)
+      fail($sformatf("%s fits no single outcome of race %0d (%s), outcomes left %b, this fits %b",
+                     what, ident, race_name(choice_kind[ident]), choice_allowed[ident], agreeing));
+    choice_allowed[ident] = left;
+  endtask
+
+  // rows of an outcome that did not happen are skipped once the outcome is known
+  task automatic skip_absent_rows();
+    bit moved;
+    int ident;
+    do begin
+      moved = 0;
+      for (int number = 0; number < segment_count; number++) begin
+        ident = segment_choice[number];
+        if (sink_index == segment_first[number]) begin
+          if ((choice_allowed[ident] & segment_present[number]) == 8'h00) begin
+            sink_index = segment_first[number] + segment_beats[number];
+            moved = 1;
+          end else if ((choice_allowed[ident] & ~segment_present[number]) != 8'h00) begin
+            fail($sformatf("race %0d is undecided where its lab rows begin (beat %0d)", ident,
+                           sink_index));
+          end
+        end
+      end
+    end while (moved);
+  endtask
+
+  task automatic check_beat_data(input int index, input logic [127:0] data, output bit agrees);
+    int         ident;
+    logic [7:0] agreeing;
+    ident = beat_choice[index];
+    if (ident < 0) begin
+      agrees = data === expected_memory[index];
+    end else begin
+      agreeing = 8'h00;
+      if (data === expected_memory[index])
+        agreeing |= ~beat_mask[index];
+      if (data === beat_other[index])
+        agreeing |= beat_mask[index];
+      agrees = agreeing != 8'h00;
+      if (agrees)
+        narrow_choice(ident, agreeing, $sformatf("egress beat %0d", index));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -381,6 +516,7 @@ module geo_assembler_tb;
     real         latency;
     real         quiet_time;
     bit          reset_at_edge;
+    bit          data_matches;
 
     tick_count++;
 
@@ -437,8 +573,8 @@ module geo_assembler_tb;
       expected_row  = sink_index / 32;
       expected_user = row_memory[expected_row];
       expected_last = (sink_index % 32) == 31;
-      if (out_data_seen !== expected_memory[sink_index] || out_user_seen !== expected_user
-          || out_last_seen !== expected_last)
+      check_beat_data(sink_index, out_data_seen, data_matches);
+      if (!data_matches || out_user_seen !== expected_user || out_last_seen !== expected_last)
         fail($sformatf("egress beat %0d (lab row %0d beat %0d): expected data %h tuser %h tlast %0d, got data %h tuser %h tlast %0d",
                        sink_index, expected_user[7:0], sink_index % 32, expected_memory[sink_index],
                        expected_user, expected_last, out_data_seen, out_user_seen, out_last_seen));
@@ -449,6 +585,7 @@ module geo_assembler_tb;
       if (switch_armed)
         switch_last_beat_time = $realtime;
       sink_index++;
+      skip_absent_rows();
     end
 
     // egress holds a beat that was not taken
@@ -492,6 +629,15 @@ module geo_assembler_tb;
               s_axis_tuser = command[71:40];
               s_axis_tlast = command[72];
               source_offer = 1;
+              if (source_repeat > 1) begin
+                source_repeat--;
+              end else begin
+                source_repeat = 0;
+                source_pc++;
+              end
+            end
+            SRC_REPEAT: begin
+              source_repeat = int'(command[31:0]);
               source_pc++;
             end
             SRC_GAP: begin
@@ -527,6 +673,8 @@ module geo_assembler_tb;
     ready_seen = s_axis_tready;
 
     // rate switch rules
+    if (switch_cancelled && rate_ack != rate_sel)
+      fail("rate_ack changed after the rate switch was cancelled");
     if (switch_armed) begin
       switch_ticks++;
       if (!switch_in_quiet && switch_ticks >= 4 && source_next_first) begin
@@ -658,6 +806,8 @@ module geo_assembler_tb;
     real          limit;
     bit           done;
     string        access_kind;
+    logic [7:0]   agreeing;
+    logic [7:0]   seen;
 
     pc = 0;
     done = 0;
@@ -722,6 +872,32 @@ module geo_assembler_tb;
             fail($sformatf("APB read %h after a free outcome (refused %0d): expected %h, got %h",
                            address, free_refused[extra[1:0]], expect_value & mask, read_data));
         end
+        OP_CHOICE_READ: begin
+          apb_access(1'b0, address, 32'h0, 0, read_data, error, waits);
+          if (error)
+            fail($sformatf("APB read %h: unexpected PSLVERR", address));
+          agreeing = 8'h00;
+          if ((read_data & mask) === (expect_value & mask))
+            agreeing |= ~data[7:0];
+          if ((read_data & mask) === (alternative & mask))
+            agreeing |= data[7:0];
+          if (agreeing == 8'h00)
+            fail($sformatf("APB read %h: expected %h or %h by the outcome of race %0d, got %h", address,
+                           expect_value & mask, alternative & mask, data[15:8], read_data));
+          narrow_choice(int'(data[15:8]), agreeing, $sformatf("APB read %h", address));
+        end
+        OP_SPREAD: begin
+          seen = 8'h00;
+          for (int ident = int'(data); ident <= int'(expect_value); ident++) begin
+            $display("BENCH race %0d (%s): outcomes left %b", ident, race_name(choice_kind[ident]),
+                     choice_allowed[ident]);
+            if ($countones(choice_allowed[ident]) == 1)
+              seen |= choice_allowed[ident];
+          end
+          // a sweep that never straddles its race no longer tests it
+          if ($countones(seen) < 2)
+            fail($sformatf("races %0d to %0d all took outcome %b", data, expect_value, seen));
+        end
         OP_ABORT: begin
           apb_access(1'b0, address, 32'h0, int'(data), read_data, error, waits);
           presetn = 1'b0;
@@ -771,7 +947,13 @@ module geo_assembler_tb;
         end
         OP_RATE: begin
           apb_align();
-          if (rate_sel != data[0]) begin
+          switch_cancelled = 0;
+          if (switch_armed && rate_ack == data[0]) begin
+            rate_sel         = data[0];
+            switch_armed     = 0;
+            switch_cancelled = 1;
+            $display("BENCH rate switch to rate %0d cancelled", switch_target);
+          end else if (rate_sel != data[0]) begin
             switch_old_period = rate_ack ? CLK_LO_PERIOD : clk_hi_period;
             rate_sel              = data[0];
             switch_target         = data[0];
@@ -833,6 +1015,11 @@ module geo_assembler_tb;
             $display("FIGURE lab_pixels_per_lane_cycle %0.4f",
                      real'(measure_last - measure_first + 1)
                      / real'(measure_last_tick - measure_first_tick + 1));
+
+            // one group of 8 lab pixels per cycle is the specification's figure
+            if (measure_last_tick - measure_first_tick != longint'(measure_last - measure_first))
+              fail($sformatf("%0d egress beats took %0d core_clk cycles in steady state",
+                             measure_last - measure_first + 1, measure_last_tick - measure_first_tick + 1));
           end
           done = 1;
         end
@@ -890,6 +1077,7 @@ module geo_assembler_tb;
     source_stall_ticks  = 0;
     source_longest_stall = 0;
     source_reset_offers = 0;
+    source_repeat       = 0;
     ready_seen          = 1'b0;
     sink_index          = 0;
     ready_mode          = 0;
@@ -904,6 +1092,7 @@ module geo_assembler_tb;
     measure_first_tick  = -1;
     measure_last_tick   = -1;
     switch_armed        = 0;
+    switch_cancelled    = 0;
     switch_target       = 0;
     switch_ticks        = 0;
     switch_in_quiet     = 0;

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import contextlib
+import difflib
 import os
 import random
 import sys
@@ -28,11 +29,13 @@ SRC_BEAT   = 2
 SRC_GAP    = 3
 SRC_SYNC   = 4
 SRC_END    = 5
+SRC_REPEAT = 6
 
 OP_APB         = 0x01
 OP_POLL        = 0x02
 OP_RETRY       = 0x03
 OP_ABORT       = 0x04
+OP_CHOICE_READ = 0x05
 OP_WAIT_PCLK   = 0x10
 OP_WAIT_TICKS  = 0x11
 OP_WAIT_EGRESS = 0x12
@@ -49,7 +52,16 @@ OP_READY       = 0x24
 OP_GAPS        = 0x25
 OP_MEASURE     = 0x26
 OP_CHECK_IRQ   = 0x27
+OP_SPREAD      = 0x28
 OP_END         = 0x30
+
+CHOICE_DIGITS  = 50
+CHOICE_DECLARE = 1
+CHOICE_BEAT    = 2
+CHOICE_SEGMENT = 3
+
+RACE_FLUSH_ROW  = 1
+RACE_FIRST_SEAM = 2
 
 ERROR_NONE = 0
 ERROR_YES  = 1
@@ -94,6 +106,16 @@ def encode_control(op):
     word |= (op.get("mask", 0) & MASK32) << 40
     word |= (op.get("alternative", 0) & MASK32) << 8
     word |= op.get("extra", 0) & 0xFF
+    return word
+
+
+def encode_choice(kind, ident, mask, index, count, data=0):
+    word = kind << 196
+    word |= (ident & 0xFF) << 188
+    word |= (mask & 0xFF) << 180
+    word |= (index & 0xFFFFFF) << 156
+    word |= (count & 0xFFFFFF) << 132
+    word |= data
     return word
 
 
@@ -229,6 +251,25 @@ def edge_table():
     return table
 
 
+def random_table(seed):
+    # every odd module steps backwards
+    rng = random.Random(seed)
+    table = []
+    for module in range(gm.MODULES):
+        if module & 1:
+            step = -rng.randint(1, gm.STEP_UNIT)
+        else:
+            step = rng.choice((rng.randint(-gm.STEP_UNIT, gm.STEP_UNIT), rng.randint(-300, 300),
+                               rng.choice((-gm.STEP_UNIT, gm.STEP_UNIT))))
+        low = max(0, -63 * step)
+        high = min(gm.U_LIMIT, gm.U_LIMIT - 63 * step)
+        words = gm.record_words(rng.randint(low, high), rng.randint(0, 255), step,
+                                *[rng.randint(0, 127) for _ in range(4)])
+        assert gm.record_in_range(words)
+        table.append(words)
+    return table
+
+
 def table_addresses(module):
     return [gm.ADDRESS_GEO_TABLE + 4 * (4 * module + word) for word in range(4)]
 
@@ -253,6 +294,8 @@ class Case:
         self.key_count          = 0
         self.after_apb_reset    = False
         self.outcome            = None
+        self.choices            = []
+        self.choice_lines       = []
 
     # source
     def packet(self, frame, module, row, image=0, source_module=None, source_row=None):
@@ -269,8 +312,22 @@ class Case:
         self.source.append(encode_source(SRC_BEAT, user=user, last=last, index=word))
         self.events.append(("beat", gm.Beat(user, last, self.images.pixels(word))))
 
+    def repeat_beat(self, count, user, last, word):
+        self.source.append(encode_source(SRC_REPEAT, value=count))
+        self.source.append(encode_source(SRC_BEAT, user=user, last=last, index=word))
+        beat = gm.Beat(user, last, self.images.pixels(word))
+        self.events.extend([("beat", beat)] * count)
+
     def word_of(self, image, module, row, beat):
         return 4 * self.images.row_index(image, module, row) + beat
+
+    def packet_events(self, frame, module, row, image=0, source_module=None, source_row=None):
+        # the source command goes out now, the model beats go into a race branch
+        mark = len(self.events)
+        self.packet(frame, module, row, image, source_module, source_row)
+        beats = self.events[mark:]
+        del self.events[mark:]
+        return beats
 
     def gap(self, ticks):
         self.source.append(encode_source(SRC_GAP, value=ticks))
@@ -403,6 +460,32 @@ class Case:
         self.source.append(encode_source(SRC_END))
         self.op(OP_END)
 
+    # races between the source and the control
+    def hold_source(self):
+        self.sync_id += 1
+        ident = self.sync_id
+        self.source.append(encode_source(SRC_SYNC, value=ident))
+        self.op(OP_WAIT_SYNC, data=ident)
+        return ident
+
+    def release_source(self, ident):
+        self.op(OP_RELEASE, data=ident)
+
+    def race_write(self, address, data):
+        key = self.key()
+        self.op(OP_APB, address=address, write=True, data=data, mask=MASK32, key=key, free=False,
+                extra=0, first_after_reset=False)
+        return ("sync", None, [("apb", key, address, True, data, False, MASK32)])
+
+    def choice(self, kind, branches):
+        ident = len(self.choices)
+        self.choices.append((kind, len(branches)))
+        self.events.append(("choice", ident, branches))
+        return ident
+
+    def spread(self, first, last):
+        self.op(OP_SPREAD, data=first, expect=last)
+
     # standard blocks
     def start(self, table, rate=0, timeout=None, irq_enable=0, measure=None, ready=None, gaps=None):
         if rate:
@@ -476,6 +559,127 @@ class Case:
         for phase in outcome.phases:
             rows.extend(gm.phase_rows(phase))
         self.rows = rows
+        if self.choices:
+            self.resolve_choices(outcome, starts)
+            self.check_composition(outcome)
+
+    # race outcomes against outcome 0
+    def resolve_choices(self, reference, starts):
+        reference_rows = flat_rows(reference)
+        keys = [key for key, _ in reference_rows]
+        settles = {entry["key"]: entry for entry in self.control if entry["opcode"] == OP_SETTLE}
+        reads = {entry["key"]: entry for entry in self.control if entry["opcode"] == OP_APB}
+        self.beat_changes = {}
+        self.row_changes = {}
+        self.read_changes = {}
+        for ident, (kind, values) in enumerate(self.choices):
+            self.choice_lines.append(encode_choice(CHOICE_DECLARE, ident, 0, kind, values))
+            absent = {}
+            beats = {}
+            results = {}
+            for value in range(1, values):
+                other = gm.explore(self.events, random_runs=1, choices={ident: value})
+                other_rows = flat_rows(other)
+                matcher = difflib.SequenceMatcher(None, keys, [key for key, _ in other_rows], autojunk=False)
+                for tag, first, last, other_first, _ in matcher.get_opcodes():
+                    if tag == "equal":
+                        for offset in range(last - first):
+                            mine = gm.egress_words(reference_rows[first + offset][1])
+                            theirs = gm.egress_words(other_rows[other_first + offset][1])
+                            for number, word in enumerate(theirs):
+                                if word != mine[number]:
+                                    beat = gm.BEATS_OUT * (first + offset) + number
+                                    beats.setdefault(beat, {})[value] = word
+                    elif tag == "delete":
+                        for row in range(first, last):
+                            absent.setdefault(row, set()).add(value)
+                    else:
+                        raise gm.ModelError("race %d outcome %d adds rows" % (ident, value))
+                for key, result in reference.results.items():
+                    theirs = other.results[key]
+                    if key in settles:
+                        entry = settles[key]
+                        first_row = starts[entry["phase"]] // gm.BEATS_OUT
+                        point = (starts[entry["phase"]] + result) // gm.BEATS_OUT
+                        gone = sum(1 for row, lost in absent.items()
+                                   if first_row <= row < point and value in lost)
+                        assert theirs == result - gm.BEATS_OUT * gone, (self.name, ident, key)
+                    elif theirs != result:
+                        assert key in reads and theirs[0] == result[0], (self.name, ident, key)
+                        results.setdefault(key, {})[value] = theirs[1]
+
+            # every outcome must show at the egress
+            for value in range(1, values):
+                seen = any(value in changes for changes in beats.values()) or \
+                    any(value in lost for lost in absent.values())
+                assert seen, "outcome %d of race %d of %s is not seen at the egress" % (value, ident, self.name)
+
+            # outcome data of single beats
+            for beat, changes in sorted(beats.items()):
+                assert beat not in self.beat_changes, (self.name, beat)
+                assert len(set(changes.values())) == 1, (self.name, ident, beat)
+                mask = sum(1 << value for value in changes)
+                word = list(changes.values())[0]
+                self.beat_changes[beat] = (ident, mask, word)
+                self.choice_lines.append(encode_choice(CHOICE_BEAT, ident, mask, beat, 0, word))
+
+            # lab rows present in some outcomes only
+            every = (1 << values) - 1
+            segments = []
+            for row in sorted(absent):
+                present = every & ~sum(1 << value for value in absent[row])
+                assert row not in self.row_changes, (self.name, row)
+                self.row_changes[row] = (ident, present)
+                if segments and segments[-1][0] + segments[-1][1] == row and segments[-1][2] == present:
+                    segments[-1][1] += 1
+                else:
+                    segments.append([row, 1, present])
+            for row, count, present in segments:
+                decided = any(owner == ident and beat < gm.BEATS_OUT * row and mask in (present, every & ~present)
+                              for beat, (owner, mask, _) in self.beat_changes.items())
+                assert decided, "race %d of %s decides its rows too late" % (ident, self.name)
+                self.choice_lines.append(encode_choice(CHOICE_SEGMENT, ident, present, gm.BEATS_OUT * row,
+                                                       gm.BEATS_OUT * count))
+
+            # register reads that follow the outcome
+            for key, changes in sorted(results.items()):
+                assert key not in self.read_changes, (self.name, key)
+                assert len(set(changes.values())) == 1, (self.name, ident, key)
+                entry = reads[key]
+                assert not entry["write"] and entry["error"] == ERROR_NONE, (self.name, key)
+                mask = sum(1 << value for value in changes)
+                self.read_changes[key] = (ident, mask, list(changes.values())[0])
+                entry["opcode"] = OP_CHOICE_READ
+                entry["data"] = mask | (ident << 8)
+                entry["alternative"] = list(changes.values())[0] & entry["mask"]
+
+    def check_composition(self, reference):
+        # races must not reach into each other, so any mix of outcomes is a sum of single ones
+        rng = random.Random(len(self.choices))
+        reference_rows = flat_rows(reference)
+        for _ in range(2):
+            chosen = {ident: rng.randrange(values) for ident, (_, values) in enumerate(self.choices)}
+            other = gm.explore(self.events, random_runs=1, choices=chosen)
+            predicted = []
+            for row, (_, pixels) in enumerate(reference_rows):
+                if row in self.row_changes:
+                    ident, present = self.row_changes[row]
+                    if not present >> chosen[ident] & 1:
+                        continue
+                for number, word in enumerate(gm.egress_words(pixels)):
+                    beat = gm.BEATS_OUT * row + number
+                    if beat in self.beat_changes:
+                        ident, mask, changed = self.beat_changes[beat]
+                        if mask >> chosen[ident] & 1:
+                            word = changed
+                    predicted.append(word)
+            actual = []
+            for _, pixels in flat_rows(other):
+                actual.extend(gm.egress_words(pixels))
+            assert predicted == actual, "races of %s interact" % self.name
+            for key, (ident, mask, changed) in self.read_changes.items():
+                expected = changed if mask >> chosen[ident] & 1 else reference.results[key][1]
+                assert other.results[key][1] == expected, (self.name, key)
 
     def expected_words(self):
         data = []
@@ -496,6 +700,15 @@ class Case:
             data, users = self.expected_words()
             write_hex(os.path.join(directory, "expected.hex"), data, 32)
             write_hex(os.path.join(directory, "rows.hex"), users, 8)
+            write_hex(os.path.join(directory, "choices.hex"), self.choice_lines, CHOICE_DIGITS)
+
+
+def flat_rows(outcome):
+    rows = []
+    for number, phase in enumerate(outcome.phases):
+        for user, pixels in gm.phase_rows(phase):
+            rows.append(((number, user), pixels))
+    return rows
 
 
 def row_major(frame_order_seed):
@@ -514,6 +727,118 @@ def row_major(frame_order_seed):
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
+
+# counter bursts
+BAD_BURST  = 331
+LATE_BURST = 300
+
+# race sweeps, in core_clk cycles from the source's release
+SEAM_ROW_GAPS    = list(range(20, 36))
+SEAM_ROW_MODULES = [1, 6, 11, 13, 3, 9, 14, 4]
+FIRST_SEAM_GAPS  = list(range(132, 168, 2))
+
+
+def next_tag(tag, step):
+    # a band other than 7, so that every band of a trial has a seam
+    tag = (tag + step) % gm.TAG_MODULUS
+    if gm.tag_band(tag) == gm.BANDS - 1:
+        tag = (tag + 1) % gm.TAG_MODULUS
+    return tag
+
+
+def band_rows(tag):
+    first = gm.BAND_ROWS * gm.tag_band(tag)
+    return range(first, first + gm.BAND_ROWS)
+
+
+def race_reads(case, addresses):
+    # outcome of the last race, then counters and flags from zero
+    for address in addresses:
+        case.read(address)
+    case.write(gm.ADDRESS_CTRL, 2)
+    case.write(gm.ADDRESS_IRQ_STATUS, gm.FLAG_ALL)
+
+
+def duplicate_at_seam(case, frame, image, order, band, module, copy_row):
+    # pass of the band waits at the seam group of the module
+    seam_row = gm.BAND_ROWS * (band + 1)
+    for other in order(seam_row):
+        if other != module:
+            case.packet(frame, other, seam_row, image)
+    with case.sync():
+        case.settle()
+        for address in (gm.ADDRESS_CNT_BAD, gm.ADDRESS_CNT_LATE, gm.ADDRESS_IRQ_STATUS):
+            case.read(address)
+
+    # the row, and straight behind it a copy with other pixels
+    case.packet(frame, module, seam_row, image)
+    case.packet(frame, module, seam_row, image, source_row=copy_row)
+    with case.sync():
+        case.settle()
+        for address in (gm.ADDRESS_CNT_BAD, gm.ADDRESS_CNT_LATE):
+            case.read(address)
+
+
+def flush_across_seam_row(case, tag, image, order, module, gap):
+    # pass of the band waits at the seam group of the module, the next band holds the other row 0
+    frame = gm.tag_frame(tag)
+    case.rows(frame, image, band_rows(tag), order)
+    seam_row = band_rows(tag)[-1] + 1
+    for other in order(seam_row):
+        if other != module:
+            case.packet(frame, other, seam_row, image)
+    with case.sync():
+        case.settle()
+        race_reads(case, (gm.ADDRESS_CNT_LATE, gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM,
+                          gm.ADDRESS_IRQ_STATUS))
+
+    # FLUSH against the row's last beats, one core cycle later per trial
+    ident = case.hold_source()
+    case.wait_pclk(1)
+    case.release_source(ident)
+    flush = case.race_write(gm.ADDRESS_CTRL, 1)
+    case.gap(gap)
+    beats = case.packet_events(frame, module, seam_row, image)
+    return case.choice(RACE_FLUSH_ROW, [
+        beats + [flush],
+        [("lose",)] + beats + [flush],
+        [flush] + beats,
+    ])
+
+
+def flush_before_first_seam(case, tag, image, order, gap):
+    # the band lacks its last packet, the other slot is empty and no pass runs
+    frame = gm.tag_frame(tag)
+    last_row = band_rows(tag)[-1]
+    last_module = order(last_row)[-1]
+    with case.sync():
+        case.settle()
+        race_reads(case, (gm.ADDRESS_CNT_LATE, gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM,
+                          gm.ADDRESS_IRQ_STATUS))
+    case.packet(frame, last_module, last_row, image)
+
+    # FLUSH of the complete band, then the next band's first packet against the first seam
+    ident = case.hold_source()
+    flush = case.race_write(gm.ADDRESS_CTRL, 1)
+    case.release_source(ident)
+    case.gap(gap)
+    following = (tag + 1) % gm.TAG_MODULUS
+    next_frame = gm.tag_frame(following)
+    first_row = band_rows(following)[0]
+    first_module = order(first_row)[0]
+    beats = case.packet_events(next_frame, first_module, first_row, image)
+    ident = case.choice(RACE_FIRST_SEAM, [
+        [flush, ("freeze", True)] + beats + [("freeze", False)],
+        [flush, ("advance",)] + beats,
+    ])
+    case.rows(next_frame, image, band_rows(following), order, skip={(first_module, first_row)})
+    return ident
+
+
+def band_but_last(case, tag, image, order):
+    last_row = band_rows(tag)[-1]
+    case.rows(gm.tag_frame(tag), image, band_rows(tag), order, skip={(order(last_row)[-1], last_row)})
+
 
 FRAME_A     = 0x3FFFFF
 FRAME_B     = 0x000000
@@ -551,10 +876,29 @@ def case_rate_switch(images, table):
     case.rate(0)
     case.op(OP_WAIT_BEATS, data=6403)
     case.rate(1)
+
+    # a switch undone while a third-band packet holds the ingress
+    case.op(OP_WAIT_BEATS, data=7000)
+    case.op(OP_READY, data=1, expect=0)
+    case.op(OP_WAIT_STALL, data=40)
+    case.op(OP_RATE, data=0)
+    case.wait_ticks(60)
+    case.op(OP_RATE, data=1)
+    case.op(OP_READY, data=0)
     case.op(OP_WAIT_EGRESS, data=14100)
     case.rate(0)
     case.op(OP_WAIT_EGRESS, data=15000)
     case.rate(1)
+    case.read(gm.ADDRESS_STATUS, mask=1)
+
+    # a switch undone while the egress is held, so the clock never changes
+    case.op(OP_WAIT_EGRESS, data=15800)
+    case.op(OP_READY, data=1, expect=0)
+    case.op(OP_RATE, data=0)
+    case.wait_ticks(300)
+    case.op(OP_RATE, data=1)
+    case.wait_ticks(20)
+    case.op(OP_READY, data=0)
     case.read(gm.ADDRESS_STATUS, mask=1)
     case.finish()
     return case
@@ -644,6 +988,35 @@ def case_reset_core(images, table):
     case.retry_read(gm.ADDRESS_TIMEOUT, served=1000, refused=gm.TIMEOUT_RESET, outcome=1)
     case.read(gm.ADDRESS_ID)
     case.write(gm.ADDRESS_TIMEOUT, gm.TIMEOUT_RESET)
+
+    # core reset with groups in the lanes, then no traffic
+    frame += 1
+    case.rows(frame, 1, range(0, 20), order)
+    pending_record = gm.record_words(3 * gm.STEP_UNIT + 0x1357, 33, gm.STEP_UNIT - 77, 50, 51, 52, 53)
+    with case.sync():
+        case.commit(7, pending_record, wait=False)
+        case.read(gm.ADDRESS_STATUS, mask=0x10)
+        case.core_reset()
+        case.wait_ticks(8)
+        case.rate(1, wait=False)
+        case.core_release()
+        case.op(OP_WAIT_RATE, data=1)
+        case.action(("rate", 1))
+        case.wait_ticks(20)
+        case.settle(600)
+        case.read(gm.ADDRESS_STATUS)
+        for address in table_addresses(7):
+            case.read(address)
+
+        # a commit after the reset writes all four words
+        case.commit(8, gm.record_words(9 * gm.STEP_UNIT + 0x2468, 201, gm.STEP_UNIT - 301, 61, 0, 127, 5))
+        for address in table_addresses(8):
+            case.read(address)
+    case.rows(frame, 1, range(20, 64), order)
+    with case.sync():
+        case.settle()
+        for address in table_addresses(7):
+            case.read(address)
     case.finish()
     return case
 
@@ -723,6 +1096,73 @@ def case_drop_timeout_flush(images, table):
     case.packet(frame + 2, 9, 56, 0)
     case.rows(frame + 2, 0, range(53, 56), order)
     case.rows(frame + 2, 0, range(56, 64), order, skip={(9, 56)})
+
+    # late copy of a dropped row once the timeout has released its band
+    with case.sync():
+        case.write(gm.ADDRESS_TIMEOUT, 600)
+        for address in (gm.ADDRESS_CNT_LATE, gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM):
+            case.read(address)
+    frame_late = frame + 3
+    case.rows(frame_late, 0, range(0, 16), order, skip={(13, 8)})
+    third = order(16)[0]
+    case.packet(frame_late, third, 16, 0)
+    case.packet(frame_late, 13, 8, 0)
+    case.rows(frame_late, 0, range(16, 24), order, skip={(third, 16)})
+    with case.sync():
+        case.settle()
+        case.write(gm.ADDRESS_CTRL, 1)
+
+    # late copy of a dropped row once a FLUSH has released its band
+    frame_late += 1
+    case.rows(frame_late, 0, range(0, 8), order, skip={(14, 3)})
+    with case.sync():
+        case.settle()
+        case.write(gm.ADDRESS_CTRL, 1)
+    case.packet(frame_late, 14, 3, 0)
+
+    # packets of held bands cut by s_axis_tvalid low while a FLUSH completes
+    frame_late += 1
+    case.rows(frame_late, 0, range(0, 5), order)
+    held_user = gm.ingress_user(frame_late, 13, 5)
+    case.beat(held_user, False, case.word_of(0, 13, 5, 0))
+    case.beat(held_user, False, case.word_of(0, 13, 5, 1))
+    with case.sync():
+        case.settle()
+        case.write(gm.ADDRESS_CTRL, 1)
+        case.read(gm.ADDRESS_CNT_RELEASE)
+    case.beat(held_user, False, case.word_of(0, 13, 5, 2))
+    case.beat(held_user, True, case.word_of(0, 13, 5, 3))
+    frame_late += 1
+    case.rows(frame_late, 0, range(0, 11), order)
+    held_user = gm.ingress_user(frame_late, 6, 11)
+    case.beat(held_user, False, case.word_of(0, 6, 11, 0))
+    with case.sync():
+        case.settle()
+        case.write(gm.ADDRESS_CTRL, 1)
+        case.read(gm.ADDRESS_CNT_LATE)
+    case.beat(held_user, False, case.word_of(0, 6, 11, 1))
+    case.beat(held_user, False, case.word_of(0, 6, 11, 2))
+    case.beat(held_user, True, case.word_of(0, 6, 11, 3))
+
+    # FLUSH of a complete band, its first seam against the next band's first packet
+    with case.sync():
+        case.settle()
+        case.write(gm.ADDRESS_TIMEOUT, 0)
+    tag = gm.make_tag(frame_late + 1, 0)
+    band_but_last(case, tag, 0, order)
+    first = len(case.choices)
+    for gap in FIRST_SEAM_GAPS:
+        flush_before_first_seam(case, tag, 0, order, gap)
+        tag = (tag + 2) % gm.TAG_MODULUS
+        band_but_last(case, tag, 0, order)
+    with case.sync():
+        case.settle()
+        race_reads(case, (gm.ADDRESS_CNT_LATE, gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM,
+                          gm.ADDRESS_IRQ_STATUS))
+        case.write(gm.ADDRESS_CTRL, 1)
+        case.settle()
+        case.write(gm.ADDRESS_TIMEOUT, gm.TIMEOUT_RESET)
+    case.spread(first, len(case.choices) - 1)
     case.finish()
     return case
 
@@ -739,6 +1179,13 @@ def case_bad_packets(images, table):
 
     def word(module, row, beat):
         return case.word_of(image, module, row, beat)
+
+    # one-beat packets, so that the counter's upper bits are read
+    for index in range(BAD_BURST):
+        case.beat(user(index & 15, 40), True, word(index & 15, 40, index & 3))
+    with case.sync():
+        case.read(gm.ADDRESS_CNT_BAD)
+        case.read(gm.ADDRESS_IRQ_STATUS)
 
     # short packet of a band that is not allocated
     case.beat(user(0, 48), False, word(0, 48, 0))
@@ -802,6 +1249,45 @@ def case_bad_packets(images, table):
     case.beat(user(13, 60) ^ 0x20, False, word(13, 60, 2))
     case.beat(user(13, 60), True, word(13, 60, 3))
     case.rows(frame, image, range(60, 64), order)
+
+    # duplicates of seam rows during the seam groups, with other pixels
+    frame += 1
+    case.rows(frame, image, range(0, 8), order)
+    duplicate_at_seam(case, frame, image, order, 0, 2, 40)
+    case.rows(frame, image, range(9, 32), order)
+    duplicate_at_seam(case, frame, image, order, 3, 9, 41)
+    case.rows(frame, image, range(33, 64), order)
+
+    # many late and bad packets, so that the counters' upper bits are read
+    for index in range(LATE_BURST):
+        case.packet(frame - 1, index & 15, 8 + (index >> 4 & 15), image)
+    for index in range(2 * BAD_BURST):
+        case.beat(user(index & 15, 40), True, word(index & 15, 40, index & 3))
+    with case.sync():
+        for address in (gm.ADDRESS_CNT_BAD, gm.ADDRESS_CNT_LATE, gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM):
+            case.read(address)
+
+    # new and late bands across every carry of the band tag
+    with case.sync():
+        case.write(gm.ADDRESS_TIMEOUT, 0)
+    for bit in range(22):
+        older = (1 << bit) - 1
+        newer = 1 << bit
+        case.packet(older, 3, 56, image)
+        case.packet(newer, 3, 0, image)
+        case.packet(older, 4, 48, image)
+        with case.sync():
+            case.settle()
+            case.write(gm.ADDRESS_CTRL, 1)
+            case.read(gm.ADDRESS_CNT_LATE)
+
+    # counter saturation
+    case.repeat_beat(gm.COUNTER_MAX + 10, user(5, 40), True, word(5, 40, 1))
+    with case.sync():
+        case.settle()
+        case.read(gm.ADDRESS_CNT_BAD)
+        case.write(gm.ADDRESS_CTRL, 2)
+        case.read(gm.ADDRESS_CNT_BAD)
     case.finish()
     return case
 
@@ -951,7 +1437,21 @@ def case_geometry(images):
     with case.sync():
         for address in range(0x100, 0x200, 4):
             case.read(address)
-    case.rows(frame, 0, ALL_ROWS, row_major(61))
+    order = row_major(61)
+    case.rows(frame, 0, range(0, 20), order)
+    with case.sync():
+        for address in range(0x100, 0x200, 4):
+            case.read(address)
+    case.rows(frame, 0, range(20, 64), order)
+
+    # random records, one table per frame
+    for seed in (62, 63, 64):
+        frame += 1
+        with case.sync():
+            case.settle()
+            for module, words in enumerate(random_table(seed)):
+                case.commit(module, words)
+        case.rows(frame, 0, ALL_ROWS, row_major(seed))
     case.finish()
     return case
 
@@ -993,6 +1493,19 @@ def case_seam_commit(images, table):
         case.read(gm.ADDRESS_STATUS)
         case.read(gm.ADDRESS_IRQ_STATUS)
         case.check_irq()
+
+    # FLUSH against the last beats of a seam row that a seam group waits for
+    tag = gm.make_tag(frame + 3, 0)
+    first = len(case.choices)
+    for number, gap in enumerate(SEAM_ROW_GAPS):
+        flush_across_seam_row(case, tag, 0, order, SEAM_ROW_MODULES[number % len(SEAM_ROW_MODULES)], gap)
+        tag = next_tag(tag, 3)
+    with case.sync():
+        case.settle()
+        race_reads(case, (gm.ADDRESS_CNT_LATE, gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM,
+                          gm.ADDRESS_IRQ_STATUS))
+        case.check_irq()
+    case.spread(first, len(case.choices) - 1)
     case.finish()
     return case
 
@@ -1027,6 +1540,8 @@ def main():
     reference_source = None
     for case in cases:
         case.resolve()
+        if case.expected_directory != case.name:
+            assert not case.choices, case.name
         if case.expected_directory == "workload":
             if reference_rows is None:
                 reference_rows = case.rows
@@ -1034,6 +1549,7 @@ def main():
                 os.makedirs(os.path.join(CASES, "workload"), exist_ok=True)
                 write_hex(os.path.join(CASES, "workload", "expected.hex"), data, 32)
                 write_hex(os.path.join(CASES, "workload", "rows.hex"), users, 8)
+                write_hex(os.path.join(CASES, "workload", "choices.hex"), case.choice_lines, CHOICE_DIGITS)
             assert case.rows == reference_rows, case.name
         if case.source_directory == "workload":
             if reference_source is None:

@@ -279,15 +279,72 @@ class TrackerTests(unittest.TestCase):
         self.assertEqual(outcome.results["after"], gm.PASS_BEATS)
         self.assertEqual(outcome.assembler.counters[gm.COUNTER_SEAM], 1)
 
-    def test_timing_dependent_case_is_found(self):
-        # a packet of a flushed band arrives while its pass may or may not be done
+    def packet(self, frame, module, row, pixels=None):
+        user = gm.ingress_user(frame, module, row)
+        if pixels is None:
+            pixels = self.image[module][row]
+        return [("beat", gm.Beat(user, beat == 3, pixels[16 * beat:16 * beat + 16])) for beat in range(4)]
+
+    def flush(self, key="flush"):
+        return ("sync", None, [("apb", key, gm.ADDRESS_CTRL, True, 1, False, 0)])
+
+    def test_packet_of_a_released_band_is_late(self):
+        # late whether or not the flushed band's pass has run
         events = commit_events(self.table) + self.band_events(9, 1, skip={(4, 10)})
-        events.append(("sync", 2, [("apb", "flush", gm.ADDRESS_CTRL, True, 1, False, 0)]))
-        user = gm.ingress_user(9, 4, 10)
-        for beat in range(4):
-            events.append(("beat", gm.Beat(user, beat == 3, [7] * 16)))
+        events.append(self.flush())
+        events += self.packet(9, 4, 10, [7] * 64)
+        outcome = gm.explore(events, random_runs=4)
+        self.assertEqual(outcome.classes[-1], "late")
+        self.assertEqual(outcome.assembler.counters[gm.COUNTER_LATE], 1)
+        self.assertEqual(outcome.assembler.counters[gm.COUNTER_RELEASE], 1)
+        rows = lab_from_rows(gm.phase_rows(outcome.phases[0]))
+        self.assertEqual(rows[64 + 10][0:64], [0] * 64)
+
+    def test_duplicate_keeps_the_first_copy(self):
+        events = commit_events(self.table) + self.band_events(9, 2)
+        events[len(commit_events(self.table)) + 4:len(commit_events(self.table)) + 4] = \
+            self.packet(9, 0, 16, [1] * 64)
+        events += self.band_events(9, 3)
+        outcome = gm.explore(events, random_runs=3)
+        self.assertEqual(outcome.classes.count("duplicate"), 1)
+        rows = lab_from_rows(gm.phase_rows(outcome.phases[0]))
+        self.assertEqual(rows[16][0:64], self.image[0][16])
+
+    def test_flush_against_a_claimed_row(self):
+        # written before the FLUSH, claimed and lost at the FLUSH, or late after it
+        table = [gm.record_words(0, 128, UNIT)] * 16
+        events = commit_events(table) + self.band_events(9, 2)
+        for module in range(16):
+            if module != 5:
+                events += self.packet(9, module, 24)
+        beats = self.packet(9, 5, 24)
+        events.append(("choice", 0, [beats + [self.flush()], [("lose",)] + beats + [self.flush()],
+                                     [self.flush()] + beats]))
+        found = []
+        for value in range(3):
+            outcome = gm.explore(events, random_runs=3, choices={0: value})
+            rows = lab_from_rows(gm.phase_rows(outcome.phases[0]))
+            found.append((rows[64 + 24][64:128] == [0] * 64, outcome.assembler.counters[gm.COUNTER_LATE]))
+            self.assertEqual(outcome.assembler.counters[gm.COUNTER_RELEASE], 1)
+        self.assertEqual(found, [(False, 0), (True, 0), (True, 1)])
+
+    def test_first_seam_against_the_next_band(self):
+        events = commit_events(self.table) + self.band_events(9, 2)
+        events.append(self.flush())
+        first = self.packet(9, 0, 24)
+        rest = self.band_events(9, 3, skip={(0, 24)}) + self.band_events(9, 4)
         with self.assertRaises(gm.TimingDependent):
-            gm.explore(events, random_runs=4)
+            gm.explore(events + first + rest, random_runs=4)
+        events.append(("choice", 0, [[("freeze", True)] + first + [("freeze", False)], [("advance",)] + first]))
+        events += rest
+        held = gm.explore(events, random_runs=3, choices={0: 0})
+        missing = gm.explore(events, random_runs=3, choices={0: 1})
+        bands = [{gm.tag_band(record[0]) for record in outcome.phases[0]} for outcome in (held, missing)]
+        self.assertEqual(bands, [{2, 3}, {2}])
+        self.assertEqual(held.assembler.counters[gm.COUNTER_SEAM], 0)
+        self.assertEqual(missing.assembler.counters[gm.COUNTER_SEAM], 1)
+        self.assertEqual(held.assembler.counters[gm.COUNTER_LATE], 0)
+        self.assertEqual(missing.assembler.counters[gm.COUNTER_LATE], 128)
 
     def test_register_rules(self):
         assembler = gm.Assembler()
