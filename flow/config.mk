@@ -64,13 +64,15 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core 288.36 x 144.18 um (2:1, 5,340 sites by 534 rows). Synthesis gives
-# 7,405 um2 of cells, the floorplan's sizing adds about 4%, the macros are
-# 14,133 um2 and the taps about 170 um2, which is 53% of the core. The core's
-# corner sits 2.16 um into the die, a multiple of the row height and of the
-# M4 pitch, so macros flush with the south edge have their pins on track.
-export DIE_AREA  = 0 0 292.68 148.50
-export CORE_AREA = 2.16 2.16 290.52 146.34
+# The floorplan sizes a 2:1 core from the synthesized cells and the macros
+# at CORE_UTILIZATION. Taps and end caps then add about 0.4% of the core, so
+# 52.6 gives the specification's 53% at floorplan. The outline is fixed to
+# DIE_AREA and CORE_AREA at RTL freeze. The core's corner sits 2.16 um into
+# the die, a multiple of the row height and of the M4 pitch, so macros flush
+# with the south edge have their pins on track.
+export CORE_UTILIZATION  = 52.6
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 2.16
 
 # Hooks
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
@@ -90,4 +92,6 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/read_buffers.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl

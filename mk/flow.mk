@@ -13,12 +13,17 @@ MODES         ?= full reduced shift
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# FLOW_REPORTS=0 leaves out ORFS's timing and area report after each step,
+# which changes nothing in the design.
+FLOW_REPORTS  ?= 1
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(if $(filter 0,$(FLOW_REPORTS)),SKIP_REPORT_METRICS=1) \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
 
 FLOOR_CASES    = $(filter-out %/apply.tcl,$(wildcard tests/cases/floorplan/*.tcl))
@@ -41,18 +46,29 @@ flow-place: flow-home
 
 # ---- checks on the placed design ------------------------------------------
 # Unconstrained endpoints and queries that match nothing in every mode, then
-# illegal macros and open supplies, then the floorplan targets.
+# illegal macros and open supplies, then the floorplan targets. The four
+# sessions run side by side and share the thread budget. A session that
+# stops without its verdict line fails.
+CHECK_SESSIONS = flow $(MODES)
+CHECK_THREADS  = $(shell echo $$(( ($(FLOW_THREADS) + 3) / 4 )))
+
 flow-check: flow-home
-	@for mode in flow $(MODES); do \
+	@for mode in $(CHECK_SESSIONS); do \
 	  CHECK_MODE=$$mode FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) CONSTRAINTS_DIR=$(abspath constraints) \
-	    openroad -no_init -exit -threads $(FLOW_THREADS) \
-	    flow/check_placed.tcl > $(FLOW_BUILD)/check_placed_$$mode.log 2>&1; \
+	    openroad -no_init -exit -threads $(CHECK_THREADS) \
+	    flow/check_placed.tcl > $(FLOW_BUILD)/check_placed_$$mode.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for mode in $(CHECK_SESSIONS); do \
 	  grep -E '^(PASS|FAIL|PLACED)' $(FLOW_BUILD)/check_placed_$$mode.log; \
-	  grep -q '^PLACED PASS' $(FLOW_BUILD)/check_placed_$$mode.log || exit 1; \
-	done
+	  grep -q '^PLACED PASS' $(FLOW_BUILD)/check_placed_$$mode.log || status=1; \
+	done; \
 	PLACED_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) FLOW_CONFIG=$(abspath flow/config.mk) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|INFO|FLOORPLAN)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+	grep -E '^(FAIL|INFO|FLOORPLAN)' $(FLOW_BUILD)/check_floorplan.log; \
+	grep -q '^FLOORPLAN PASS' $(FLOW_BUILD)/check_floorplan.log || status=1; \
+	exit $$status
 
 # Each bad case must fail the floorplan check on the targets it names.
 flow-cases: flow-home
@@ -83,11 +99,13 @@ flow-image: flow-home
 	  openroad -no_init -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 
 # ---- continuous integration --------------------------------------------------
-# One stage after the other, each holding the thread budget alone.
+# One stage after the other, each holding the thread budget alone. The
+# checks and signoff's early run judge the placed design, so CI skips the
+# step reports.
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 flow-ci:
-	$(FLOW_SELF) flow-place
+	$(FLOW_SELF) flow-place FLOW_REPORTS=0
 	$(FLOW_SELF) flow-check
 	$(FLOW_SELF) flow-early
 
