@@ -29,8 +29,8 @@ Frame time                     8,192 cycles, 7.71 us (full), 13.1 us (reduced)
 Reassembly banks               8 x fakeram_256x128 (two slots of four)
 Transposer banks               4 x fakeram_256x64 (two halves of two)
 Geometry table                 1 x fakeram7_64x28
-Standard cells                 58,257 at trial synthesis, 7,644 um2 (section 15.4)
-Core outline                   288.36 x 144.18 um, 52.8% utilization at floorplan
+Standard cells                 70,317 at synthesis, 9,380 um2 (section 15.4)
+Core outline                   44,627 um2 at 2:1, 53.1% utilization at floorplan
 Signal pins                    454 north, 124 west
 =============================  ==========================================================
 
@@ -750,7 +750,7 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. The core_clk
 insertion from clk_hi or clk_lo through the mux to the registers is at most
 380 ps, and the skew is at most 80 ps in each domain. The mux path (clock gate,
 OR2 and test select) takes about 120 ps of the insertion, which leaves about
-260 ps for the tree across the 288 um core. The port budgets are given in the
+260 ps for the tree across the 299 um core. The port budgets are given in the
 interface description, section 1.
 
 13. Rate switch
@@ -904,10 +904,10 @@ that completes before then is a normal transfer.
 The outline is a rectangle of about 2:1 with the long edge north. Utilization,
 counted as standard cells, taps and macros over the core at floorplan, is 53%.
 
-The cell area is taken from the flow's trial synthesis. Its statistics report
-(synth_stat, "Chip area") give 21,478.4 um2 for the block, which holds the 13
-macros at their Liberty area of 13,834.7 um2 (8 x 1,375.9, 4 x 688.0 and 75.2).
-The standard cells are the rest, 7,643.7 um2 in 58,257 cells. The macros are
+The cell area is taken from the flow's synthesis of run P5 in runs/. Its statistics
+report (synth_stat, "Chip area") give 23,214.8 um2 for the block, which holds the
+13 macros at their Liberty area of 13,834.7 um2 (8 x 1,375.9, 4 x 688.0 and 75.2).
+The standard cells are the rest, 9,380.1 um2 in 70,317 cells. The macros are
 counted at their LEF footprint in the floorplan. The area is derived in the table
 below.
 
@@ -918,19 +918,18 @@ reassembly banks  8 x 16.72 x 84.00 = 11,235.8 um2
 transposer banks  4 x 16.72 x 42.00 = 2,809.0 um2
 geometry table    14.63 x 6.00 = 87.8 um2
 macros            14,132.6 um2
-standard cells    21,478.4 - 13,834.7 = 7,643.7 um2 (trial synthesis)
-taps              163 um2 (floorplan)
-sum               21,939 um2
-core at 53%       21,939 / 0.53 = 41,395 um2
-core at 2:1       sqrt(2 x 41,395) = 287.7 um wide, rounded up to whole sites and rows
-core              5,340 sites x 0.054 um by 534 rows x 0.27 um = 288.36 x 144.18 um
-                  = 41,575.7 um2, 52.8%
+standard cells    23,214.8 - 13,834.7 = 9,380.1 um2
+cells and macros  23,498.4 um2 as the floorplan counts them
+taps              about 200 um2
+sum               23,701 um2
+core at 53%       23,701 / 0.53 = 44,719 um2
+core              44,627.3 um2, 2:1, in a die of 303.23 x 153.78 um, 53.1%
 ================  ====================================================================
 
-The floorplan reports 21,944 um2 of cells, taps and macros, which is 52.8% of the
-core. Timing repair in placement adds about 500 um2. The core is set in the
-flow configuration with its corner 2.16 um inside a die of 292.68 x 148.50 um. The
-outline is fixed at RTL freeze and never grows.
+The floorplan sizes the core from the synthesized area at CORE_UTILIZATION 52.6
+with an aspect ratio of 0.5, and the taps then bring it to 53.1%. The core's
+corner sits 2.16 um inside the die. The outline is fixed at RTL freeze and never
+grows.
 
 15.2 Macro placement
 --------------------
@@ -954,9 +953,9 @@ egress pins in the north-east.
 - The geometry table, the APB registers and the clocking sit at the west edge. The
   clock mux sits near the clock pins, so that the insertion stays within 380 ps.
 
-The five macro columns take 5 x 47.4 = 237 um of the 288 um width, which leaves
-about 51 um for the west column, halos and gaps. The macro row is 84 um of the
-144 um height, which leaves 60 um north of it for the lanes, ingress and egress.
+The five macro columns take 5 x 47.4 = 237 um of the 299 um width, which leaves
+about 62 um for the west column, halos and gaps. The macro row is 84 um of the
+149 um height, which leaves 65 um north of it for the lanes, ingress and egress.
 Macros are flush with the south core edge, with halos and soft blockages over the
 channels' mouths as the trial placement shows. Every macro pin is on its left edge
 in M4, and the macros obstruct M1 to M4 only.
@@ -981,7 +980,7 @@ clocks and control  5     west on M4 and M6
 scan                35    west on M4 and M6
 ==================  ====  ==========================================================================
 
-The north edge's 454 pins take 272 um of the 288 um core width at a 0.6 um pitch.
+The north edge's 454 pins take 272 um of the 299 um core width at a 0.6 um pitch.
 The west edge's 124 pins have about 1.1 um each of its 144 um. The north pins are
 on the vertical layers and the west pins on the horizontal layers, so every pin has
 a legal track.
@@ -1005,7 +1004,7 @@ total                               about 47,500
 ==================================  ============
 
 The count of each unit at trial synthesis is made by scripts/count_cells.sh and
-recorded in runs/. The flat trial synthesis gives 58,257 cells in 7,643.7 um2,
+recorded in runs/. The flat synthesis of run P5 gives 70,317 cells in 9,380.1 um2,
 above the planned 50,000, and the outline of section 15.1 is derived from that
 area. A count far from 50,000 corrects the estimate, not the lane count. At 6 or
 7 lanes a 64-pixel module row takes 11 or 10 cycles (0.97 and 0.91 lab pixels per

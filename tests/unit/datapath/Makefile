@@ -22,6 +22,7 @@ run: build
 	$(BUILD)/Vtb_datapath +seed=$(SEED) +groups=$(GROUPS)
 
 build:
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD \
 	  --top-module tb_datapath -Mdir $(BUILD) $(SOURCES)
 

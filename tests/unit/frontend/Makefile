@@ -18,6 +18,7 @@ run: $(BUILD)/Vtb_frontend
 	$(BUILD)/Vtb_frontend
 
 $(BUILD)/Vtb_frontend: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 --top-module tb_frontend --unroll-count 4 \
 	  -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD \
 	  --Mdir $(BUILD) -o Vtb_frontend $(SOURCES)

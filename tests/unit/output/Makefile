@@ -19,6 +19,7 @@ run: build
 	$(BUILD)/Vtb_output +seed=$(SEED)
 
 build:
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD \
 	  --top-module tb_output -Mdir $(BUILD) $(SOURCES)
 

@@ -1,0 +1,37 @@
+==============
+Table of runs
+==============
+
+1. Flow runs
+============
+
+The table lists every flow run that decided something. Slack is the worst setup slack at the slow corner
+(SS, 0.63 V, 100 C) after detailed placement, with the flow's SDC (both rates, 30 ps uncertainty, 5%
+derate, ideal clocks, clock gates in). The targets are at least -47 ps (5% of 941 ps) and 53%
+utilization at floorplan. Hold, global-route overflow and DRC are not run before the clock tree.
+
+=====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
+Run    RTL at    Change                          Cells    Util.   WNS (ps)  TNS (ps)   Hold  Overflow  DRC
+=====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
+P1     f7be2ea   first full-size synthesis       59,065   52.5%   -174.3    -49,275    --    --        --
+P2     f7be2ea   Kogge-Stone adder map           58,270   52.8%   -134.6    -20,417    --    --        --
+P3     8ef30a2   four-stage lanes                69,500   56.4%   +142.5    0          --    --        --
+P4     8388549   front-end timing, core resized  70,066   52.6%   +59.6     0          --    --        --
+P5     1a8cbef   lanes in regions, CI settings   70,317   52.7%   -32.0     -79.9      --    --        --
+=====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
+
+The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
+for P5 the same commit. Utilization is the floorplan's effective utilization (cells, taps and macros over the core). P3 ran on
+the core sized for P2, so its utilization is over the target. The records below give the reports' lines.
+
+2. Records
+==========
+
+- cell_count.rst: cells by unit at synthesis, against the plan's estimate.
+- placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
+
+3. Not run
+==========
+
+Clock tree synthesis, routing, scan stitching, GDS and a whole sign-off run have not been made. Hold,
+clock insertion and skew, IR drop, DRC and LVS have no figure yet.
