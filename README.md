@@ -74,4 +74,8 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   served a second time (design review F3).
 - Placed timing is judged with ideal clocks. The clock tree, hold at the fast corner, routing, scan
   chains, IR drop and the decks have not been run, so no sign-off figure exists yet.
+- Scan flops are not yet swapped in before placement, so the placed slack leaves out their delay.
+- The mutants of the default draw are all caught, but a second draw (`--seed 2`) leaves 4 of 30 and
+  4 of 20 control mutants alive, in the row tracker's timeout release, the egress, rate control, the
+  sequencer, the transposer, the adder and the commit logic. They need better tests.
 - Figures that rest on the fakeram views are estimates, because those views are typical-only.
