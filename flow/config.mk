@@ -92,6 +92,6 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
-export PRE_RESIZE_TCL        = $(FLOW_DIR)/read_buffers.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/tap_select.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl

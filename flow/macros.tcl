@@ -150,12 +150,12 @@ foreach channel $channels {
 # The bank read is one cycle with at most five gates from rd_out to a tap
 # register. Each rd_out feeds a slot select, which drives the tap selects of
 # all lanes for its row parity. The slot selects, the tap selects and the
-# tap registers are fenced into the gap between the parity's two pairs. The
-# read data then crosses one macro to the gap, and each slot select drives
-# its 16 tap selects close by, which leaves room for one buffer. The cells
-# are found by walking forward from every bank's rd_out to the first
-# registers. A register or buffer joins them only if it drives nothing
-# else.
+# tap registers are fenced into the gap between the parity's two pairs, and
+# tap_select.tcl packs them into bit slices after global placement. The read
+# data crosses one macro to reach the gap, and the macros' view gives rd_out
+# one delay at any load. The cells are found by walking forward from every
+# bank's rd_out to the first registers. A register or buffer joins them only
+# if it drives nothing else.
 proc tap_select_cells {banks} {
   set slot_selects {}
   foreach bank $banks {
@@ -252,7 +252,8 @@ foreach parity {even odd} banks {{0 1 4 5} {2 3 6 7}} gap $gaps {
   foreach inst $cells {
     $group addInst $inst
   }
-  puts "Tap select region $parity: [llength $cells] cells between x = $gap_left and $gap_right um"
+  puts [format "Tap select region %s: %d cells between x = %.2f and %.2f um" \
+    $parity [llength $cells] $gap_left $gap_right]
 }
 
 puts "Macros placed: bank row ends at x = $banks_right um, channel width $channel_width um"

@@ -2,8 +2,9 @@
 # report_placed.tcl : placed timing by unit and gather read depth
 # ============================================================================
 # Run as openroad -exit flow/report_placed.tcl with PLACED_ODB and
-# CONSTRAINTS_DIR set, and REPORT_MODE (default full). The slow corner
-# alone is loaded, as sign-off loads one corner a session.
+# CONSTRAINTS_DIR set, and REPORT_MODE (full by default, or flow for the
+# flow's own SDC). The slow corner alone is loaded, as sign-off loads one
+# corner a session.
 
 set mode full
 if {[info exists ::env(REPORT_MODE)]} {
@@ -32,10 +33,11 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28} {
 }
 read_db $::env(PLACED_ODB)
 
-# Constraints of the mode as sign-off reads them. The port budgets turn the
-# clocks propagated, which before the tree leaves one driver for every
-# flop, so the clocks are made ideal again.
-set ::clock_tree_built 1
+# A sign-off mode is read as sign-off reads it, and the flow's SDC as the
+# flow reads it before the tree. The port budgets turn the clocks
+# propagated, which before the tree leaves one driver for every flop, so
+# the clocks are made ideal again.
+set ::clock_tree_built [expr {$mode ne "flow"}]
 read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 unset_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -194,6 +196,22 @@ if {[llength $bank_outputs] == 0} {
   set gather_path [lindex [find_timing_paths -path_delay max -through $bank_outputs] 0]
   puts [format "GATHER worst slack %.1f ps through rd_out" [get_property $gather_path slack]]
   report_checks -path_delay max -through $bank_outputs -format full_clock_expanded -fields {fanout cap slew}
+}
+
+# ============================================================================
+# Stream ports
+# ============================================================================
+# Each port group's worst path, which shows whether its registers sit at
+# the pins.
+foreach {label direction ports} {
+  ingress_inputs  -from {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast}
+  ingress_tready  -to   {s_axis_tready}
+  egress_outputs  -to   {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast}
+  egress_tready   -from {m_axis_tready}
+} {
+  set path [lindex [find_timing_paths -path_delay max $direction [get_ports $ports]] 0]
+  puts [format "PORT %-15s worst slack %7.1f ps  %s -> %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 # ============================================================================

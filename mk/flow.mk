@@ -28,7 +28,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOOR_CASES    = $(filter-out %/apply.tcl,$(wildcard tests/cases/floorplan/*.tcl))
 
-.PHONY: flow-home flow-synth flow-floorplan flow-place flow-check flow-cases flow-early flow-image flow-ci flow-clean
+.PHONY: flow-home flow-synth flow-floorplan flow-place flow-check flow-cases flow-early flow-report flow-image flow-ci flow-clean
 
 flow-home:
 	@test -n "$(FLOW_HOME)" -a -f "$(FLOW_HOME)/Makefile" || \
@@ -91,6 +91,12 @@ flow-cases: flow-home
 # signoff's early run covers every mode and corner of its configuration.
 flow-early:
 	signoff run signoff/geo_assembler.toml -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_BUILD)/signoff
+
+# ---- placed timing by unit, gather read depth and port paths ----------------
+flow-report: flow-home
+	PLACED_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) CONSTRAINTS_DIR=$(abspath constraints) REPORT_MODE=full \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/report_placed.tcl > $(FLOW_BUILD)/report_placed_full.log 2>&1
+	@grep -E '^(SUMMARY|worst slack|tns|UNIT|GATHER|PORT)' $(FLOW_BUILD)/report_placed_full.log
 
 # ---- picture of the placed layout ------------------------------------------
 flow-image: flow-home

@@ -17,11 +17,12 @@ P1     f7be2ea   first full-size synthesis       59,065   52.5%   -174.3    -49,
 P2     f7be2ea   Kogge-Stone adder map           58,270   52.8%   -134.6    -20,417    --    --        --
 P3     8ef30a2   four-stage lanes                69,500   56.4%   +142.5    0          --    --        --
 P4     8388549   front-end timing, core resized  70,066   52.6%   +59.6     0          --    --        --
-P5     1a8cbef   lanes in regions, CI settings   70,317   52.7%   -32.0     -79.9      --    --        --
+P5     1a8cbef   tap selects in regions          70,317   52.7%   -32.0     -79.9      --    --        --
+P6     fa181d5   tap selects packed, CI run      70,317   53.1%   +43.7     0          --    --        --
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
-for P5 the same commit. Utilization is the floorplan's effective utilization (cells, taps and macros over the core). P3 ran on
+for P5 and P6 the files of the next commit. Utilization is the floorplan's effective utilization (cells, taps and macros over the core). P3 ran on
 the core sized for P2, so its utilization is over the target. The records below give the reports' lines.
 
 2. Records

@@ -15,6 +15,7 @@ set channel_target        14.0
 set channel_tolerance     0.5
 set mouth_blockages       5
 set slvt_limit            28.0
+set gather_gates          5
 set top_signal_layer      M7
 set supply_layer          M9
 set north_layers          {M5 M7}
@@ -349,6 +350,75 @@ foreach channel $channels {
 }
 report [expr {$covered == [llength $channels] && $covered == $mouth_blockages}] channel_mouths \
   "$covered of [llength $channels] channel mouths under a soft blockage"
+
+# ============================================================================
+# Bank read
+# ============================================================================
+# Longest chain of cells, buffers included, from a bank's rd_out to a
+# register, found by walking each register's data cone back to the banks.
+set depth [dict create]
+
+proc net_depth {net} {
+  global depth
+  if {[dict exists $depth $net]} {
+    return [dict get $depth $net]
+  }
+  dict set depth $net -1
+  set result -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {[string match rd_out* [[$iterm getMTerm] getName]] && [string match u_banks?u_bank_* [$inst getName]]} {
+        set result 0
+      }
+      continue
+    }
+    if {[$master isSequential]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set below [net_depth [$input getNet]]
+      if {$below >= 0} {
+        set result [expr {max($result, $below + 1)}]
+      }
+    }
+  }
+  dict set depth $net $result
+  return $result
+}
+
+set read_registers 0
+set deepest        -1
+set deepest_name   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set levels [net_depth [$iterm getNet]]
+    if {$levels < 0} {
+      continue
+    }
+    incr read_registers
+    if {$levels > $deepest} {
+      set deepest      $levels
+      set deepest_name [$inst getName]
+    }
+  }
+}
+report [expr {$read_registers > 0 && $deepest <= $gather_gates}] gather_gates \
+  "$read_registers register inputs read the banks, at most $deepest cells after rd_out ($deepest_name), limit $gather_gates"
 
 # ============================================================================
 # Pins

@@ -1,0 +1,176 @@
+# ============================================================================
+# tap_select.tcl : tap select bit slices and bank read buffers
+# ============================================================================
+# The bank read allows five gates from rd_out to a tap register, buffers
+# included. Bit b of every tap reads only bit b of the 16 pixels of its two
+# channels, so the tap select falls into 16 slices per row parity. A slice
+# holds 16 slot selects, the tap selects of 16 taps and their registers. It
+# is packed into a band of its region, so that a slot select reaches its 16
+# loads without a buffer. Timing-driven global placement buffered the read
+# nets while the cells were still spread. Those buffers are removed, and the
+# resizer's repair that follows buffers the read nets only where the packed
+# wires need it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Bank read buffers
+# ============================================================================
+# Removed first, so that the slices below are joined directly.
+set buffer_masters [dict create]
+set buffers        [dict create]
+set visited        [dict create]
+set frontier       {}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_banks?u_bank_*?u_macro [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach load [$net getITerms] {
+      set cell   [$load getInst]
+      set master [$cell getMaster]
+      if {![$load isInputSignal] || [dict exists $visited $cell] || [$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      dict set visited $cell 1
+
+      set name [$master getName]
+      if {![dict exists $buffer_masters $name]} {
+        set lib_cell [lindex [get_lib_cells */$name] 0]
+        dict set buffer_masters $name [expr {$lib_cell ne "" && [$lib_cell is_buffer]}]
+      }
+      if {[dict get $buffer_masters $name]} {
+        dict set buffers [$cell getName] 1
+      }
+
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# remove_buffers without an argument strips every buffer in the design, so
+# it runs only with a list.
+puts "Bank read buffers: [dict size $buffers] removed from [dict size $visited] cells after rd_out"
+if {[dict size $buffers] > 0} {
+  remove_buffers {*}[dict keys $buffers]
+}
+
+# ============================================================================
+# Bit slices
+# ============================================================================
+# ---- slot selects by bit -------------------------------------------------------
+# Slices of one region, keyed by bit, each a list of slot selects
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_banks?u_bank_*?u_macro [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^rd_out\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit_index] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [$cell getGroup] ne "NULL"} {
+        dict lappend slices [list [[$cell getGroup] getName] [expr {$bit_index % 16}]] $cell
+      }
+    }
+  }
+}
+
+# ---- slice members ---------------------------------------------------------------
+# Everything of the slot selects' group up to and including the tap registers
+proc slice_cells {slot_selects} {
+  set cells    [dict create]
+  set frontier [lsort -unique $slot_selects]
+  foreach inst $frontier {
+    dict set cells $inst 1
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {[$load isInputSignal] && [$cell getGroup] eq [$inst getGroup] && ![dict exists $cells $cell]} {
+            dict set cells $cell 1
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $cells]
+}
+
+# ---- packing -------------------------------------------------------------------------
+# Slices are stacked from the south edge of each region in bit order. A
+# slice keeps the arrangement that global placement gave its cells, scaled
+# into a band of the region's width at the given fill, and detailed
+# placement legalizes it.
+set fill        0.6
+set band_bottom [dict create]
+foreach key [lsort -index 1 -integer [dict keys $slices]] {
+  lassign $key group_name bit
+  set group  [$block findGroup $group_name]
+  set box    [lindex [[$group getRegion] getBoundaries] 0]
+  set cells  [slice_cells [dict get $slices $key]]
+  set width  [expr {[$box xMax] - [$box xMin]}]
+
+  set area 0.0
+  foreach cell $cells {
+    set area [expr {$area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
+  }
+  set height [expr {$area / ($width * $fill)}]
+  if {![dict exists $band_bottom $group_name]} {
+    dict set band_bottom $group_name [$box yMin]
+  }
+  set bottom [dict get $band_bottom $group_name]
+  dict set band_bottom $group_name [expr {$bottom + $height}]
+
+  set x_low  [expr {2**31}]
+  set y_low  [expr {2**31}]
+  set x_high [expr {-2**31}]
+  set y_high [expr {-2**31}]
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    set x_low  [expr {min($x_low, $x)}]
+    set y_low  [expr {min($y_low, $y)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set x_span [expr {max(1, $x_high - $x_low)}]
+  set y_span [expr {max(1, $y_high - $y_low)}]
+
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    set cell_width [[$cell getMaster] getWidth]
+    set new_x [expr {round([$box xMin] + double($x - $x_low) / $x_span * ($width - $cell_width))}]
+    set new_y [expr {round($bottom + double($y - $y_low) / $y_span * max(0, $height - [[$cell getMaster] getHeight]))}]
+    $cell setLocation $new_x $new_y
+  }
+  puts [format "Tap select slice %s bit %2d: %d cells in a band of %.2f um" \
+    $group_name $bit [llength $cells] [expr {$height / $dbu}]]
+}

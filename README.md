@@ -21,11 +21,11 @@ Each figure names the run that made it. Commits are those of this repository.
 | Throughput, full and reduced rate | 1.0 lab pixel per lane per cycle | 1.0 in both (fa181d5) | signoff bench, runs test=workload_full and test=workload_reduced |
 | Rate switch time | at most 8 clk_lo cycles | 5.76 (clk_hi to clk_lo), 5.35 (clk_lo to clk_hi) | `make clock-mux`, zero-delay cell models |
 | Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps | `make clock-mux` |
-| Placed setup slack, mode full, slow corner | at least -47 ps (5% of the period) | -32.0 ps, TNS -79.9 ps (run P5, 1a8cbef) | `make flow-place` |
-| Utilization at floorplan | 53% | 53.11% (run P5) | `make flow-check` |
-| SLVT share | at most 28% of cells | 17.1% (run P5) | `make flow-check` |
-| Cells at synthesis | about 50,000 planned, at most 100,000 | 70,317, 41% over the plan (run P5) | `make flow-synth`, runs/cell_count.rst |
-| Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; worst read path 4 gates after the macro, +233.6 ps (run P5) | runs/placement.rst |
+| Placed setup slack, mode full, slow corner | at least -47 ps (5% of the period) | +43.7 ps, TNS 0 (run P6) | `make flow-place` |
+| Utilization at floorplan | 53% | 53.11% (run P6) | `make flow-check` |
+| SLVT share | at most 28% of cells | 17.2% (run P6) | `make flow-check` |
+| Cells at synthesis | about 50,000 planned, at most 100,000 | 70,317, 41% over the plan (run P6) | `make flow-synth`, runs/cell_count.rst |
+| Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; 4 gates after the macro on all 512 tap registers, +326.5 ps (run P6) | runs/placement.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% (fa181d5) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
 | core_clk insertion, skew | at most 380 ps, 80 ps | not measured, no clock tree yet | |
@@ -75,6 +75,8 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
 - Placed timing is judged with ideal clocks. The clock tree, hold at the fast corner, routing, scan
   chains, IR drop and the decks have not been run, so no sign-off figure exists yet.
 - Scan flops are not yet swapped in before placement, so the placed slack leaves out their delay.
+- A global route of the placed design did not finish its overflow iterations in 25 minutes, so
+  overflow is unknown. Congestion peaks in the gaps that hold the tap selects and over the banks.
 - The mutants of the default draw are all caught, but a second draw (`--seed 2`) leaves 4 of 30 and
   4 of 20 control mutants alive, in the row tracker's timeout release, the egress, rate control, the
   sequencer, the transposer, the adder and the commit logic. They need better tests.
