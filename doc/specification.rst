@@ -942,8 +942,11 @@ egress pins in the north-east.
   holds slot 0 and slot 1 of one (p, q), with one macro mirrored MY, so that both
   pin edges face a channel of about 14 um. The two even-row pairs are adjacent,
   then the two odd-row pairs. A pair is 16.72 + 14 + 16.72 = 47.4 um wide.
-- Each channel holds the first-level tap selects for its pair. The tap registers
-  sit just north of the banks, between the two pairs of each row parity.
+- A gap of 20 um between the two pairs of each row parity holds that parity's
+  slot selects, tap selects and tap registers, fenced into a region and packed in
+  16 bit slices, so that every tap register is four gates after a bank's read
+  data (run P6 in runs/). The gap is 20 um because the global placer counts the
+  channel-mouth blockages against the region.
 - The lane interpolation sits north of the banks, in the middle of the bank row.
 - The four transposer banks sit east of the reassembly banks on the south edge, as
   two facing pairs stacked (47.4 um wide, 84 um high). The egress logic is north of
@@ -953,8 +956,8 @@ egress pins in the north-east.
 - The geometry table, the APB registers and the clocking sit at the west edge. The
   clock mux sits near the clock pins, so that the insertion stays within 380 ps.
 
-The five macro columns take 5 x 47.4 = 237 um of the 299 um width, which leaves
-about 62 um for the west column, halos and gaps. The macro row is 84 um of the
+The five macro columns take 5 x 47.4 = 237 um of the 299 um width, and the two
+tap-select gaps 40 um, which leaves about 22 um for the west column and halos. The macro row is 84 um of the
 149 um height, which leaves 65 um north of it for the lanes, ingress and egress.
 Macros are flush with the south core edge, with halos and soft blockages over the
 channels' mouths as the trial placement shows. Every macro pin is on its left edge
