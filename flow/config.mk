@@ -20,6 +20,9 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 # shared constraints file through this variable.
 export CONSTRAINTS_DIR     = $(PROJECT_DIR)/constraints
 
+# The tree step sources the flow SDC again (flow/cts_post.tcl)
+export FLOW_SDC            = $(PROJECT_DIR)/constraints/flow.sdc
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -64,21 +67,25 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The floorplan sizes a 2:1 core from the synthesized cells and the macros
-# at CORE_UTILIZATION. Taps and end caps then add about 0.4% of the core, so
-# 52.6 gives the specification's 53% at floorplan. The outline is fixed to
-# DIE_AREA and CORE_AREA at RTL freeze. The core's corner sits 2.16 um into
-# the die, a multiple of the row height and of the M4 pitch, so macros flush
-# with the south edge have their pins on track.
-export CORE_UTILIZATION  = 52.6
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2.16
+# Fixed outline of about 2:1. The core is sized for the scan netlist: cells,
+# taps and macros take 53% of it at floorplan (24,350 of 45,968 um2). Its
+# corner sits 2.16 um into the die, a multiple of the row height and of the
+# M4 pitch, so macros flush with the south edge have their pins on track.
+export DIE_AREA  = 0 0 307.26 156.06
+export CORE_AREA = 2.16 2.16 305.10 153.90
 
 # Hooks
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Scan flops swap in after the floorplan's sizing, so that placement and
+# every timing step see them. The chains are stitched by location once the
+# first placement has spread the flops.
+export FLOW_DIR
+export POST_FLOORPLAN_TCL              = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 
 # Row halo around macros
 export MACRO_ROWS_HALO_X = 1.08
@@ -95,3 +102,24 @@ export PLACE_DENSITY         = 0.60
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/tap_select.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# One tree after the rate mux serves both core clocks. The flow's own
+# repair after the tree runs with the core clocks in place (cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+
+# SLVT buffers keep the insertion from the clock ports within 380 ps, with
+# the rate mux ahead of the tree
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+# Sign-off reads extracted wires and each corner alone
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 20

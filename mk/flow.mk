@@ -10,8 +10,9 @@ FLOW_THREADS  ?= 8
 MODES         ?= full reduced shift
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH.
-FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH
+# (flow/scan.tcl), which the resizer may then size.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # FLOW_REPORTS=0 leaves out ORFS's timing and area report after each step,
 # which changes nothing in the design.
@@ -23,12 +24,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  SET_RC_TCL=$(abspath flow/set_rc.tcl) \
   $(if $(filter 0,$(FLOW_REPORTS)),SKIP_REPORT_METRICS=1) \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
 
 FLOOR_CASES    = $(filter-out %/apply.tcl,$(wildcard tests/cases/floorplan/*.tcl))
 
-.PHONY: flow-home flow-synth flow-floorplan flow-place flow-check flow-cases flow-early flow-report flow-image flow-ci flow-clean
+.PHONY: flow-home flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-cases flow-early flow-report flow-image flow-ci flow-clean
 
 flow-home:
 	@test -n "$(FLOW_HOME)" -a -f "$(FLOW_HOME)/Makefile" || \
@@ -43,6 +45,18 @@ flow-floorplan: flow-home
 
 flow-place: flow-home
 	$(FLOW_MAKE) place
+
+flow-cts: flow-home
+	$(FLOW_MAKE) cts
+
+flow-grt: flow-home
+	$(FLOW_MAKE) grt
+
+flow-route: flow-home
+	$(FLOW_MAKE) route
+
+flow-final: flow-home
+	$(FLOW_MAKE) finish
 
 # ---- checks on the placed design ------------------------------------------
 # Unconstrained endpoints and queries that match nothing in every mode, then

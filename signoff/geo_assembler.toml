@@ -39,3 +39,17 @@ sdc  = ["constraints/shift.sdc"]
 # ---- power -----------------------------------------------------------------
 [power]
 workload = "test=workload_full"
+
+# ---- scan ------------------------------------------------------------------
+# The flow swaps the flops for scan flops and stitches the chains
+# (flow/scan.tcl). The RTL has the scan ports, with scan_out tied low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout, so scan_in is read and scan_out driven only there"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the APB flops to the core flops"
