@@ -903,12 +903,11 @@ that completes before then is a normal transfer.
 
 The outline is a rectangle of about 2:1 with the long edge north. Utilization,
 counted as standard cells, taps and macros over the core at floorplan, is 53%.
+The outline was fixed at RTL freeze (section 18) and never grows.
 
-The cell area is taken from the flow's synthesis of run P5 in runs/. Its statistics
-report (synth_stat, "Chip area") give 23,214.8 um2 for the block, which holds the
-13 macros at their Liberty area of 13,834.7 um2 (8 x 1,375.9, 4 x 688.0 and 75.2).
-The standard cells are the rest, 9,380.1 um2 in 70,317 cells. The macros are
-counted at their LEF footprint in the floorplan. The area is derived in the table
+The area is that of the scan netlist at floorplan, after the scan flops are
+swapped in (section 17). Run F1 in runs/ gives it as 24,350 um2 for cells, taps and
+macros, with the macros at their LEF footprint. The area is derived in the table
 below.
 
 ================  ====================================================================
@@ -918,18 +917,16 @@ reassembly banks  8 x 16.72 x 84.00 = 11,235.8 um2
 transposer banks  4 x 16.72 x 42.00 = 2,809.0 um2
 geometry table    14.63 x 6.00 = 87.8 um2
 macros            14,132.6 um2
-standard cells    23,214.8 - 13,834.7 = 9,380.1 um2
-cells and macros  23,498.4 um2 as the floorplan counts them
-taps              about 200 um2
-sum               23,701 um2
-core at 53%       23,701 / 0.53 = 44,719 um2
-core              44,627.3 um2, 2:1, in a die of 303.23 x 153.78 um, 53.1%
+standard cells    about 10,217 um2 with scan flops and taps
+sum               24,350 um2
+core at 53%       24,350 / 0.53 = 45,943 um2
+core              302.94 x 151.74 um = 45,968 um2, 2:1, 52.97%
+die               307.26 x 156.06 um, the core's corner 2.16 um inside
 ================  ====================================================================
 
-The floorplan sizes the core from the synthesized area at CORE_UTILIZATION 52.6
-with an aspect ratio of 0.5, and the taps then bring it to 53.1%. The core's
-corner sits 2.16 um inside the die. The outline is fixed at RTL freeze and never
-grows.
+The core's corner sits 2.16 um inside the die, a multiple of the row height and of
+the M4 pitch, so that macros flush with the south edge have their pins on track.
+The flow sets the outline by DIE_AREA and CORE_AREA.
 
 15.2 Macro placement
 --------------------
@@ -1080,15 +1077,20 @@ runs/.
 The block has full scan in 16 chains on scan_in[15:0] and scan_out[15:0], shifted
 by scan_clk at 100 MHz with test_mode = 1. In shift both the core tree and the APB
 tree take scan_clk. The scan ports are in the RTL, and scan_out is forced low when
-test_mode is low. Chains are stitched by location. At about 10,000 scan flops
-(an estimate) a chain is about 630 flops long, and a load takes about 6.3 us.
+test_mode is low, by an AND gate that the flow adds after the last flop. The flow
+swaps 8,932 flops for scan flops (SDFH) and stitches 16 chains by location: 15
+chains of 559 and one of 547, so a load takes 5.59 us. Each chain starts and ends
+at the west edge, where the scan pins are. It runs east along the lower half of a
+band of the core and back west along its upper half. The ASAP7 scan flop has only
+an inverted output, so every stage inverts.
 
-A lockup latch is placed where a chain passes from one clock tree to the other,
-because the core and APB trees are balanced separately. No chain ends on the first
-stage of a synchronizer. Clock gates are ICGx1 cells with their test enable on
-scan_en.
+A lockup latch (DLLx1, open while its clock is low) is placed where a chain passes
+from one clock tree to the other, because the core and APB trees are balanced
+separately. The APB flops lead one chain and pass to its core flops through the
+one lockup latch. No chain ends on the first stage of a synchronizer. Clock gates
+are ICGx1 cells with their test enable on scan_en.
 
-The flops below are kept off the chains.
+The 27 flops below are kept off the chains.
 
 =================================================  ===========================================
 Flops                                              Reason
@@ -1096,8 +1098,18 @@ Flops                                              Reason
 clock mux enable flops and their synchronizers     shifting them would glitch the clock
 core reset synchronizer and the core_rst stage     shifting them would pulse the core reset
 APB reset synchronizer                             shifting them would pulse the APB reset
+first stages of the other synchronizers            each feeds only its second stage
 =================================================  ===========================================
 
 The clock mux flops are those under u_clocking/u_clock_mux. None of these flops
 is observed in scan test. rst_n and presetn are held high during test, so the
 reset flops hold their released state.
+
+18. RTL freeze
+==============
+
+The RTL is frozen as of commit fa181d5, the last change to rtl/, from which the
+first full pass (run F1 in runs/) was built. The outline of section 15.1 is fixed
+with it. A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit and in the design review table. From the freeze
+on, coverage of lines and branches (at least 90% each) is part of CI.

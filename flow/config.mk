@@ -122,4 +122,4 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # ----------------------------------------------------------------------------
 # Sign-off reads extracted wires and each corner alone
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10

@@ -7,11 +7,16 @@ set block [ord::get_db_block]
 # Macro clock pins onto leaves
 # ============================================================================
 # Each macro takes the leaf net whose driver is nearest its clock pin among
-# the tree buffers that drive registers, so that it is clocked with them.
-proc cts_leaves {block} {
+# the tree buffers that drive registers from the macro's own clock net, so
+# that it is clocked with them. Leaves behind a clock gate are left out.
+proc cts_leaves {block root} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || ![cts_from_root $input $root]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -34,12 +39,35 @@ proc cts_leaves {block} {
   return $leaves
 }
 
-set leaves [cts_leaves $block]
-if {[llength $leaves] == 0} {
-  utl::error FLW 941 "No leaf of the register tree was found."
+# A net belongs to the root's tree if buffers alone lead back to it
+proc cts_from_root {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
+
 foreach entry $::sram_clocks {
   lassign $entry name root
+  set leaves [cts_leaves $block $root]
+  if {[llength $leaves] == 0} {
+    utl::error FLW 941 "No leaf of the $root tree was found for $name."
+  }
   set inst [$block findInst $name]
   set pin  [$inst findITerm clk]
   set box  [$pin getBBox]

@@ -35,3 +35,22 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   puts "Clock tree: fence $name removed"
 }
+
+# ============================================================================
+# Clock path ahead of the tree
+# ============================================================================
+# The rate mux and the test clock selects lie between the clock ports and
+# the tree, so their delay counts in full against the 380 ps insertion.
+# Their SLVT twins have the same pins and footprints.
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match u_clocking.* $name] || ![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
+    utl::error FLW 942 "No SLVT twin for $name ($master)."
+  }
+  puts "Clock tree: $name to ${base}_ASAP7_75t_SL"
+}

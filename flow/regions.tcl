@@ -1,29 +1,20 @@
 # ============================================================================
-# regions.tcl : repair buffers inside the tap select regions
+# regions.tcl : tap select fences off before legalization
 # ============================================================================
-# The resizer adds buffers to no group, and the detailed placer keeps every
-# cell outside a group's region out of it. Buffers that placement and repair
-# put inside a tap select region would then have no legal site within
-# reach, so they join that region's group before legalization.
+# The fences have packed the tap selects into their gaps by now. Inside a
+# fence the legalizer failed on a packed slice (DPL-0017) although the
+# fence was less than half full, and the resizer's buffers join no group.
+# The cells stay where placement put them, so the legalizer only moves
+# them by a few sites.
 set block [ord::get_db_block]
 
 foreach region [$block getRegions] {
-  set group  [lindex [$region getGroups] 0]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach boundary [$region getBoundaries] {
-      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
+  set name  [$region getName]
+  set cells 0
+  foreach group [$region getGroups] {
+    incr cells [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
   }
-  puts "Region [$region getName]: $joined cells joined its group"
+  odb::dbRegion_destroy $region
+  puts "Region $name: fence removed from $cells cells"
 }
