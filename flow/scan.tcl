@@ -239,7 +239,8 @@ proc scan::swap {} {
 # of its band and back west along the upper half. The APB flops lead the
 # chain of the band at their height, with a lockup latch on the APB clock
 # before the core flops, so that a later core clock cannot take their bit
-# in the same edge. Each scan_out passes an AND gate with test_mode.
+# in the same edge. Each scan_in and scan_out passes an AND gate with
+# test_mode.
 proc scan::location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -343,7 +344,19 @@ proc scan::stitch {chain_file} {
   puts $file "chain\tposition\tinstance\tcell\tinverting"
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set previous [scan::port_net scan_in\[$chain\]]
+    # Outside test mode the first flop reads a low, as the RTL leaves
+    # scan_in unread
+    set gate [$block findInst scan_in_gate_$chain]
+    if {$gate eq "NULL"} {
+      set gate [odb::dbInst_create $block [$db findMaster $output_gate] scan_in_gate_$chain]
+      [$gate findITerm A] connect [scan::port_net scan_in\[$chain\]]
+      [$gate findITerm B] connect $test_mode
+      [$gate findITerm Y] connect [odb::dbNet_create $block scan_in_gate_${chain}_y]
+    }
+    lassign [scan::location [lindex $members 0 0]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set previous [[$gate findITerm Y] getNet]
     set position 0
     set flops    0
     set members  [lindex $order $chain]

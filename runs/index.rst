@@ -19,10 +19,15 @@ P3     8ef30a2   four-stage lanes                69,500   56.4%   +142.5    0   
 P4     8388549   front-end timing, core resized  70,066   52.6%   +59.6     0          --    --        --
 P5     1a8cbef   tap selects in regions          70,317   52.7%   -32.0     -79.9      --    --        --
 P6     fa181d5   tap selects packed, CI run      70,317   53.1%   +43.7     0          --    --        --
+S1     fa181d5   scan flops swapped, chains      70,317   54.6%   +73.4     0          --    --        --
+F1     fa181d5   fixed outline for the scan      70,317   53.0%   +20.6     0          --    --        --
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
-for P5 and P6 the files of the next commit. Utilization is the floorplan's effective utilization (cells, taps and macros over the core). P3 ran on
+for P5 and P6 the files of the next commit. S1 and F1 ran the flow of commit ca10e21 and the next, with scan flops (SDFH) swapped in before placement and 16 chains stitched. S1 kept the
+automatic core size, which the scan flops took to 54.6% (a floorplan check failure). F1 has the
+fixed outline of the specification, section 15.1, where cells, taps and macros take 24,350 of
+45,968 um2. F1 ran before the scan_in gates were added to the stitch stage. Utilization is the floorplan's effective utilization (cells, taps and macros over the core). P3 ran on
 the core sized for P2, so its utilization is over the target. The records below give the reports' lines.
 
 2. Records
@@ -34,5 +39,10 @@ the core sized for P2, so its utilization is over the target. The records below 
 3. Not run
 ==========
 
-Clock tree synthesis, routing, scan stitching, GDS and a whole sign-off run have not been made. Hold,
-clock insertion and skew, IR drop, DRC and LVS have no figure yet.
+Routing, GDS and a whole sign-off run have not been made. A first clock tree step ran on S1
+(not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
+it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from
+the clk_hi port, of which about 128 ps lie in the rate mux and the test select ahead of the tree.
+That is over the 380 ps insertion limit before the slow corner is counted. The flow now uses the
+SLVT twins of those cells, and the figure has not been measured again. Hold, insertion and skew on
+a routed database, IR drop, DRC and LVS have no figure yet.

@@ -7,8 +7,9 @@ inverse placement and edge weights. Eight lanes give one lab pixel per lane per 
 leave on a 128-bit AXI4-Stream to the DMA neighbour. The block is one flat level in ASAP7 with 13 SRAM
 macros, and one layout serves full rate (1,062.5 MHz), reduced rate (625 MHz) and scan shift.
 
-The design is **not signed off**. The trial netlist is placed; clock tree, routing, scan stitching and a
-whole sign-off run are the next stage of work.
+The design is **not signed off**. The scan netlist is placed in its fixed outline with 16 scan chains
+stitched. The clock tree, routing, GDS and a whole sign-off run are the next stage of work. The RTL is
+frozen (doc/specification.rst, section 18).
 
 ![Placed layout](runs/placed.png)
 
@@ -21,14 +22,16 @@ Each figure names the run that made it. Commits are those of this repository.
 | Throughput, full and reduced rate | 1.0 lab pixel per lane per cycle | 1.0 in both (fa181d5) | signoff bench, runs test=workload_full and test=workload_reduced |
 | Rate switch time | at most 8 clk_lo cycles | 5.76 (clk_hi to clk_lo), 5.35 (clk_lo to clk_hi) | `make clock-mux`, zero-delay cell models |
 | Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps | `make clock-mux` |
-| Placed setup slack, mode full, slow corner | at least -47 ps (5% of the period) | +43.7 ps, TNS 0 (run P6) | `make flow-place` |
-| Utilization at floorplan | 53% | 53.11% (run P6) | `make flow-check` |
+| Placed setup slack with scan flops, mode full, slow corner | at least -47 ps (5% of the period) | +20.6 ps, TNS 0 (run F1) | `make flow-place` |
+| Utilization at floorplan | 53% | 53.0%, 24,350 of 45,968 um2 (run F1) | `make flow-check` |
+| Outline | about 2:1 | die 307.26 x 156.06 um, core 302.94 x 151.74 um (fixed, run F1) | flow/config.mk |
+| Scan chains | 16 | 16 chains of 559 (one of 547), 8,932 scan flops, one lockup latch (run F1) | flow/scan.tcl |
 | SLVT share | at most 28% of cells | 17.2% (run P6) | `make flow-check` |
 | Cells at synthesis | about 50,000 planned, at most 100,000 | 70,317, 41% over the plan (run P6) | `make flow-synth`, runs/cell_count.rst |
 | Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; 4 gates after the macro on all 512 tap registers, +326.5 ps (run P6) | runs/placement.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% (fa181d5) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | not measured, no clock tree yet | |
+| core_clk insertion, skew | at most 380 ps, 80 ps | not measured on a valid tree; a first tree read 277 to 421 ps at the fast corner (runs/index.rst, section 3) | |
 | Setup and hold, every mode, both corners | no violation | not run, no routed database yet | |
 | Static IR drop | at most 2% per rail | not run | |
 
@@ -72,11 +75,16 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- Placed timing is judged with ideal clocks. The clock tree, hold at the fast corner, routing, scan
-  chains, IR drop and the decks have not been run, so no sign-off figure exists yet.
-- Scan flops are not yet swapped in before placement, so the placed slack leaves out their delay.
-- A global route of the placed design did not finish its overflow iterations in 25 minutes, so
-  overflow is unknown. Congestion peaks in the gaps that hold the tap selects and over the banks.
+- Placed timing is judged with ideal clocks. The clock tree, hold at the fast corner, routing, IR drop
+  and the decks have not been run on the scan netlist, so no sign-off figure exists yet.
+- A first clock tree step (run S1, not valid as a record) read core clock arrivals up to 421 ps at the
+  fast corner, over the 380 ps insertion limit. About 128 ps of it lie in the rate mux and the test
+  select ahead of the tree. The flow now uses their SLVT twins; the figure is not measured again.
+- The scan shift simulation through every chain is not written yet, so the chains are checked only
+  by the stitch stage's own chain file.
+- Global-route overflow is unknown. A global route of an earlier placement did not finish its
+  overflow iterations in 25 minutes. Congestion peaks in the gaps that hold the tap selects and over
+  the banks.
 - The mutants of the default draw are all caught, but a second draw (`--seed 2`) leaves 4 of 30 and
   4 of 20 control mutants alive, in the row tracker's timeout release, the egress, rate control, the
   sequencer, the transposer, the adder and the commit logic. They need better tests.
