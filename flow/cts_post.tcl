@@ -26,7 +26,8 @@ proc cts_leaves {block root} {
       set net       [$iterm getNet]
       set registers 0
       foreach load [$net getITerms] {
-        if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "CLK"} {
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"} {
           incr registers
         }
       }
@@ -39,7 +40,8 @@ proc cts_leaves {block root} {
   return $leaves
 }
 
-# A net belongs to the root's tree if buffers alone lead back to it
+# A net belongs to the root's tree if buffers alone lead back to it. The
+# tree builder's delay buffers count too.
 proc cts_from_root {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] eq $root} {
@@ -51,7 +53,7 @@ proc cts_from_root {net root} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

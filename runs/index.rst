@@ -44,5 +44,7 @@ Routing, GDS and a whole sign-off run have not been made. A first clock tree ste
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from
 the clk_hi port, of which about 128 ps lie in the rate mux and the test select ahead of the tree.
 That is over the 380 ps insertion limit before the slow corner is counted. The flow now uses the
-SLVT twins of those cells, and the figure has not been measured again. Hold, insertion and skew on
+SLVT twins of those cells, and the figure has not been measured again. A global route of S1's
+tree database used 25.0% of the routing resources (M2 32.6%, M3 38.6%, M4 23.6%, M5 21.3%, M6
+19.8%, M7 8.6%) and ended with 2 overflows, on M3 and M7, so the step stopped (GRT-0116). Hold, insertion and skew on
 a routed database, IR drop, DRC and LVS have no figure yet.

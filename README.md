@@ -82,9 +82,9 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   select ahead of the tree. The flow now uses their SLVT twins; the figure is not measured again.
 - The scan shift simulation through every chain is not written yet, so the chains are checked only
   by the stitch stage's own chain file.
-- Global-route overflow is unknown. A global route of an earlier placement did not finish its
-  overflow iterations in 25 minutes. Congestion peaks in the gaps that hold the tap selects and over
-  the banks.
+- Global routing is not clean yet. On run S1's tree database (the scan placement before the fixed
+  outline, with the first tree), the global route used 25% of the resources and ended with 2
+  overflows, one on M3 and one on M7, so the step stopped (GRT-0116). It has not been run on F1.
 - The mutants of the default draw are all caught, but a second draw (`--seed 2`) leaves 4 of 30 and
   4 of 20 control mutants alive, in the row tracker's timeout release, the egress, rate control, the
   sequencer, the transposer, the adder and the commit logic. They need better tests.
