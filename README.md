@@ -85,6 +85,11 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
 - Global routing is not clean yet. On run S1's tree database (the scan placement before the fixed
   outline, with the first tree), the global route used 25% of the resources and ended with 2
   overflows, one on M3 and one on M7, so the step stopped (GRT-0116). It has not been run on F1.
+- The mode SDCs hold the rate mux's clock gate enables at constants. OpenSTA then passes no rising
+  edge through those ICG cells, so an OpenROAD session that reads a mode SDC sees no latency through
+  the mux. The project's clock check (`make clock-tree`) lifts the constants for that reason. Timing
+  of the rate modes in such sessions is not to be trusted for absolute clock arrival.
+- Coverage is not part of CI yet, although the RTL is frozen.
 - The mutants of the default draw are all caught, but a second draw (`--seed 2`) leaves 4 of 30 and
   4 of 20 control mutants alive, in the row tracker's timeout release, the egress, rate control, the
   sequencer, the transposer, the adder and the commit logic. They need better tests.
