@@ -46,5 +46,9 @@ the clk_hi port, of which about 128 ps lie in the rate mux and the test select a
 That is over the 380 ps insertion limit before the slow corner is counted. The flow now uses the
 SLVT twins of those cells, and the figure has not been measured again. A global route of S1's
 tree database used 25.0% of the routing resources (M2 32.6%, M3 38.6%, M4 23.6%, M5 21.3%, M6
-19.8%, M7 8.6%) and ended with 2 overflows, on M3 and M7, so the step stopped (GRT-0116). Hold, insertion and skew on
-a routed database, IR drop, DRC and LVS have no figure yet.
+19.8%, M7 8.6%) and ended with 2 overflows, on M3 and M7, so the step stopped (GRT-0116). A tree step on F1 (with the
+macros on leaves of the register tree) gave, by make clock-tree on 4_cts.odb with placement
+parasitics, a core clock insertion of 541.2 ps and a skew of 124.5 ps at the slow corner in mode
+full (539.1 and 124.5 in mode reduced), against 380 and 80, and pclk skew 2.9 ps. Its repair left
+setup at +1.0 ps and hold at -100.0 ps after 136 hold buffers (RSZ-0064). Hold, insertion and skew
+on a routed database, IR drop, DRC and LVS have no figure yet.

@@ -31,7 +31,8 @@ Each figure names the run that made it. Commits are those of this repository.
 | Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; 4 gates after the macro on all 512 tap registers, +326.5 ps (run P6) | runs/placement.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% (fa181d5) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | not measured on a valid tree; a first tree read 277 to 421 ps at the fast corner (runs/index.rst, section 3) | |
+| core_clk insertion, skew | at most 380 ps, 80 ps | **missed**: 541.2 ps and 124.5 ps at the slow corner, mode full, on run F1's tree with placement parasitics (estimate, not routed) | `make clock-tree` |
+| Scan shift through every chain | 16 chains pass | 16 of 16 pass on the netlist of run S1's tree database | `make scan-shift` |
 | Setup and hold, every mode, both corners | no violation | not run, no routed database yet | |
 | Static IR drop | at most 2% per rail | not run | |
 
@@ -77,11 +78,15 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   served a second time (design review F3).
 - Placed timing is judged with ideal clocks. The clock tree, hold at the fast corner, routing, IR drop
   and the decks have not been run on the scan netlist, so no sign-off figure exists yet.
-- A first clock tree step (run S1, not valid as a record) read core clock arrivals up to 421 ps at the
-  fast corner, over the 380 ps insertion limit. About 128 ps of it lie in the rate mux and the test
-  select ahead of the tree. The flow now uses their SLVT twins; the figure is not measured again.
-- The scan shift simulation through every chain is not written yet, so the chains are checked only
-  by the stitch stage's own chain file.
+- The clock tree misses its limits. On run F1's tree (placement parasitics, not routed), core clock
+  insertion from clk_hi through the mux is 541.2 ps (limit 380) and the skew 124.5 ps (limit 80) at
+  the slow corner. The macros arrive at 471 to 494 ps. After the tree, setup slack is +1.0 ps and the
+  worst hold slack -100.0 ps at the flow's corners, with hold repair stopped after 136 buffers
+  (RSZ-0064).
+- The four-state reset simulation (`make reset-x`) forces the clock mux's grant flop at power-up,
+  because that flop is clocked by the clock it selects and never leaves X in such a simulation.
+- The scan shift and reset simulations have run on the netlist of an intermediate tree database,
+  not on a final netlist, which does not exist yet.
 - Global routing is not clean yet. On run S1's tree database (the scan placement before the fixed
   outline, with the first tree), the global route used 25% of the resources and ended with 2
   overflows, one on M3 and one on M7, so the step stopped (GRT-0116). It has not been run on F1.
