@@ -1163,6 +1163,22 @@ def case_drop_timeout_flush(images, table):
         case.settle()
         case.write(gm.ADDRESS_TIMEOUT, gm.TIMEOUT_RESET)
     case.spread(first, len(case.choices) - 1)
+
+    # next band allocated while the pass of slot 0 waits at its first seam
+    frame_seam = gm.tag_frame(tag) + 1
+    case.rows(frame_seam, 0, range(0, 8), order)
+    with case.sync():
+        case.settle()
+        case.read(gm.ADDRESS_STATUS)
+
+    # timeout release of slot 1 while the older slot 0 is complete
+    case.rows(frame_seam, 0, range(8, 24), order, skip={(6, 8)})
+    with case.sync():
+        case.settle()
+        for address in (gm.ADDRESS_CNT_RELEASE, gm.ADDRESS_CNT_SEAM, gm.ADDRESS_IRQ_STATUS):
+            case.read(address)
+        case.write(gm.ADDRESS_CTRL, 1)
+        case.settle()
     case.finish()
     return case
 
@@ -1280,6 +1296,16 @@ def case_bad_packets(images, table):
             case.settle()
             case.write(gm.ADDRESS_CTRL, 1)
             case.read(gm.ADDRESS_CNT_LATE)
+
+    # new band across bit 24 of the tag
+    # The second tag is 2^16 later although its bits 16 to 23 fall from all ones
+    # to zero, so the order check needs the carry of the low 16 bits.
+    for frame_value in (0x3FE000, 0x000000):
+        case.packet(frame_value, 3, 0, image)
+    with case.sync():
+        case.settle()
+        case.write(gm.ADDRESS_CTRL, 1)
+        case.read(gm.ADDRESS_CNT_LATE)
 
     # counter saturation
     case.repeat_beat(gm.COUNTER_MAX + 10, user(5, 40), True, word(5, 40, 1))
