@@ -6,9 +6,12 @@ set block [ord::get_db_block]
 # ============================================================================
 # Macro clock pins onto leaves
 # ============================================================================
-# Each macro takes the leaf net whose driver is nearest its clock pin among
-# the tree buffers that drive registers from the macro's own clock net, so
-# that it is clocked with them. Leaves behind a clock gate are left out.
+# Each macro finds the leaf buffer nearest its clock pin among the tree
+# buffers that drive registers from the macro's own clock net, and takes that
+# buffer's input net, one stage ahead of the registers around it. Its inputs
+# then have the macro's hold time in hand from registers of the same leaf,
+# and its read data gains the stage on its way to them. Leaves behind a clock
+# gate are left out.
 proc cts_leaves {block root} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -33,7 +36,7 @@ proc cts_leaves {block root} {
       }
       if {$registers > 0} {
         set box [$inst getBBox]
-        lappend leaves [list $net [$box xMin] [$box yMin]]
+        lappend leaves [list $net [$box xMin] [$box yMin] $input]
       }
     }
   }
@@ -78,15 +81,16 @@ foreach entry $::sram_clocks {
   set best ""
   set distance 0
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y input
     set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $here < $distance} {
-      set best     $net
+      set best     $input
+      set leaf_net $net
       set distance $here
     }
   }
   $pin connect $best
-  puts "Clock tree: $name on [$best getName], [expr {$distance / 1000.0}] um away"
+  puts "Clock tree: $name on [$best getName], ahead of [$leaf_net getName], [expr {$distance / 1000.0}] um away"
 }
 
 # ============================================================================
@@ -100,6 +104,117 @@ unset_clock_groups -physically_exclusive -name rate_mux
 unset_clock_groups -logically_exclusive  -name test_mux
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# APB tree balanced with the core tree
+# ============================================================================
+# In test mode scan_clk runs both trees, and capture paths between the APB
+# registers and the core cross from one tree to the other. The APB tree has
+# about 200 sinks and the core tree about 9,000, so the APB registers would
+# be clocked some 250 ps before the core's and every APB-to-core path would
+# miss hold. A chain of buffers after the APB clock select brings the mean
+# scan_clk arrival of the APB registers to that of the core registers, so
+# that paths both ways see half the core tree's skew. In functional mode
+# pclk is asynchronous to the core clocks and its port budgets count from the
+# mean arrival, so the added latency costs nothing there.
+#
+# scan_clk reaches each select on its A2 input, and the tree after a select
+# is shared by all of its clocks. A register's scan_clk arrival is therefore
+# the arrival at A2, plus the select, plus the tree, which is the register's
+# latest arrival less the latest arrival at the select's input.
+proc clock_sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    foreach entry [get_property $pin clocks] {
+      if {[get_name $entry] eq $clock} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival {pin} {
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set path   [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 945 "No clock arrival at [get_full_name $pin]."
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Mean scan_clk arrival at the registers after a select
+proc scan_arrival {select pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [latest_arrival $pin]}]
+  }
+  set tree [expr {$sum / [llength $pins] - [latest_arrival [get_pins $select/B2]]}]
+  return [expr {[latest_arrival [get_pins $select/A2]] + $tree}]
+}
+
+set core_select u_clocking.u_core_select.u_mux
+set apb_select  u_clocking.u_apb_select.u_mux
+estimate_parasitics -placement
+set apb_pins  [clock_sinks pclk]
+set core_pins [clock_sinks core_clk_hi]
+set core_mean [scan_arrival $core_select $core_pins]
+set apb_mean  [scan_arrival $apb_select $apb_pins]
+puts [format "Clock tree: mean scan_clk arrival %.1f ps at %d core registers, %.1f ps at %d APB registers" \
+  $core_mean [llength $core_pins] $apb_mean [llength $apb_pins]]
+
+lassign [[$block findInst $apb_select] getLocation] select_x select_y
+set apb_net [get_nets -of_objects [get_pins $apb_select/Y]]
+set added   0
+
+# Each new buffer goes between the select and the chain so far
+proc add_delay {count} {
+  upvar added added apb_net apb_net select_x select_x select_y select_y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net $apb_net \
+      -location [list [expr {$select_x / 1000.0}] [expr {$select_y / 1000.0}]] \
+      -buffer_name apb_clock_delay_$added -net_name apb_clock_delay_net_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  # Arrivals are found again only on a full timing update
+  report_worst_slack -max
+}
+
+# One buffer gives the step, the chain then grows by the estimated count
+# and by single buffers until the APB mean reaches the core's.
+if {$apb_mean < $core_mean} {
+  set before $apb_mean
+  add_delay 1
+  set apb_mean [scan_arrival $apb_select $apb_pins]
+  set step [expr {$apb_mean - $before}]
+  if {$step <= 0} {
+    utl::error FLW 948 "A delay buffer after the APB clock select adds no delay."
+  }
+  set count [expr {int(($core_mean - $apb_mean) / $step)}]
+  if {$count > 0} {
+    add_delay $count
+    set apb_mean [scan_arrival $apb_select $apb_pins]
+  }
+}
+while {$apb_mean < $core_mean} {
+  if {$added >= 80} {
+    utl::error FLW 947 "80 delay buffers leave the APB registers at $apb_mean ps, the core at $core_mean ps."
+  }
+  add_delay 1
+  set apb_mean [scan_arrival $apb_select $apb_pins]
+}
+puts [format "Clock tree: %d delay buffers after the APB clock select, mean scan_clk arrival %.1f ps" $added $apb_mean]
+
+# The tree before repair, for its own analysis
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_0_tree.sdc
+
+# A trial of the tree alone stops here
+if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY)} {
+  return
+}
 
 # ============================================================================
 # Repair

@@ -54,3 +54,41 @@ foreach inst [$block getInsts] {
   }
   puts "Clock tree: $name to ${base}_ASAP7_75t_SL"
 }
+
+# ============================================================================
+# Core clock select beside the rate mux
+# ============================================================================
+# Placement pulls the core clock select towards the middle of its 9,000
+# sinks, so that the mux's OR2 drives a wire across half the core. It moves
+# next to the OR2 here, the tree's root buffer then drives that distance, and
+# the legalizer after the tree settles both.
+set join   [$block findInst u_clocking.u_clock_mux.u_join]
+set select [$block findInst u_clocking.u_core_select.u_mux]
+set invert [$block findInst u_clocking.u_core_select.u_invert]
+if {$join eq "NULL" || $select eq "NULL" || $invert eq "NULL"} {
+  utl::error FLW 943 "The rate mux's OR2 or the core clock select is missing."
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign [$join getLocation] join_x join_y
+$select setLocation [expr {$join_x + [[$join getMaster] getWidth]}] $join_y
+$invert setLocation [expr {$join_x + [[$join getMaster] getWidth]}] [expr {$join_y + $row_height}]
+puts "Clock tree: core clock select placed at [expr {$join_x / 1000.0}] [expr {$join_y / 1000.0}] um, beside the rate mux"
+
+# ============================================================================
+# Clock gates of the core in SLVT
+# ============================================================================
+# Each gate lies on the clock path of its registers, so its delay counts
+# against the insertion limit. The 48 or so gates add little to the SLVT share.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9p]+)_ASAP7_75t_(L|R)$} $master -> base]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
+    utl::error FLW 944 "No SLVT twin for [$inst getName] ($master)."
+  }
+  incr swapped
+}
+puts "Clock tree: $swapped clock gates to SLVT"
