@@ -118,6 +118,11 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 export MIN_CLK_ROUTING_LAYER  = M4
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
 # Sign-off reads extracted wires and each corner alone

@@ -53,3 +53,50 @@ reason = "scan chains are stitched in the layout, so scan_in is read and scan_ou
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the APB flops to the core flops"
+
+# ---- crossings -------------------------------------------------------------
+# The handshake between the APB side and the core (specification, section 11
+# and section 14), the rate select and the clock mux (section 12 and 13).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request_reg", "acknowledge_reg", "commit_pending_reg", "irq_flags[*]_reg"]
+reason = "APB-to-core request and core-to-APB acknowledge, commit pending and interrupt flags, each a level into a two-flop ga_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rate_sel"]
+to     = ["u_rate_ctrl.u_rate_sync.capture_reg"]
+reason = "rate_sel is an asynchronous input (specification, section 13.1), taken by a two-flop ga_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["grant_reg", "hi_on_reg", "lo_on_reg"]
+reason = "the rate mux's grant and enable levels, each into a two-flop ga_sync on the receiving clock; in scan shift grant_reg runs on scan_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_stage[*]_reg", "request_data[*]_reg", "request_address[*]_reg", "request_write_reg"]
+reason = "the APB request's address, data and staged record are held from before the request level toggles until the acknowledge returns; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acknowledge_data[*]_reg", "acknowledge_error_reg"]
+to     = ["prdata[*]_reg", "pslverr_reg"]
+reason = "the core holds the read data and error from before the acknowledge level toggles until the next request; the APB side takes them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clocking.u_core_reset_sync.u_sync.capture_reg"]
+reason = "core reset, asserted asynchronously and released through the core's reset synchronizer (specification, section 14.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_clocking.u_apb_reset_sync.u_sync.capture_reg"]
+reason = "APB reset, asserted asynchronously and released through the APB side's reset synchronizer (specification, section 14.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_reg"]
+reason = "the core's reset state, read on the APB side through a two-flop ga_sync (u_regs.u_core_reset_sync)"
