@@ -84,14 +84,21 @@ flow-check: flow-home
 	grep -q '^FLOORPLAN PASS' $(FLOW_BUILD)/check_floorplan.log || status=1; \
 	exit $$status
 
-# Each bad case must fail the floorplan check on the targets it names.
+# Each bad case must fail the floorplan check on the targets it names. A
+# case marked '# stage: floorplan' edits the floorplan database, the others
+# the placed one.
 flow-cases: flow-home
 	@mkdir -p $(FLOW_BUILD)/cases
 	@for case in $(FLOOR_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  PLACED_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) CASE=$(abspath $$case) BAD_ODB=$(abspath $(FLOW_BUILD)/cases/$$name.odb) \
+	  placed=$(abspath $(FLOW_RESULTS)/3_place.odb); \
+	  floorplan=$(abspath $(FLOW_RESULTS)/2_floorplan.odb); \
+	  bad=$(abspath $(FLOW_BUILD)/cases/$$name.odb); \
+	  if grep -q '^# stage: floorplan' $$case; then source_odb=$$floorplan; floorplan=$$bad; \
+	  else source_odb=$$placed; placed=$$bad; fi; \
+	  PLACED_ODB=$$source_odb CASE=$(abspath $$case) BAD_ODB=$$bad \
 	    openroad -no_init -exit tests/cases/floorplan/apply.tcl > $(FLOW_BUILD)/cases/$$name.apply.log 2>&1 || exit 1; \
-	  PLACED_ODB=$(abspath $(FLOW_BUILD)/cases/$$name.odb) FLOORPLAN_ODB=$(abspath $(FLOW_RESULTS)/2_floorplan.odb) \
+	  PLACED_ODB=$$placed FLOORPLAN_ODB=$$floorplan \
 	  FLOW_CONFIG=$(abspath flow/config.mk) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/cases/$$name.log 2>&1 \
 	    && { echo "CASE FAIL $$name: the check passed"; exit 1; }; \
