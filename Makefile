@@ -31,10 +31,10 @@ unit:
 	$(MAKE) -C tests/unit/regs run
 
 # ---- continuous integration ------------------------------------------------
-# The bench with mutants, the clock mux, the reference model, the unit benches,
+# The bench with line and branch coverage and mutants, the clock mux, the reference model, the unit benches,
 # then the flow through placement with its checks and signoff's early run.
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 test: bench-ci clock-mux model-test unit flow-ci flow-cases
 

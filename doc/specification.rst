@@ -1112,5 +1112,5 @@ The RTL is frozen as of commit fa181d5, the last change to rtl/, from which the
 first full pass (run F1 in runs/) was built. The outline of section 15.1 is fixed
 with it. A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit and in the design review table. Coverage of lines
-and branches (at least 90% each) is to join CI from the freeze; it is not part of
-CI yet.
+and branches (at least 90% each) is part of CI (``make bench-ci``), measured by
+signoff's coverage check on the bench.
