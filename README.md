@@ -8,8 +8,9 @@ leave on a 128-bit AXI4-Stream to the DMA neighbour. The block is one flat level
 macros, and one layout serves full rate (1,062.5 MHz), reduced rate (625 MHz) and scan shift.
 
 The design is **not signed off**. The scan netlist is placed in its fixed outline with 16 scan chains
-stitched. The clock tree, routing, GDS and a whole sign-off run are the next stage of work. The RTL is
-frozen (doc/specification.rst, section 18).
+stitched, its clock tree is built and repaired, and it is globally routed with no overflow (run R1,
+runs/routed.rst). Detailed routing has not converged yet, so GDS, the hand-off views and a whole
+sign-off run of the routed design have no result. The RTL is frozen (doc/specification.rst, section 18).
 
 ![Placed layout](runs/placed.png)
 
@@ -22,29 +23,43 @@ Each figure names the run that made it. Commits are those of this repository.
 | Throughput, full and reduced rate | 1.0 lab pixel per lane per cycle | 1.0 in both (fa181d5) | signoff bench, runs test=workload_full and test=workload_reduced |
 | Rate switch time | at most 8 clk_lo cycles | 5.76 (clk_hi to clk_lo), 5.35 (clk_lo to clk_hi) | `make clock-mux`, zero-delay cell models |
 | Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps | `make clock-mux` |
-| Placed setup slack with scan flops, mode full, slow corner | at least -47 ps (5% of the period) | +20.6 ps, TNS 0 (run F1) | `make flow-place` |
+| Placed setup slack with scan flops, mode full, slow corner | at least -47 ps (5% of the period) | -16.8 ps, TNS -215.6 ps (run R1, flow SDC, both corners); +20.6 ps in run F1 before the scan_in gates | `make flow-place` |
 | Utilization at floorplan | 53% | 53.0%, 24,350 of 45,968 um2 (run F1) | `make flow-check` |
 | Outline | about 2:1 | die 307.26 x 156.06 um, core 302.94 x 151.74 um (fixed, run F1) | flow/config.mk |
 | Scan chains | 16 | 16 chains of 559 (one of 547), 8,932 scan flops, one lockup latch (run F1) | flow/scan.tcl |
 | SLVT share | at most 28% of cells | 17.2% (run P6) | `make flow-check` |
 | Cells at synthesis | about 50,000 planned, at most 100,000 | 70,317, 41% over the plan (run P6) | `make flow-synth`, runs/cell_count.rst |
 | Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; 4 gates after the macro on all 512 tap registers, +326.5 ps (run P6) | runs/placement.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% (fa181d5) | `make bench-ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% (fa181d5); a second draw (`--seed 2`) 29 of 30 and 17 of 20 (220d9f6) | `make bench-ci` |
+| Coverage of the bench | 90% of lines and branches | 98.7% of lines, 97.3% of branches (2774807) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | **missed**: 541.2 ps and 124.5 ps at the slow corner, mode full, on run F1's tree with placement parasitics (estimate, not routed) | `make clock-tree` |
+| core_clk insertion, skew | at most 380 ps, 80 ps | **missed** at the slow corner: 532.4 ps and 120.8 ps, mode full; 340.2 ps and 77.2 ps at the fast corner (run R1's tree, placement parasitics, not routed) | `make clock-tree` |
+| Global route | no overflow | none, 21.2% of the resources (run R1, 0.10 adjustment on M4 to M7) | `make flow-grt` |
+| Detailed route | no violation | **not converged**: 31,910 after round 2 (run R1) | `make flow-route` |
+| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R1's tree netlist | `signoff run ... --only crossings` |
 | Scan shift through every chain | 16 chains pass | 16 of 16 pass on the netlist of run S1's tree database | `make scan-shift` |
-| Setup and hold, every mode, both corners | no violation | not run, no routed database yet | |
+| Setup and hold, every mode, both corners | no violation | not run, no routed database yet; after the global route's repair -23.0 ps setup, +1.6 ps hold (run R1, flow SDC) | |
 | Static IR drop | at most 2% per rail | not run | |
 
 ## Use
 
-The test command is `make test`. It runs, in this order: the bench on RTL with mutants through signoff
-(`make bench-ci`), the clock-mux simulation with its self-test (`make clock-mux`), the reference model's
+The test command is `make test`. It runs, in this order: the bench on RTL with coverage and mutants
+through signoff (`make bench-ci`), the clock-mux simulation with its self-test (`make clock-mux`), the reference model's
 self-test (`make model-test`), the unit benches (`make unit`), the flow through detailed placement with the
 project's checks and signoff's early run in every mode (`make flow-ci`), and the floorplan check's bad cases
 (`make flow-cases`). CI runs it through `.ci/run`.
 
 `make model` runs the Murphi models of the reassembly protocol (about six minutes, outside CI).
+
+`make signoff` builds the layout to GDS (`make flow-final`), writes the hand-off views (`make views`:
+GDS, LEF, Liberty and SPEF for each corner, the final netlist, the SDC of each mode and the pin table),
+then runs the whole `signoff run signoff/geo_assembler.toml` and the project's own checks: the
+floorplan targets (`make flow-check`: utilization, SLVT share, pin order, gather gates), insertion and
+skew (`make clock-tree`), the gather depth (`make gather-depth`), the rate switch and its pulse widths
+(`make clock-mux`), the four-state reset (`make reset-x`) and the scan shift through every chain
+(`make scan-shift`). Each own check has bad cases (`make flow-cases`, `make checks-cases`,
+`make scan-cases`, and the clock-mux simulation's own). The design is one flat level, so timing
+across a hierarchy of partitions does not apply.
 
 ## Tools
 
@@ -76,26 +91,29 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- Placed timing is judged with ideal clocks. The clock tree, hold at the fast corner, routing, IR drop
-  and the decks have not been run on the scan netlist, so no sign-off figure exists yet.
-- The clock tree misses its limits. On run F1's tree (placement parasitics, not routed), core clock
-  insertion from clk_hi through the mux is 541.2 ps (limit 380) and the skew 124.5 ps (limit 80) at
-  the slow corner. The macros arrive at 471 to 494 ps. After the tree, setup slack is +1.0 ps and the
-  worst hold slack -100.0 ps at the flow's corners, with hold repair stopped after 136 buffers
-  (RSZ-0064).
+- Detailed routing, GDS, the hand-off views (`make views`), `make signoff`, IR drop and the decks have
+  not run to an end on the scan netlist, so no sign-off figure exists yet. On run R1 the router left
+  51,286, 32,422 and 31,910 violations after its first three rounds, on every layer from M2 to M7
+  (runs/routed.rst). The global route used 0.10 of adjustment on M4 to M7, which may have hidden the
+  detailed router's end-of-line limits; with the platform's 0.25 the repaired database also reached no
+  overflow, and that has not been routed in detail.
+- The clock tree misses its slow-corner limits. On run R1's tree (placement parasitics, not routed),
+  core clock insertion from clk_hi through the mux is 532.4 ps (limit 380) and the skew 120.8 ps
+  (limit 80); at the fast corner 340.2 and 77.2 ps. The earliest register is at 411.5 ps, because the
+  tree builder balances the 48 gated subtrees with 110 delay buffers. Hold repair after the tree
+  needed 6,803 buffers.
+- The APB tree is delayed by 12 buffers so that its registers meet the core's in scan capture. pclk's
+  insertion is therefore about 300 ps at the slow corner; its port budgets count from that mean
+  arrival.
 - The four-state reset simulation (`make reset-x`) forces the clock mux's grant flop at power-up,
   because that flop is clocked by the clock it selects and never leaves X in such a simulation.
 - The scan shift and reset simulations have run on the netlist of an intermediate tree database,
   not on a final netlist, which does not exist yet.
-- Global routing is not clean yet. On run S1's tree database (the scan placement before the fixed
-  outline, with the first tree), the global route used 25% of the resources and ended with 2
-  overflows, one on M3 and one on M7, so the step stopped (GRT-0116). It has not been run on F1.
 - The mode SDCs hold the rate mux's clock gate enables at constants. OpenSTA then passes no rising
   edge through those ICG cells, so an OpenROAD session that reads a mode SDC sees no latency through
   the mux. The project's clock check (`make clock-tree`) lifts the constants for that reason. Timing
   of the rate modes in such sessions is not to be trusted for absolute clock arrival.
-- Coverage is not part of CI yet, although the RTL is frozen.
-- The mutants of the default draw are all caught, but a second draw (`--seed 2`) leaves 4 of 30 and
-  4 of 20 control mutants alive, in the row tracker's timeout release, the egress, rate control, the
-  sequencer, the transposer, the adder and the commit logic. They need better tests.
+- The mutants of the default draw are all caught. A second draw (`--seed 2`) leaves one of 30 alive
+  (rate control's in_stop held at 1) and three of 20 control mutants (the transposer's queue_last,
+  and two in the commit handshake of the core registers). They need better tests.
 - Figures that rest on the fakeram views are estimates, because those views are typical-only.
