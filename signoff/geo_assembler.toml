@@ -54,6 +54,16 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the APB flops to the core flops"
 
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[30]", "m_axis_tuser[31]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "m_axis_tuser[31:30] are zero by the specification, section 2; no register has a field in bits 28, 29 or 31, and the ID value has them at zero (interface description, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register field reaches bit 28; bits of pwdata outside a register's fields are ignored (interface description, section 3)"
+
 # ---- crossings -------------------------------------------------------------
 # The handshake between the APB side and the core (specification, section 11
 # and section 14), the rate select and the clock mux (section 12 and 13).
