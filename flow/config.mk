@@ -123,6 +123,11 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+# ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
 # Sign-off reads extracted wires and each corner alone

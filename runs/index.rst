@@ -21,7 +21,7 @@ P5     1a8cbef   tap selects in regions          70,317   52.7%   -32.0     -79.
 P6     fa181d5   tap selects packed, CI run      70,317   53.1%   +43.7     0          --    --        --
 S1     fa181d5   scan flops swapped, chains      70,317   54.6%   +73.4     0          --    --        --
 F1     fa181d5   fixed outline for the scan      70,317   53.0%   +20.6     0          --    --        --
-R1     fa181d5   tree, global and detailed route 70,317   53.0%   -16.8     -215.6     +7.3  0         --
+R1     fa181d5   tree, routes, GDS, sign-off     70,317   53.0%   -16.8     -215.6     +0.8  0         27,243
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -31,9 +31,9 @@ fixed outline of the specification, section 15.1, where cells, taps and macros t
 45,968 um2. F1 ran before the scan_in gates were added to the stitch stage. Utilization is the floorplan's effective utilization (cells, taps and macros over the core). P3 ran on
 the core sized for P2, so its utilization is over the target. The records below give the reports' lines.
 
-R1 ran the flow of commits ca74b40 and a72fa97 on an empty build folder. Its hold figure is the flow's
-after the tree's repair (placement parasitics), its overflow that of the global route; its detailed
-route had not converged after three rounds (31,910 violations), so DRC has no figure
+R1 ran the flow of commits ca74b40 and a72fa97 on an empty build folder, through GDS and a whole
+sign-off run. Its hold figure is signoff's worst hold slack over every mode and corner, its overflow
+that of the global route, and its DRC column the router's violations after the four rounds that ran
 (runs/routed.rst).
 
 2. Records
@@ -41,13 +41,15 @@ route had not converged after three rounds (31,910 violations), so DRC has no fi
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.
 - placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
-- routed.rst: run R1's clock tree, global route and detailed route.
+- routed.rst: run R1's clock tree, global and detailed route, whole sign-off run, own checks and
+  the layout picture (routed.png); signoff.csv: the figures of that sign-off run, written by
+  ``signoff run --record``.
 
 3. Not run
 ==========
 
-A detailed route to its end, GDS and a whole sign-off run have not been made. The paragraph below
-is the record of the runs before R1. A first clock tree step ran on S1
+A clean detailed route has not been made, and no ECO has run. The paragraph below is the record
+of the runs before R1. A first clock tree step ran on S1
 (not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from
 the clk_hi port, of which about 128 ps lie in the rate mux and the test select ahead of the tree.

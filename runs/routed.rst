@@ -119,25 +119,89 @@ R1's metrics after repair (``5_1_grt.json``): setup worst slack -23.0 ps (TNS -2
 slack +1.6 ps, 37 hold buffers, 86,494 instances, 55.3% utilization.
 
 5. Detailed route
-=================
+================
 
-The router's violations after its first rounds (``5_2_route`` log):
+The first detailed route of R1 fell from 51,286 violations after round 0 to 32,422, 31,910 and
+27,243 after rounds 1 to 3, and took 36 minutes for round 3 alone. It was stopped there and run again
+with ``DETAILED_ROUTE_END_ITERATION=3`` (rounds 0 to 3, 70.7 minutes at 14 threads), so that the
+dirty layout could go through GDS and a whole sign-off run. The router's table after round 3:
 
 .. code-block:: text
 
-   round 0   51,286
-   round 1   32,422
-   round 2   31,910
-
+   [INFO DRT-0199]   Number of violations = 27243.
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-   CutSpcTbl            0      0      0      0   1081      0   1089      0    168      0    116      0
-   EOL                  0   1037      0    914      0    752      0    367      0     92      0     32
-   Metal Spacing       61    599      0   1362      0    493      0    322      0     96      0     32
-   Recheck              6    192      0    155      0     21      0      2      0      1      0      0
-   Short                0   2826    240   2250     50   1833     84    749     27    303     23     64
-   eolKeepOut           0   4194      0   3034      0   4523      0   2070      0    551      0     99
+   CutSpcTbl            0      0      0      0    974      0    939      0    139      0    105      0
+   EOL                  0    795      0    827      0    626      0    314      0     85      0     34
+   Metal Spacing       13    522      0    950      0    376      0    268      0     87      0     34
+   Recheck              0      9      0      9      0      1      0      0      0      0      0      0
+   Short                0   2684    238   2068     53   1682     71    660     24    275     21     59
+   eolKeepOut           0   3213      0   2749      0   3937      0   1797      0    500      0    105
 
-The violations fall slowly and lie on every layer up to M7. One likely cause is the 0.10
-adjustment on M4 to M7, with which the global route finds room that the detailed router's end-of-line
-rules do not give; the next run returns to 0.25, with which the repaired database also reached no
-overflow (section 4).
+Of the 24,938 markers that signoff's routing check lists, 23,003 (92.2%) lie at x 50 to 70 um,
+y 0 to 50 um. The cell density of the global-route database in 10 x 10 um bins is highest there: 0.89,
+0.88 and 0.82 in the bins at x 50 to 60 um, y 10 to 40 um, against at most 0.75 elsewhere but three
+bins (x 240 to 250 um at 0.83 to 0.86, x 170 to 180 um at 0.80). The cause is the placement density
+of that strip rather than to the global route's adjustment (M2 and M3, which kept 0.25, carry most of them); the next run spreads it before routing again.
+
+6. Whole sign-off run
+=====================
+
+``signoff run signoff/geo_assembler.toml -j 10 --record`` on R1's 6_final.odb and 6_final.gds (every
+mode, every corner) ended, after 20 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL geo_assembler (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   fail setup/full/SS: -0.093958 ns (at least 0), u_gather.g2_bank_select[0]_reg/QN to g3_taps[8]_reg/D; 160 of 19360 endpoints miss, by 3.363 ns in all
+   fail setup/reduced/SS: -0.11396 ns (at least 0), u_gather.g2_bank_select[0]_reg/QN to g3_taps[8]_reg/D; 222 of 19360 endpoints miss, by 7.161 ns in all
+   fail drop/VDD: 2.1234 % (at most 2), 14.9 mV at u_core_regs.u_geometry_table.u_macro (9.475, 120.192)
+   fail drop/VSS: 2.1161 % (at most 2), 14.8 mV at u_core_regs.u_geometry_table.u_macro (9.475, 119.808)
+   fail port_skew/full/SS/core_clk_hi: 0.049965 ns (at most 0.04705), u_ingress.buffer_data[70]_reg/CLK at 0.4795, mean 0.4295; 99 of 1038 port registers over
+   fail slew/full/TT: 92.162 ps (at most 60), u_lanes.gen_lane[3].u_lane.l1_sum_pick_odd[3]_reg/CLK; 3 of 8960 pins over
+   fail slew/full/SS: 1297 pins over; worst _072799_/B2 0.7088 ns (at most 0.32), _072813_/A1 0.7087 ns (at most 0.32)
+   fail shorts: 86 shorts: VDD to VSS to _001985_ to _001987_, _015985_ to net18945, ... (lvs)
+   fail rule/M4.S.2: 966 of 'Min. horizontal spacing between M4 : 40nm' at (58.56, 29.05) ... (drc, 100 of 496 windows)
+   figures: power_mw=103.43 setup_slack_ns=-0.11396 hold_slack_ns=0.000805 wire_length_um=7.7114e+05 cell_area_um2=11079
+
+Hold is met in every mode at every corner (worst +0.8 ps), as are the checks of the netlist (size,
+structure, equivalence with synthesis, the RTL, gate-level simulation, crossings), the bench, coverage
+and mutants, placement, macros, the grid, power, corners, parasitics, the SDC, the constraints and the
+exceptions. Each failure stands in signoff/pending with its figure. runs/signoff.csv holds the
+figures that ``--record`` wrote.
+
+The power is 103.4 mW on the bench's workload, against the specification's estimate of about 61 mW
+for the grid (section 16.1); the IR drop, 2.12% on each rail, follows from it.
+
+7. The project's own checks on the routed database
+==================================================
+
+.. code-block:: text
+
+   make clock-tree (extracted from 80,660 routed nets)
+   FAIL insertion_core_clk_hi: slow full from clk_hi through the mux 511.9 ps at u_sequencer.band[1]_reg/CLK, limit 380 ps
+   FAIL skew_core_clk_hi: slow full 127.0 ps between u_sequencer.band[1]_reg/CLK (511.9) and u_transposer.queue_data[745]_reg/CLK (384.9), limit 80 ps
+   PASS insertion_core_clk_hi: fast full from clk_hi through the mux 335.3 ps at u_gather.g2_tap_select[448]_reg/CLK, limit 380 ps
+   FAIL skew_core_clk_hi: fast full 86.4 ps between u_gather.g2_tap_select[448]_reg/CLK (335.3) and u_transposer.queue_data[745]_reg/CLK (248.8), limit 80 ps
+   PASS skew_pclk: slow full 4.3 ps between request_stage[5]_reg/CLK (294.7) and request_data[10]_reg/CLK (290.4), limit 80 ps
+
+   make gather-depth
+   PASS read_cycles: g0_u[16]_reg through the bank read to the tap registers in 3 cycles, limit 4
+   GATHER-DEPTH PASS
+
+   make scan-shift (6_final.v, Icarus)
+   chain 15  PASS  length  547  compared  572  errors    0  unknown    0
+   SCAN PASS
+
+   make reset-x (6_final.v, four-state Icarus)
+   RESET-X PASS
+
+Mode reduced gives the same skews and 509.4 ps of insertion at the slow corner. All 16 chains pass
+the scan shift. The reset simulation still forces the clock mux's grant flop at power-up (README).
+
+8. Layout
+=========
+
+routed.png is R1's 6_final.odb, drawn by ``flow/image.tcl`` and reduced to 1,000 pixels with
+ImageMagick. The eight banks and the transposer lie along the south edge, the geometry table by the
+west pins.

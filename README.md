@@ -7,12 +7,14 @@ inverse placement and edge weights. Eight lanes give one lab pixel per lane per 
 leave on a 128-bit AXI4-Stream to the DMA neighbour. The block is one flat level in ASAP7 with 13 SRAM
 macros, and one layout serves full rate (1,062.5 MHz), reduced rate (625 MHz) and scan shift.
 
-The design is **not signed off**. The scan netlist is placed in its fixed outline with 16 scan chains
-stitched, its clock tree is built and repaired, and it is globally routed with no overflow (run R1,
-runs/routed.rst). Detailed routing has not converged yet, so GDS, the hand-off views and a whole
-sign-off run of the routed design have no result. The RTL is frozen (doc/specification.rst, section 18).
+The design is **not signed off**. Run R1 took the scan netlist through the clock tree, a clean global
+route, four rounds of detailed routing, GDS and a whole sign-off run in every mode and corner
+(runs/routed.rst). The run ends SIGNOFF FAIL: 21 checks pass, hold among them, and routing, DRC, LVS,
+IR drop, setup, clocks and slew fail, each listed in signoff/pending. Most of the failures come from
+the unfinished detailed route in one dense strip of the placement. The RTL is frozen
+(doc/specification.rst, section 18).
 
-![Placed layout](runs/placed.png)
+![Routed layout of run R1](runs/routed.png)
 
 ## Targets and results
 
@@ -33,13 +35,16 @@ Each figure names the run that made it. Commits are those of this repository.
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% (fa181d5); a second draw (`--seed 2`) 29 of 30 and 17 of 20 (220d9f6) | `make bench-ci` |
 | Coverage of the bench | 90% of lines and branches | 98.7% of lines, 97.3% of branches (2774807) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | **missed** at the slow corner: 532.4 ps and 120.8 ps, mode full; 340.2 ps and 77.2 ps at the fast corner (run R1's tree, placement parasitics, not routed) | `make clock-tree` |
+| core_clk insertion, skew | at most 380 ps, 80 ps | **missed**: 511.9 ps and 127.0 ps at the slow corner, 335.3 ps and 86.4 ps at the fast corner, mode full (run R1, routed and extracted) | `make clock-tree` |
 | Global route | no overflow | none, 21.2% of the resources (run R1, 0.10 adjustment on M4 to M7) | `make flow-grt` |
-| Detailed route | no violation | **not converged**: 31,910 after round 2 (run R1) | `make flow-route` |
+| Detailed route | no violation | **missed**: 27,243 router violations after 4 rounds, 92% in one strip at x 50 to 70 um (run R1) | `make flow-route`, signoff routing |
 | Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R1's tree netlist | `signoff run ... --only crossings` |
-| Scan shift through every chain | 16 chains pass | 16 of 16 pass on the netlist of run S1's tree database | `make scan-shift` |
-| Setup and hold, every mode, both corners | no violation | not run, no routed database yet; after the global route's repair -23.0 ps setup, +1.6 ps hold (run R1, flow SDC) | |
-| Static IR drop | at most 2% per rail | not run | |
+| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R1's final netlist | `make scan-shift` |
+| Four-state reset, no unknown control output | none unknown | passes on run R1's final netlist, with the grant flop forced | `make reset-x` |
+| Setup and hold, every mode, both corners | no violation | hold met everywhere (+0.8 ps); setup **missed** at the slow corner, -94 ps in full, -114 ps in reduced (run R1) | signoff slack |
+| Static IR drop | at most 2% per rail | **missed**: 2.12% on VDD and on VSS at 103.4 mW (run R1) | signoff ir |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 21 checks pass; routing, drc, lvs, ir, slack, clocks, electrical fail (run R1) | `make signoff` |
+| Gather, routed | at most 4 cycles | 3 cycles (run R1) | `make gather-depth` |
 
 ## Use
 
@@ -91,24 +96,23 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- Detailed routing, GDS, the hand-off views (`make views`), `make signoff`, IR drop and the decks have
-  not run to an end on the scan netlist, so no sign-off figure exists yet. On run R1 the router left
-  51,286, 32,422 and 31,910 violations after its first three rounds, on every layer from M2 to M7
-  (runs/routed.rst). The global route used 0.10 of adjustment on M4 to M7, which may have hidden the
-  detailed router's end-of-line limits; with the platform's 0.25 the repaired database also reached no
-  overflow, and that has not been routed in detail.
-- The clock tree misses its slow-corner limits. On run R1's tree (placement parasitics, not routed),
-  core clock insertion from clk_hi through the mux is 532.4 ps (limit 380) and the skew 120.8 ps
-  (limit 80); at the fast corner 340.2 and 77.2 ps. The earliest register is at 411.5 ps, because the
-  tree builder balances the 48 gated subtrees with 110 delay buffers. Hold repair after the tree
-  needed 6,803 buffers.
+- Run R1's layout is not clean. The detailed route was stopped after four rounds with 27,243
+  violations, 92% of them in the strip at x 50 to 70 um, y 0 to 50 um, where the placement reaches a
+  cell density of 0.82 to 0.89 in 10 um bins. Its shorts, DRC and LVS failures and most of its slew
+  failures come from there. The strip needs spreading before the next route; no ECO has been run.
+- Setup misses by 94 ps (full) and 114 ps (reduced) at the slow corner on the gather's tap paths, the
+  IR drop is 2.12% (limit 2%) at a power of 103.4 mW against the specification's 61 mW estimate, and
+  ingress registers lie up to 50.0 ps from the mean clock arrival (limit 47.1 ps).
+- The clock tree misses its limits. On run R1's routed database core clock insertion from clk_hi
+  through the mux is 511.9 ps at the slow corner (limit 380) and the skew 127.0 ps (limit 80); at the
+  fast corner 335.3 and 86.4 ps. The tree builder balances the 48 gated subtrees with 110 delay
+  buffers, so the earliest register is already at 384.9 ps. Hold repair after the tree needed 6,803
+  buffers.
 - The APB tree is delayed by 12 buffers so that its registers meet the core's in scan capture. pclk's
   insertion is therefore about 300 ps at the slow corner; its port budgets count from that mean
   arrival.
 - The four-state reset simulation (`make reset-x`) forces the clock mux's grant flop at power-up,
   because that flop is clocked by the clock it selects and never leaves X in such a simulation.
-- The scan shift and reset simulations have run on the netlist of an intermediate tree database,
-  not on a final netlist, which does not exist yet.
 - The mode SDCs hold the rate mux's clock gate enables at constants. OpenSTA then passes no rising
   edge through those ICG cells, so an OpenROAD session that reads a mode SDC sees no latency through
   the mux. The project's clock check (`make clock-tree`) lifts the constants for that reason. Timing
