@@ -205,3 +205,26 @@ the scan shift. The reset simulation still forces the clock mux's grant flop at 
 routed.png is R1's 6_final.odb, drawn by ``flow/image.tcl`` and reduced to 1,000 pixels with
 ImageMagick. The eight banks and the transposer lie along the south edge, the geometry table by the
 west pins.
+
+9. Hand-off views
+=================
+
+``make -j4 views THREADS=4`` on R1's final database wrote every view (file sizes in bytes):
+
+.. code-block:: text
+
+   VIEW build/views/geo_assembler.gds                        122640486
+   VIEW build/views/geo_assembler.lef                            95660
+   VIEW build/views/geo_assembler_slow.lib                      413642
+   VIEW build/views/geo_assembler_fast.lib                      412820
+   VIEW build/views/geo_assembler.v                            9439924
+   VIEW build/views/geo_assembler_supplies.v                  20384958
+   VIEW build/views/geo_assembler_slow.spef                  149136379
+   VIEW build/views/geo_assembler_fast.spef                  149136379
+   VIEW build/views/sdc/geo_assembler_full.sdc                  258331
+   VIEW build/views/sdc/geo_assembler_reduced.sdc               258331
+   VIEW build/views/sdc/geo_assembler_shift.sdc                 268481
+   VIEW build/views/geo_assembler_pins.txt                       37635
+
+The two SPEF files are equal in size because ASAP7 has one set of extraction rules. The views are of
+a layout that fails sign-off, and are not for integration.
