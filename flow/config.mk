@@ -123,6 +123,16 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Run R1's router made 51,286, 32,422, 31,910 and 27,243 violations in its
+# first four rounds, most of them in one dense strip of the placement, and
+# round 3 alone took 36 minutes. Until that strip is spread the route stops
+# after those four rounds (0 to 3), so that the layout reaches GDS and a
+# whole sign-off run.
+export DETAILED_ROUTE_END_ITERATION ?= 3
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
