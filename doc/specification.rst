@@ -946,16 +946,16 @@ egress pins in the north-east.
   channel-mouth blockages against the region.
 - The lane interpolation sits north of the banks, in the middle of the bank row.
 - The four transposer banks sit east of the reassembly banks on the south edge, as
-  two facing pairs stacked (47.4 um wide, 84 um high). The egress logic is north of
-  them, under the egress pins.
+  two facing pairs stacked 2.16 um apart (47.4 um wide, 86.2 um high). The egress
+  logic is north of them, under the egress pins.
 - The ingress registers sit under the ingress pins. The write path runs south to
   the banks with as many register slices as it needs, because its latency is free.
 - The geometry table, the APB registers and the clocking sit at the west edge. The
   clock mux sits near the clock pins, so that the insertion stays within 380 ps.
 
 The five macro columns take 5 x 47.4 = 237 um of the 299 um width, and the two
-tap-select gaps 40 um, which leaves about 22 um for the west column and halos. The macro row is 84 um of the
-149 um height, which leaves 65 um north of it for the lanes, ingress and egress.
+tap-select gaps 40 um, which leaves about 22 um for the west column and halos. The transposer column is 86.2 um of
+the 149 um height, which leaves 63 um north of it for the lanes, ingress and egress.
 Macros are flush with the south core edge, with halos and soft blockages over the
 channels' mouths as the trial placement shows. Every macro pin is on its left edge
 in M4, and the macros obstruct M1 to M4 only.

@@ -356,6 +356,62 @@ proc move_up_late {block kind limit earliest} {
   return $moved
 }
 
+# ---- rate mux sinks on the clock ports -----------------------------------------
+proc port_net {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# The mux's synchronizers took chains of up to 19 delay buffers (run R3),
+# which balanced them against the whole core tree and crowded the west edge.
+# Every path between them and the core is a crossing without a hold check,
+# so they and the mux's clock gates take the port's net.
+set mux_sinks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set net [port_net $input]
+  if {$net eq "NULL" || $net eq [$input getNet]} {
+    continue
+  }
+  set port [[lindex [$net getBTerms] 0] getName]
+  if {$port ni {clk_hi clk_lo}} {
+    continue
+  }
+  $input disconnect
+  $input connect $net
+  incr mux_sinks
+}
+foreach gate {u_gate_hi u_gate_lo} {
+  set inst [$block findInst u_clocking.u_clock_mux.$gate.u_cell]
+  if {$inst eq "NULL"} {
+    utl::error FLW 949 "The rate mux's clock gate $gate is missing."
+  }
+  if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} {
+    utl::error FLW 950 "The rate mux's clock gate $gate does not take its port's net."
+  }
+}
+puts "Clock tree: $mux_sinks sinks of clk_hi and clk_lo on their port's net, [remove_idle_buffers $block] idle buffers removed"
+
 # The gates whose registers are the earliest of the tree each take one
 # buffer ahead of them, which raises the tree's earliest arrival.
 estimate_parasitics -placement

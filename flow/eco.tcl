@@ -6,14 +6,23 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed == 0} {
+  utl::error FLW 960 "The database to repair has no routed wires."
+}
+puts "ECO: $routed routed nets loaded"
+
 # ---- parasitics of the route ---------------------------------------------
-# The resizer estimates the nets that it changes from global routes, which
-# a loaded database does not hold complete (RSZ-0074), so the global route
-# runs again. One SPEF for each corner goes over its estimates, so that the
-# fast corner's hold sees its own delays with the extracted wires.
-source_step_tcl PRE GLOBAL_ROUTE
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-estimate_parasitics -global_routing
+# A fresh global route would drop every routed wire, so the resizer
+# estimates the nets that it changes from placement. One SPEF for each
+# corner goes over those estimates, so that the fast corner's hold sees its
+# own delays with the extracted wires.
+estimate_parasitics -placement
 if {[env_var_exists_and_non_empty CORNERS]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef

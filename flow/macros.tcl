@@ -101,11 +101,14 @@ set banks_right $x
 # ============================================================================
 # Transposer banks
 # ============================================================================
-# One pair for each half, stacked against the east edge
+# One pair for each half, stacked against the east edge. Abutted, the lower
+# macro's M4 obstruction came within spacing of the upper macro's lowest
+# pin (run R3), so the pairs stand 2.16 um apart, on the row and M4 grids.
 set transposer_pairs {
   {0 1}
   {2 3}
 }
+set stack_gap 2.16
 
 set y $core_bottom
 foreach pair $transposer_pairs {
@@ -113,6 +116,9 @@ foreach pair $transposer_pairs {
   set west [find_macro u_transposer/u_tp_bank_$west_bank/u_macro]
   set east [find_macro u_transposer/u_tp_bank_$east_bank/u_macro]
 
+  if {$y > $core_bottom} {
+    set y [expr {$y + $stack_gap}]
+  }
   set east_x       [expr {$core_right - [macro_width $east]}]
   set channel_left [expr {$east_x - $channel_width}]
   place_at $east $east_x $y R0

@@ -39,9 +39,10 @@ set orientations {
 }
 
 # Facing pairs from west to east: even-row pairs, odd-row pairs, then the
-# transposer halves, which stack in one column.
+# transposer halves, which stack in one column 2.16 um apart.
 set bank_pairs       {{0 4} {1 5} {2 6} {3 7}}
 set transposer_pairs {{0 1} {2 3}}
+set stack_gap        2.16
 
 # ============================================================================
 # Reporting
@@ -301,8 +302,9 @@ flush_south u_transposer.u_tp_bank_0.u_macro
 flush_south u_transposer.u_tp_bank_1.u_macro
 lassign [lindex $column 0] lower_left lower_top
 lassign [lindex $column 1] upper_left upper_top upper_box
-report [expr {$lower_left == $upper_left && [$upper_box yMin] == $lower_top}] transposer_stack \
-  "transposer pairs stacked in one column"
+set gap [um [expr {[$upper_box yMin] - $lower_top}]]
+report [expr {$lower_left == $upper_left && abs($gap - $stack_gap) < 0.001}] transposer_stack \
+  [format "transposer pairs stacked in one column, %.3f um apart (%.2f um)" $gap $stack_gap]
 lappend channels [list $channel_left $channel_right $upper_top]
 
 set table [[macro u_core_regs.u_geometry_table.u_macro] getBBox]
