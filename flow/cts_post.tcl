@@ -299,6 +299,7 @@ proc core_arrivals {block} {
 
 proc move_up_late {block kind limit earliest} {
   set moved 0
+  set taken [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {$kind eq "gates"} {
@@ -334,12 +335,16 @@ proc move_up_late {block kind limit earliest} {
     }
 
     # The first net up that removes the lateness, else the furthest that
-    # keeps the branch's own earliest register after the tree's earliest
+    # keeps the branch's own earliest register after the tree's earliest.
+    # A net that took a branch in this pass takes no other, because its
+    # arrivals are stale until the next pass. Without that, one pass of run
+    # R4 moved 65 leaves onto a few nets and its latest register went from
+    # 617.6 to 731.4 ps.
     set best {}
     foreach entry [nets_above $input] {
       lassign $entry net arrival
       set shift [expr {$here - $arrival}]
-      if {$shift > $allowed} {
+      if {$shift > $allowed || [dict exists $taken [$net getName]]} {
         break
       }
       set best $net
@@ -350,6 +355,7 @@ proc move_up_late {block kind limit earliest} {
     if {$best ne {}} {
       $input disconnect
       $input connect $best
+      dict set taken [$best getName] 1
       incr moved
     }
   }
@@ -357,49 +363,39 @@ proc move_up_late {block kind limit earliest} {
 }
 
 # ---- rate mux sinks on the clock ports -----------------------------------------
-proc port_net {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return NULL
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return $net
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
-      return NULL
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return NULL
-}
-
 # The mux's synchronizers took chains of up to 19 delay buffers (run R3),
 # which balanced them against the whole core tree and crowded the west edge.
 # Every path between them and the core is a crossing without a hold check,
-# so they and the mux's clock gates take the port's net.
+# so every pin below the buffers of clk_hi and clk_lo takes the port's net.
 set mux_sinks 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} {
-    continue
+foreach port {clk_hi clk_lo} {
+  set port_net [[$block findBTerm $port] getNet]
+  set frontier [list $port_net]
+  set pins     {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[is_clock_buffer $inst]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend pins $load
+        }
+      }
+    }
+    set frontier $next
   }
-  set input [$inst findITerm CLK]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    continue
+  foreach pin $pins {
+    if {[$pin getNet] ne $port_net} {
+      $pin disconnect
+      $pin connect $port_net
+      incr mux_sinks
+    }
   }
-  set net [port_net $input]
-  if {$net eq "NULL" || $net eq [$input getNet]} {
-    continue
-  }
-  set port [[lindex [$net getBTerms] 0] getName]
-  if {$port ni {clk_hi clk_lo}} {
-    continue
-  }
-  $input disconnect
-  $input connect $net
-  incr mux_sinks
 }
 foreach gate {u_gate_hi u_gate_lo} {
   set inst [$block findInst u_clocking.u_clock_mux.$gate.u_cell]
@@ -410,38 +406,47 @@ foreach gate {u_gate_hi u_gate_lo} {
     utl::error FLW 950 "The rate mux's clock gate $gate does not take its port's net."
   }
 }
-puts "Clock tree: $mux_sinks sinks of clk_hi and clk_lo on their port's net, [remove_idle_buffers $block] idle buffers removed"
+puts "Clock tree: $mux_sinks pins below clk_hi and clk_lo on their port's net, [remove_idle_buffers $block] idle buffers removed"
 
-# The gates whose registers are the earliest of the tree each take one
-# buffer ahead of them, which raises the tree's earliest arrival.
+# The gates and leaf buffers whose registers are the earliest of the tree
+# each take one buffer ahead of them, which raises the tree's earliest
+# arrival. On run R4 the earliest registers sat on a leaf, 121 ps before
+# the latest.
 estimate_parasitics -placement
 set arrivals [core_arrivals $block]
 set earliest [tcl::mathfunc::min {*}$arrivals]
-set early_gates {}
+set early_branches {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocking* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocking* $name]} {
+    set pins {CLK GCLK}
+  } elseif {[string match clkbuf_leaf_* $name] && [is_clock_buffer $inst]} {
+    set pins {A Y}
+  } else {
     continue
   }
-  set output [$inst findITerm GCLK]
+  lassign $pins input output
+  set output [$inst findITerm $output]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
   set branch [sink_arrivals [register_sinks [$output getNet]]]
   if {[llength $branch] > 0 && [tcl::mathfunc::min {*}$branch] < $earliest + 10.0} {
-    lappend early_gates $inst
+    lappend early_branches [list $inst $input]
   }
 }
 set delayed 0
-foreach inst $early_gates {
-  lassign [$inst getLocation] gate_x gate_y
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/CLK] \
-    -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+foreach entry $early_branches {
+  lassign $entry inst input
+  lassign [$inst getLocation] branch_x branch_y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/$input] \
+    -location [list [expr {$branch_x / 1000.0}] [expr {$branch_y / 1000.0}]] \
     -buffer_name early_clock_delay_$delayed -net_name early_clock_delay_net_$delayed
   incr delayed
 }
-puts [format "Clock tree: earliest core register at %.1f ps, %d clock gates delayed by a buffer" $earliest $delayed]
+puts [format "Clock tree: earliest core register at %.1f ps, %d clock gates and leaves delayed by a buffer" $earliest $delayed]
 
-foreach kind {gates leaves gates leaves} {
+foreach kind {gates leaves gates leaves gates leaves} {
   estimate_parasitics -placement
   set arrivals [core_arrivals $block]
   set earliest [tcl::mathfunc::min {*}$arrivals]

@@ -24,6 +24,7 @@ F1     fa181d5   fixed outline for the scan      70,317   53.0%   +20.6     0   
 R1     fa181d5   tree, routes, GDS, sign-off     70,317   53.0%   -16.8     -215.6     +0.8  0         27,243
 R2     fa181d5   slices spread, tree rebuilt     70,317   53.0%   -12.6     -142.5     --    0         5,958
 R3     fa181d5   slices by rank, sign-off        70,317   53.0%   -13.4     -160.2     +3.5  0         2
+R4     fa181d5   make signoff, clean checkout    70,317   53.3%   --        --         -4.9  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -43,11 +44,19 @@ was stopped after seven rounds without converging, so it has no sign-off hold fi
 is the router's count after round 6. R3 ran the flow of a1eb2c1 through GDS and a whole sign-off
 run (runs/routed_r2.rst, section 6).
 
+R4 ran ``make signoff THREADS=12 FLOW_REPORTS=0`` in a clean clone of cf2f59c, with the ECO stage
+(runs/routed_r4.rst). Its utilization is that of ``make flow-check`` after placement, and without
+the step reports it has no placed slack figure. Its hold figure is signoff's, and its DRC column
+the router's count after the ECO stage.
+
 2. Records
 ==========
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.
 - placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
+- routed_r4.rst: run R4, the first ``make signoff`` from a clean checkout, its ECO stage, the
+  clock tree fault that set its timing, the tree trials after it, and the layout picture
+  (routed_r4.png); signoff.csv holds the figures of its ``--record`` run.
 - routed_r2.rst: run R2's tap-select spread, clock tree, global route and the detailed route that
   did not converge, with the cause found in its violation report.
 - routed.rst: run R1's clock tree, global and detailed route, whole sign-off run, own checks and
@@ -57,7 +66,8 @@ run (runs/routed_r2.rst, section 6).
 3. Not run
 ==========
 
-A clean detailed route has not been made, and the ECO stage has not run on this design. The paragraph below is the record
+Run R4 has the first clean detailed route and the first ECO stage on this design. Its tree changes
+after cf2f59c have not been routed. The paragraph below is the record
 of the runs before R1. A first clock tree step ran on S1
 (not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from

@@ -38,16 +38,16 @@ Each figure names the run that made it. Commits are those of this repository.
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (8e7778e); a second draw (`--seed 2`) 29 of 30 and 17 of 20, whose four survivors no test at the ports can catch (8e7778e, see Known limitations) | `make bench-ci THREADS=4`; `signoff run signoff/geo_assembler.toml --only lock,design,bench,mutants --seed 2 -j 4` |
 | Coverage of the bench | 90% of lines and branches | 98.7% of lines, 97.3% of branches (2774807) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | insertion **missed**, skew met: 443.1 ps and 75.2 ps at the slow corner, 295.5 ps and 56.2 ps at the fast corner, modes full and reduced (run R3, routed and extracted); run R1 gave 511.9 ps and 127.0 ps slow | `make clock-tree` |
-| Global route | no overflow | none, 21.2% of the resources (runs R1 and R2, 0.10 adjustment on M4 to M7); setup +10.2 ps after its repair (run R2) | `make flow-grt` |
-| Detailed route | no violation | **missed**: 27,243 router violations after 4 rounds, 92% in one strip at x 50 to 70 um (run R1); 5,958 after 7 rounds, 99.7% in the even tap-select gap, stopped (run R2) | `make flow-route`, signoff routing |
-| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R1's tree netlist | `signoff run ... --only crossings` |
-| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R1's final netlist | `make scan-shift` |
-| Four-state reset, no unknown control output | none unknown | passes on run R1's final netlist, with the grant flop forced | `make reset-x` |
-| Setup and hold, every mode, both corners | no violation | hold met everywhere (+0.8 ps); setup **missed** at the slow corner, -94 ps in full, -114 ps in reduced (run R1) | signoff slack |
-| Static IR drop | at most 2% per rail | **missed**: 2.12% on VDD and on VSS at 103.4 mW (run R1) | signoff ir |
+| core_clk insertion, skew | at most 380 ps, 80 ps | both **missed**: 534.5 ps and 207.7 ps at the slow corner, 415.5 ps and 207.8 ps at the fast corner, modes full and reduced (run R4, routed and extracted, a fault of the tree step, runs/routed_r4.rst); run R3 gave 443.1 ps and 75.2 ps slow, 295.5 ps and 56.2 ps fast | `make clock-tree` |
+| Global route | no overflow | none, 21.9% of the resources (run R4, 0.10 adjustment on M4 to M7); setup +10.1 ps after its repair (run R4) | `make flow-grt` |
+| Detailed route | no violation | met: 0 router violations after round 5, and after the ECO stage (run R4); run R3 ended at 2 M4 markers where the transposer's stacked macros met | `make flow-route`, signoff routing |
+| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R4's final netlist | `make signoff` |
+| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R4's final netlist | `make scan-shift` |
+| Four-state reset, no unknown control output | none unknown | passes on run R4's final netlist, with the grant flop forced | `make reset-x` |
+| Setup and hold, every mode, both corners | no violation | **missed**: setup -119 ps in full and -139 ps in reduced at the slow corner, hold -4.9 ps at one endpoint at the fast corner (run R4); run R3 gave -71 ps, -91 ps and +3.5 ps | signoff slack |
+| Static IR drop | at most 2% per rail | **missed**: 2.13% on VDD and 2.12% on VSS at 105.8 mW (run R4) | signoff ir |
 | Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 21 checks pass; routing, drc, lvs, ir, slack, clocks, electrical fail (run R1) | `make signoff` |
-| Gather, routed | at most 4 cycles | 3 cycles (run R1) | `make gather-depth` |
+| Gather, routed | at most 4 cycles | 3 cycles (run R4) | `make gather-depth` |
 
 ## Use
 
@@ -101,24 +101,27 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- Run R1's layout is not clean. Its detailed route was stopped after four rounds with 27,243
-  violations, 92% of them in the strip at x 50 to 70 um, y 0 to 50 um. Its shorts, DRC and LVS
-  failures and most of its slew failures come from there. Run R2 spread the tap-select slices over
-  the whole gap, but each slice was still scaled from its own span, so the even gap's bands filled
-  unevenly and its router stopped at 5,958 violations after seven rounds, 99.7% of them at x 50 to
-  70 um (runs/routed_r2.rst). Run R3 places the slices by rank, which fills the gap evenly; its
-  router ended at 2 M4 spacing markers where the transposer's stacked macros meet. The ECO stage (`make flow-eco`) has been run only on ORFS's gcd design.
-- Setup misses by 94 ps (full) and 114 ps (reduced) at the slow corner on the gather's tap paths, the
-  IR drop is 2.12% (limit 2%) at a power of 103.4 mW against the specification's 61 mW estimate, and
-  ingress registers lie up to 50.0 ps from the mean clock arrival (limit 47.1 ps).
-- The clock tree misses its limits. On run R1's routed database core clock insertion from clk_hi
-  through the mux is 511.9 ps at the slow corner (limit 380) and the skew 127.0 ps (limit 80); at the
-  fast corner 335.3 and 86.4 ps. Run R2's tree, with the core select held by the mux, buffered macro
-  clocks and late branches moved up, gives 486.4 and 89.7 ps at the slow corner and 308.0 and
-  50.2 ps at the fast corner before routing, and run R3 on its own placement 469.6 and 71.6 ps, which
-  meets the skew limit. About 207 ps of the insertion lie between the clk_hi port on the west edge
-  and the root buffer in the middle of the core, so the insertion limit needs a shorter way in. Hold repair after the tree needed 6,764 buffers,
-  mostly for macro inputs and D pins.
+- Run R4, the first `make signoff` from a clean checkout, routed clean, and LVS and DRC pass. Its
+  clock tree is worse than run R3's: the last pass of the tree step moved 65 leaf buffers onto a few
+  nets, which left one tree buffer with 36 loads. That gave 534.5 ps of insertion and 207.7 ps of
+  skew at the slow corner, the setup misses of -119 ps (full) and -139 ps (reduced), 145 slew
+  failures at the slow corner (worst 508 ps, at two leaf buffers' inputs), the port skew failure
+  (53.7 ps against 47.05 ps) and 12,660 hold buffers (runs/routed_r4.rst). The flow now takes one
+  moved branch per net and pass, delays the earliest leaves and removes the synchronizers' delay
+  chains; these changes ran as tree-only trials on R4's placement (112.0 ps of skew and 466.5 ps
+  before routing) and have not been routed.
+- The ECO stage (`make flow-eco`, which `make flow-final` runs before the finishing steps) read +10.4 ps of setup on run
+  R4 with the new wires estimated from placement, where sign-off then found -139 ps.
+- The IR drop is 2.13% (limit 2%) at a power of 105.8 mW against the specification's 61 mW estimate,
+  worst at the geometry table macro beside the rate mux's delay chains. One fast-corner hold endpoint
+  misses by 4.9 ps, and the clock slew exceeds 60 ps at 3 pins in lane 3.
+- The core clock insertion misses 380 ps in every run so far. Run R3, whose skew met 80 ps, gave
+  443.1 ps at the slow corner. About 207 ps of it lie between the clk_hi port on the west edge and
+  the root buffer in the middle of the core, and the tree builder balances the register tree
+  against the clock gates' tree with a 65 ps delay chain. Removing that chain alone moved the
+  registers 50 ps earlier but left the gates' branches late (skew 90.5 ps before routing), so the
+  gates need a faster tree of their own. Hold repair after the tree needed about 7,000 buffers in
+  run R3, mostly for macro inputs and D pins.
 - The APB tree is delayed by 12 buffers (16 in run R2) so that its registers meet the core's in scan capture. pclk's
   insertion is therefore about 300 ps at the slow corner; its port budgets count from that mean
   arrival.
