@@ -60,8 +60,7 @@ the router's count after the ECO stage.
 - routed_r2.rst: run R2's tap-select spread, clock tree, global route and the detailed route that
   did not converge, with the cause found in its violation report.
 - routed.rst: run R1's clock tree, global and detailed route, whole sign-off run, own checks and
-  the layout picture (routed.png); signoff.csv: the figures of that sign-off run, written by
-  ``signoff run --record``.
+  the layout picture (routed.png).
 
 3. Not run
 ==========

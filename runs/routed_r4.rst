@@ -133,8 +133,14 @@ The whole sign-off run (``make signoff``) ended:
    SIGNOFF FAIL geo_assembler (not signed off): 22 passed; failed: routing, slack, clocks, record; open: ir, electrical
 
 routing failed only on the pending row that no longer fails, and record on the figures recorded
-from R3. A second run with ``--record`` on the same database wrote runs/signoff.csv. LVS, DRC,
-crossings, gate-level simulation, equivalence and power pass. The failures stand in
+from R3. A second run, ``signoff run signoff/geo_assembler.toml -j 7 --record`` on the same
+database with the routing row removed, wrote runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN geo_assembler (not signed off): 23 passed; open: ir, slack, clocks, electrical
+
+LVS, DRC, crossings, gate-level simulation, equivalence and power pass. Every open item stands in
 signoff/pending:
 
 .. code-block:: text
@@ -158,7 +164,9 @@ The own checks that ``make signoff`` runs after it:
    SIGNOFF CHECK PASS reset-x
    SIGNOFF CHECK PASS scan-shift
 
-The layout picture is routed_r4.png.
+``make views`` wrote, from the final database, the GDS, the LEF, a Liberty view of each corner
+(one session each), the netlist with and without supplies, the SPEF of each corner, the SDC of
+each mode and the pin file. The layout picture is routed_r4.png.
 
 5. Not run
 ==========

@@ -46,7 +46,7 @@ Each figure names the run that made it. Commits are those of this repository.
 | Four-state reset, no unknown control output | none unknown | passes on run R4's final netlist, with the grant flop forced | `make reset-x` |
 | Setup and hold, every mode, both corners | no violation | **missed**: setup -119 ps in full and -139 ps in reduced at the slow corner, hold -4.9 ps at one endpoint at the fast corner (run R4); run R3 gave -71 ps, -91 ps and +3.5 ps | signoff slack |
 | Static IR drop | at most 2% per rail | **missed**: 2.13% on VDD and 2.12% on VSS at 105.8 mW (run R4) | signoff ir |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 21 checks pass; routing, drc, lvs, ir, slack, clocks, electrical fail (run R1) | `make signoff` |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 23 checks pass; ir, slack, clocks and electrical open, each under a pending row (run R4, `--record`); LVS, DRC and routing pass | `make signoff` |
 | Gather, routed | at most 4 cycles | 3 cycles (run R4) | `make gather-depth` |
 
 ## Use
@@ -69,7 +69,8 @@ skew (`make clock-tree`), the gather depth (`make gather-depth`), the rate switc
 (`make clock-mux`), the four-state reset (`make reset-x`) and the scan shift through every chain
 (`make scan-shift`). Each own check has bad cases (`make flow-cases`, `make checks-cases`,
 `make scan-cases`, and the clock-mux simulation's own). The design is one flat level, so timing
-across a hierarchy of partitions does not apply.
+across a hierarchy of partitions does not apply. Run R4 ran `make signoff THREADS=12 FLOW_REPORTS=0` in a clean clone,
+from synthesis to the last own check, in 2 h 36 min (runs/routed_r4.rst).
 
 ## Tools
 
