@@ -319,3 +319,14 @@ its cause, and the run that covers it is named in runs/index.rst.
        can be placed beside its own bank pair. The tap select stays one cycle.
      - sign-off's timing check at the slow corner, ``make gather-depth``, the bench
        and mutants in CI
+   * - S3
+     - Run R5's worst setup path at the slow corner (-31.3 ps, 85 endpoints) runs from
+       g2_bank_select[1] to g3_taps[205]. Each bank select register drove the 128
+       slot-select gates of its bank, spread over the 16 bit slices of its tap-select
+       region, through a buffer tree (19.6 fF and 248 ps of slew at its output).
+     - serious
+     - Each bank select is held in 16 kept copies, one for each bit slice, so a copy
+       drives the eight slot-select gates of its slice (rtl/ga_gather.sv). The bank
+       select stays one cycle.
+     - sign-off's timing check at the slow corner, ``make gather-depth``, the bench
+       and mutants in CI

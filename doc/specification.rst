@@ -1140,8 +1140,10 @@ reset flops hold their released state.
 The RTL is frozen as of commit fa181d5, the last change to rtl/, from which the
 first full pass (run F1 in runs/) was built. The outline of section 15.1 is fixed
 with it. A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit and in the design review table. One such change
+failing test, named in its commit and in the design review table. Two such changes
 followed: keep on the gather's tap select registers (design review, finding S2),
-from run R4's setup report at the slow corner. Coverage of lines
+from run R4's setup report at the slow corner, and sixteen kept copies of each
+bank select, one for each bit slice of the slot select (finding S3), from run R5's
+setup report at the slow corner. Coverage of lines
 and branches (at least 90% each) is part of CI (``make bench-ci``), measured by
 signoff's coverage check on the bench.

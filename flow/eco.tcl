@@ -78,19 +78,35 @@ repair_timing_helper
 
 # ---- legalization ---------------------------------------------------------------
 # Cells that the repair left alone stay locked, so only new and resized
-# cells move and the route around them survives.
+# cells move and the route around them survives. The new and resized cells
+# keep one site free on each side. In run R5 the router found no access
+# point on the SE pin of a locked flop (DRT-1231), a pin of a net that the
+# repair had rebuffered; new cells legalized against it are the likely
+# cause, which that run's database did not let be examined.
 set kept 0
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed_before $name]} {
+    if {![[$inst getMaster] isFiller]} {
+      lappend padded $inst
+    }
     continue
   }
   lassign [dict get $placed_before $name] master location status
   if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr kept
+  } elseif {$status ne "FIRM" && $status ne "FIXED"} {
+    lappend padded $inst
   }
 }
+# Set on the database instances directly: the names hold brackets, which
+# set_placement_padding -instances would read as patterns.
+foreach inst $padded {
+  dpl::set_padding_inst $inst 1 1
+}
+puts "ECO: [llength $padded] new or resized cells padded by one site on each side"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

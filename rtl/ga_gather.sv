@@ -149,7 +149,7 @@ module ga_gather
   // registers can be placed beside their own bank pairs.
   logic                        g2_valid;
   logic                        g2_tile_last;
-  logic [7:0]                  g2_bank_select;
+  logic [7:0][15:0]            g2_bank_select;
   logic [LANES-1:0][3:0][15:0] g2_tap_select;
   logic [LANES-1:0][7:0]       g2_fu;
   logic [7:0]                  g2_fv;
@@ -168,12 +168,27 @@ module ga_gather
   end
 
   always_ff @(posedge clk) begin
-    g2_bank_select <= read_enable;
     g2_fu          <= g1_fu;
     g2_fv          <= g1_fv;
     g2_top_odd     <= g1_top_odd;
     g2_weight      <= g1_weight;
     g2_tp_address  <= g1_tp_address;
+  end
+
+  // Each bank's select is held in sixteen copies, one for each bit of the
+  // 16-bit pixel words, so that a copy drives the eight slot-select gates
+  // of one bit slice. A single register drove all 128 slot-select gates of
+  // its bank through a buffer tree spread over the tap-select region (run
+  // R5's worst setup path at the slow corner, from g2_bank_select[1] to
+  // g3_taps[205], -31.3 ps over 85 endpoints). Without keep, synthesis
+  // merges the copies again.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        g2_bank_select[bank][bit_index] <= read_enable[bank];
+      end
+    end
   end
 
   // Taps 0 and 2, and taps 1 and 3, take equal selects. Without keep,
@@ -197,12 +212,19 @@ module ga_gather
   // buffers. The 32:1 select of a tap is factored into the slot select of its
   // bank pair and a 16:1 select over group parity and pixel.
 
-  // Slot select, one per bank pair in the channel between the two slots
+  // Slot select, one per bank pair in the channel between the two slots,
+  // each bit gated by the bank selects' copies of that bit
   logic [3:0][127:0] channel;
 
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
-      channel[pair] = ({128{g2_bank_select[pair]}} & read_data[pair]) | ({128{g2_bank_select[pair + 4]}} & read_data[pair + 4]);
+      for (int source = 0; source < 8; source++) begin
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          channel[pair][source * 16 + bit_index] =
+            (g2_bank_select[pair][bit_index]     & read_data[pair][source * 16 + bit_index]) |
+            (g2_bank_select[pair + 4][bit_index] & read_data[pair + 4][source * 16 + bit_index]);
+        end
+      end
     end
   end
 
