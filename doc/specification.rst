@@ -999,10 +999,10 @@ Group               Pins  Edge, layer and order
 ==================  ====  ==========================================================================
 ingress             291   north on M5 and M7, from the west corner in the order s_axis_tdata[0] to
                           [255],
-                          s_axis_tuser[0] to [31], s_axis_tvalid, s_axis_tready, s_axis_tlast
+                          s_axis_tuser[0] to [31], s_axis_tvalid, s_axis_tlast, s_axis_tready
 egress              163   north on M5 and M7, from the east corner in the same way, m_axis_tdata[0]
                           to
-                          [127], m_axis_tuser[0] to [31], m_axis_tvalid, m_axis_tready, m_axis_tlast
+                          [127], m_axis_tuser[0] to [31], m_axis_tvalid, m_axis_tlast, m_axis_tready
 APB                 84    west on M4 and M6
 clocks and control  5     west on M4 and M6
 scan                35    west on M4 and M6
@@ -1078,6 +1078,10 @@ The grid has the layers below.
 - M6 and M7 straps form the mesh between M5 and the top layers.
 - M8 and M9 straps carry the top's power, and the M9 straps are the block's power
   pins.
+- Over the geometry table, the smallest macro, M5 straps on a 1.08 um pitch and M6
+  straps on a 2.16 um pitch replace the core straps, so that its M4 stripes reach
+  the mesh through many vias. With the core straps alone the table's supply node
+  had the block's worst drop (run R5).
 
 The design current density is 3 uA/um2. A bank draws 2.5 mW over 1,404 um2,
 which is 2.5 uA/um2 at 0.70 V. The logic averages about 1.8 uA/um2 and is densest

@@ -36,6 +36,24 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
+# Geometry table grid
+# ============================================================================
+# The table is the smallest macro and the core grid crossed it with one M6
+# strap of each net, so its supply node had the block's worst drop (run R5,
+# 14.1 mV, every other node at most 7.5 mV). Denser M5 and M6 straps over it
+# give its M4 stripes more vias to the mesh. M6 stays at 2.16 um so that the
+# west pins' wires can still cross the table on M6.
+define_pdn_grid -name table -macro -instances u_core_regs.u_geometry_table.u_macro -voltage_domains CORE \
+  -orient {R0 MY MX R180} \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+              $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid table -layer M5 -width 0.120 -pitch 1.08 -offset 0.540 -spacing 0.072
+add_pdn_stripe -grid table -layer M6 -width 0.288 -pitch 2.16 -offset 0.300 -spacing 0.096
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
+add_pdn_connect -grid table -layers {M6 M7} -cut_pitch 0.078
+
+# ============================================================================
 # Macro grid
 # ============================================================================
 # M4 supply pins to the core grid's M5 straps, rails kept off the macro edges

@@ -31,13 +31,11 @@ set egress_pins [concat \
   [bus m_axis_tuser 32] \
   m_axis_tvalid m_axis_tlast m_axis_tready]
 
-# North to south; an empty entry is a gap between groups
+# North to south, without gaps between groups
 set west_pins [concat \
   [bus paddr 12] psel penable pwrite [bus pwdata 32] \
   [bus prdata 32] pready pslverr irq \
-  {} \
   pclk presetn clk_hi clk_lo scan_clk rst_n rate_sel rate_ack test_mode \
-  {} \
   scan_en [bus scan_in 16] [bus scan_out 16]]
 
 # ---- tracks ------------------------------------------------------------------
@@ -66,7 +64,6 @@ proc on_track {layer_name coordinate} {
 array set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set pin_depth   0.192
 set corner_gap  2.0
-set gap_pitches 4
 
 # Neighbouring pins alternate between two layers, so each layer's own pitch
 # is twice these. The west pins are denser to stay above the bank row.
@@ -116,19 +113,13 @@ set west_layers {M4 M6}
 set pin_x       [expr {$die_left + $pin_depth / 2.0}]
 
 set index 0
-set slot  0
 foreach pin $west_pins {
-  if {$pin eq {}} {
-    incr slot $gap_pitches
-    continue
-  }
   set layer [lindex $west_layers [expr {$index % 2}]]
-  set y     [on_track $layer [expr {$core_top - $corner_gap - $slot * $west_pitch}]]
+  set y     [on_track $layer [expr {$core_top - $corner_gap - $index * $west_pitch}]]
   place_pin -pin_name $pin -layer $layer -location [list $pin_x $y] \
     -pin_size [list $pin_depth $pin_width($layer)]
   incr index
-  incr slot
 }
-set west_end [expr {$core_top - $corner_gap - $slot * $west_pitch}]
+set west_end [expr {$core_top - $corner_gap - $index * $west_pitch}]
 
 puts "Pins placed: ingress to x = $ingress_end um, egress from x = $egress_end um, west down to y = $west_end um"
