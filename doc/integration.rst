@@ -2,13 +2,23 @@
 geo_assembler integration
 ==============================
 
-geo_assembler is delivered as a hard block with its own routed layout,
-constraints and views. The chip provides its clocks, resets, stream neighbours,
-power and scan access under the conditions below. The port and register behaviour
-is in the interface description, and the design in the specification.
+geo_assembler is delivered as a hard block of 307.26 x 156.06 um with its own
+routed layout, constraints for the modes full, reduced and shift, and the views of
+section 9. Its signals use M1 to M7 and its 578 signal pins lie on M4 to M7. M8
+and M9 carry power, and the supply pins are M9 straps. The chip provides its
+clocks, resets, stream neighbours, power and scan access under the conditions
+below. The port and register behaviour is in the interface description, and the
+design in the specification.
+
+The block is not signed off. Where a figure of the layout matters to the chip, it
+is given with the run that made it, which is run R5 until the release run replaces
+it, and its misses are listed in section 10.
 
 1. Clocks
 =========
+
+1.1 Sources
+-----------
 
 The block takes four clocks. Their sources and the conditions on them are given in
 the table below.
@@ -24,22 +34,65 @@ pclk      APB clock           100 MHz       asynchronous to all
 scan_clk  tester              100 MHz       used only with test_mode = 1
 ========  ==================  ============  ===================================================
 
-clk_hi and clk_lo must both run whenever the block is out of power-down, because
-the glitch-free mux needs both sources to settle and to switch. The duty cycle
-limit follows from the block's 400 ps pulse-width limit. At 45% a clk_hi phase is
+clk_hi and clk_lo must both run whenever the block is in use, because the
+glitch-free mux needs both sources to settle and to switch. The duty cycle limit
+follows from the block's 400 ps pulse-width limit. At 45% a clk_hi phase is
 423 ps, which leaves 23 ps for the distortion of the block's tree. The source
 jitter, with the chip's own clock variation, must fit in the setup uncertainty of
 30 ps (full) and 50 ps (reduced).
 
+1.2 Insertion delay
+-------------------
+
 The stream ports are synchronous to core_clk, which the block selects inside
 itself. Both stream neighbours must run on the same source as core_clk, with their
-clock arrival balanced to the block's core_clk insertion at its registers. The
-insertion is at most 380 ps, and its exact value is in the block's Liberty view.
-The APB port is synchronous to pclk, and the APB master's clock is balanced to the
-block's pclk insertion in the same way.
+clock arrival balanced to the block's core_clk insertion at its port registers.
+The APB master's clock is balanced to the block's pclk insertion in the same way.
+The port budgets of section 4 count from the mean clock arrival at the block's
+registers.
+
+The specification's limit is 380 ps of insertion and 80 ps of skew in each domain.
+The figures that the top must balance until the release run replaces them are
+given in the table below, in ps from the clock port to the register clock pins of
+the routed layout.
+
+===========  ======  =======  ======  ========  ======  =====  ===============================
+Clock        Port    Mode     Corner  Earliest  Latest  Skew   Run
+===========  ======  =======  ======  ========  ======  =====  ===============================
+core_clk_hi  clk_hi  full     SS      299.9     469.9   170.0  R5, ``make clock-tree``
+core_clk_hi  clk_hi  full     FF      192.9     326.4   133.5  R5, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  SS      299.9     469.9   170.0  R5, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  FF      192.9     326.4   133.5  R5, ``make clock-tree``
+pclk         pclk    full     SS      290.4     294.7   4.3    R1, not measured on R5
+scan_clk     --      shift    --      --        --      --     not measured on a routed run
+===========  ======  =======  ======  ========  ======  =====  ===============================
+
+Run R5 reports the same latest arrival and skew in mode reduced as in mode full,
+and the earliest arrival of mode reduced is taken as their difference. The latest
+register of both corners is one register of lane 3 (section 10). The mean arrival
+at the port registers, from which the budgets count, was not reported for R5 and
+is to be filled from the release run. The exact arcs of the ports are in the
+Liberty views (section 6).
 
 2. Resets
 =========
+
+The block has two reset domains, the core on rst_n and the APB side on presetn.
+Their conditions are summarized in the table below and given in the sections that
+follow.
+
+=======  ========  ==========================  ==================  ==============================
+Domain   Input     Low for at least            Clocks running      First access after release
+=======  ========  ==========================  ==================  ==============================
+core     rst_n     32 clk_lo cycles (51.2 ns)  clk_hi and clk_lo   stream 6 core_clk edges or
+                                                                   more, core register 12 pclk
+                                                                   cycles or more
+APB      presetn   4 pclk cycles (40 ns)       pclk                any transfer, a core
+                                                                   register within 32 pclk
+                                                                   cycles
+=======  ========  ==========================  ==================  ==============================
+
+The clock mux and the geometry table have no reset.
 
 2.1 Core reset
 --------------
@@ -47,15 +100,15 @@ block's pclk insertion in the same way.
 rst_n is held low for at least 32 clk_lo cycles (51.2 ns) with clk_hi and clk_lo
 running. The figure is derived in the table below, for the slower source.
 
-=======================================================  ============
+=======================================================  =============
 Step                                                     clk_lo cycles
-=======================================================  ============
+=======================================================  =============
 mux settles from any state after power-up                8
 mux switches to the rate that rate_sel selects           8
 reset synchronizer (3 edges) and the two reset stages    5
 sum                                                      21
 requirement, with margin                                 32
-=======================================================  ============
+=======================================================  =============
 
 rate_sel must not change from rst_n falling until 8 clk_lo cycles (12.8 ns) later.
 In that window the reset has not yet reached the rate control, so a change would
@@ -64,7 +117,8 @@ cover. After those cycles the grant follows rate_sel freely while rst_n is low.
 
 rst_n may be released at any time after the minimum. The block then opens ingress
 at the earliest 6 core_clk edges after rst_n rises, later when it must first follow
-rate_sel.
+rate_sel. The core's reset sequence edge by edge is in the specification,
+section 14.1.
 
 2.2 APB reset
 -------------
@@ -87,9 +141,9 @@ The two resets are independent, and either may be applied alone at any time. At
 power-up both are applied, and their release order is free. The geometry table
 has no reset, so every record is committed over APB after the core leaves reset
 and before the first frame. Core-domain registers refuse every access with PSLVERR
-for 63 core_clk cycles after the core leaves reset (interface description, section
-4.4). Software starts its first core-domain access 12 pclk cycles or more after
-rst_n rises, or repeats an access that is refused before then.
+for 63 core_clk cycles after the core leaves reset (the interface description,
+section 4.4). Software starts its first core-domain access 12 pclk cycles or more
+after rst_n rises, or repeats an access that is refused before then.
 
 A core reset cuts a lab row in progress on the egress, so the next packet's tuser
 changes before a tlast. The DMA neighbour either drops a row whose tuser changes
@@ -114,8 +168,8 @@ late until the frame number passes the last one of the run before. No register
 clears the newest tag.
 
 The reset keeps the geometry table, so the records need not be committed again.
-A commit still pending at the reset is dropped (interface description, section
-4.4).
+A commit still pending at the reset is dropped (the interface description,
+section 4.4).
 
 3. Rate switch
 ==============
@@ -130,21 +184,22 @@ both streams are drained, in the steps below.
 
 1. The ingress source ends at a frame boundary and holds s_axis_tvalid low.
 2. The chip waits until the DMA neighbour has received the last lab row of the
-   last frame (m_axis_tuser lab row 255 with m_axis_tlast), and STATUS shows no slot
-   held and no pass active. A flush over APB clears any band that cannot complete.
-3. The switch control changes rate_sel of the block and of both neighbours.
-   Each neighbour switches its own clock. The ingress source keeps s_axis_tvalid
-   low, and m_axis_tready may take any value during the switch, because the block
-   has no lab row to send.
-4. Each neighbour resumes when it runs on the new source and sees rate_ack equal to
-   rate_sel.
+   last frame (m_axis_tuser lab row 255 with m_axis_tlast), and STATUS shows no
+   slot held and no pass active. A flush over APB clears any band that cannot
+   complete.
+3. The switch control changes rate_sel of the block and of both neighbours, and
+   holds it until the block's rate_ack equals it. Each neighbour switches its own
+   clock. The ingress source keeps s_axis_tvalid low, and m_axis_tready may take
+   any value during the switch, because the block has no lab row to send.
+4. Each neighbour resumes when it runs on the new source and sees rate_ack equal
+   to rate_sel. The ingress source may then send the next frame, and the DMA
+   neighbour takes lab rows again.
 
-rate_sel is held until rate_ack equals it. The 8 clk_lo cycles of the
-specification's limit are the clock gap, measured from the change of the block's
-grant flop to the first edge of the new clock. From rate_sel to rate_ack a
-drained switch also takes the rate_sel synchronizer, the cycles in which the
-ports go quiet and the grant changes, and two cycles of the new clock for
-rate_ack. The bound is derived in the table below.
+The 8 clk_lo cycles of the specification's limit are the clock gap, measured from
+the change of the block's grant flop to the first edge of the new clock. From
+rate_sel to rate_ack a drained switch also takes the rate_sel synchronizer, the
+cycles in which the ports go quiet and the grant changes, and two cycles of the
+new clock for rate_ack. The bound is derived in the table below.
 
 ==============================  ==================  ==================
 Interval                        clk_hi to clk_lo    clk_lo to clk_hi
@@ -161,7 +216,10 @@ The figures in parentheses are clk_lo cycles. In the five cycles after the
 synchronizer the block stops ingress, takes s_axis_tready low, stops the egress,
 waits a cycle before it samples the egress's quiet flag, and changes the grant.
 The synchronizer is counted at its longest, three edges. A switch controller
-allows 27.5 ns from a change of rate_sel to rate_ack.
+allows 27.5 ns from a change of rate_sel to rate_ack. The clock-mux simulation
+measures a gap of 5.76 clk_lo cycles (clk_hi to clk_lo) and 5.35 (clk_lo to
+clk_hi), with a shortest core_clk pulse of 470.5 ps, on zero-delay cell models
+(``make clock-mux``).
 
 3.2 rate_ack
 ------------
@@ -173,81 +231,322 @@ The value is also readable as STATUS bit 0.
 4. Port budgets, drivers and loads
 ==================================
 
-The block's budgets are the external delays of the interface description, section
-1, measured from the mean clock arrival at the block's registers. The chip meets
-them as follows.
+The block's budgets are the external delays of the interface description,
+section 1, measured from the mean clock arrival at the block's registers. The
+chip meets them as given in the table below, as max / min where two figures are
+given.
 
-- A stream input must arrive at most 400 ps (full) or 680 ps (reduced) after the
-  clock at the block's registers, and change no earlier than 40 ps after it.
-- m_axis_tready must arrive at most 420 ps (full) or 720 ps (reduced) after the
-  clock, and change no earlier than 20 ps after it.
-- s_axis_tready leaves the block at most 941 - 400 - 30 = 511 ps (full) after the
-  clock, so the ingress source has 400 ps for its wire and setup.
-- The m_axis outputs leave at most 491 ps (full) after the clock, so the DMA
-  neighbour has 420 ps for its wire and setup, and it may need a hold time of up to
-  20 ps.
-- The APB ports have 5.0 ns each way, and every port has 4.0 ns in scan shift.
+==================================  ===========  ===========  ====================================
+Path at the chip                    Full         Reduced      Note
+==================================  ===========  ===========  ====================================
+stream input, arrival after clock   400 / 40 ps  680 / 40 ps  s_axis_tdata, tuser, tvalid, tlast
+m_axis_tready, arrival after clock  420 / 20 ps  720 / 20 ps
+s_axis_tready, leaves the block by  511 ps       870 ps       the source has 400 / 680 ps for its
+                                                              wire and setup
+m_axis outputs, leave the block by  491 ps       830 ps       the DMA neighbour has 420 / 720 ps,
+                                                              and a hold time of up to 20 ps
+APB ports, each way                 5.0 ns       5.0 ns
+every port in mode shift            4.0 ns       4.0 ns
+==================================  ===========  ===========  ====================================
 
-Every input is timed with a BUFx4_ASAP7_75t_R driver, and every output with a 5 fF
-load. The chip drives each input with at least that strength and loads each output
-with no more than 5 fF, with a buffer at the block's pin where the route is long.
-rst_n, presetn and rate_sel are asynchronous and need no timing relation to a
-clock.
+For example s_axis_tready leaves at most 941 - 400 - 30 = 511 ps after the clock
+at full rate. Every input is timed with a BUFx4_ASAP7_75t_R driver, and every
+output with a 5 fF load. The chip drives each input with at least that strength
+and loads each output with no more than 5 fF, with a buffer at the block's pin
+where the route is long. rst_n, presetn and rate_sel are asynchronous and need no
+timing relation to a clock.
 
 5. Pins
 =======
 
-All signal pins are on M4 to M7. The north (long) edge holds both streams in the
-neighbours' order on the vertical layers M5 and M7. The ingress runs from the west
-corner with s_axis_tdata[0] to [255], then s_axis_tuser[0] to [31],
-s_axis_tvalid, s_axis_tready and s_axis_tlast. The egress runs the same way
-from the east corner with m_axis_tdata[0] first, then m_axis_tuser and the
-handshakes. The west edge holds the clocks, APB, scan, resets and rate control on
-the horizontal layers M4 and M6. The exact positions are in the pin file and the
-LEF of the hand-off.
+Both streams lie on the north (long) edge in the neighbours' order, on the
+vertical layers M5 and M7. The clocks, APB, resets, rate control and scan lie on
+the west edge, on the horizontal layers M4 and M6. Neighbouring pins alternate
+between the two layers of their edge, starting with M5 at each corner of the north
+edge and with M4 at the north end of the west edge. The east and south edges have
+no pins.
 
-The neighbours are placed so that their stream pins face the block's north edge in
+The figures below were read from the pin table that the views generate
+(``make view-pins``, flow/views/pins.tcl) on run R6's placed database. The pins are
+fixed at the floorplan, and its floorplan database gives the same table. Coordinates are the centres of the pin shapes in um from the die's
+lower left corner. Every north pin is at y = 155.964 um and every west pin at
+x = 0.096 um. A pin shape is 0.024 x 0.192 um on M4 and M5 and 0.032 x 0.192 um
+on M6 and M7, 0.192 um deep into the die. The full table, one row for each pin
+with its direction, layer, side and coordinates, is the generated pin table of the
+hand-off views.
+
+5.1 North edge
+--------------
+
+The north groups are given in the table below, each in its order from its corner.
+The ingress runs eastwards from the west corner and the egress westwards from the
+east corner.
+
+=============================  ====  =========================  =========  =========
+Group, in order                Pins  First and last pin         First x    Last x
+=============================  ====  =========================  =========  =========
+s_axis_tdata                   256   [0] to [255]               4.140      151.056
+s_axis_tuser                   32    [0] to [31]                151.596    169.488
+s_axis handshakes              3     tvalid, tlast, tready      170.028    171.180
+m_axis_tdata                   128   [0] to [127]               303.084    229.968
+m_axis_tuser                   32    [0] to [31]                229.356    211.536
+m_axis handshakes              3     tvalid, tlast, tready      210.924    209.772
+=============================  ====  =========================  =========  =========
+
+Neighbouring north pins are 0.540 and 0.612 um apart in turn, 0.576 um on average
+and 1.152 um on each layer, because each pin is placed on the nearest track of its
+layer. The 38.6 um between s_axis_tready and m_axis_tready are free. The
+neighbours are placed so that their stream pins face the block's north edge in
 the same order, so that the stream wires need no crossing.
 
-6. Power
+5.2 West edge
+-------------
+
+The west pins run from the north end southwards in the order of the table below,
+at 0.380 and 0.388 um in turn (0.384 um on average, 0.768 um on each layer),
+without a gap between the groups.
+
+=============================  ====  =========================  =========  =========
+Group, in order                Pins  First and last pin         First y    Last y
+=============================  ====  =========================  =========  =========
+paddr                          12    [0] to [11]                151.884    147.664
+psel, penable, pwrite          3     psel to pwrite             147.276    146.508
+pwdata                         32    [0] to [31]                146.128    134.220
+prdata                         32    [0] to [31]                133.840    121.932
+pready, pslverr, irq           3     pready to irq              121.552    120.784
+clocks, resets and mode        9     pclk to test_mode          120.396    117.324
+scan_en                        1     scan_en                    116.944    116.944
+scan_in                        16    [0] to [15]                116.556    110.800
+scan_out                       16    [0] to [15]                110.412    104.656
+=============================  ====  =========================  =========  =========
+
+The clock, reset and mode pins are given one by one in the table below.
+
+==========  =========  =====  =========
+Pin         Direction  Layer  y (um)
+==========  =========  =====  =========
+pclk        input      M4     120.396
+presetn     input      M6     120.016
+clk_hi      input      M4     119.628
+clk_lo      input      M6     119.248
+scan_clk    input      M4     118.860
+rst_n       input      M6     118.480
+rate_sel    input      M4     118.092
+rate_ack    output     M6     117.712
+test_mode   input      M4     117.324
+==========  =========  =====  =========
+
+6. Timing models
+================
+
+6.1 How the models are made
+---------------------------
+
+The block has one Liberty view for each corner, library geo_assembler_slow (SS)
+and geo_assembler_fast (FF), each with the cell geo_assembler. ``make views``
+writes each in its own OpenROAD session that reads only that corner's libraries,
+because with a second corner loaded the fast model would take the slow
+clock-to-output and hide hold misses at the top. Each session reads the final
+database and that corner's SPEF extracted from the routed layout. ASAP7 has one set
+of extraction rules, which serves both corners. OpenSTA's write_timing_model then
+writes the model from mode full's constraints, which carry the 5% OCV derate and
+the 10% derate of the SRAM macros.
+
+Three steps differ from a plain run of the command, each for a reason given below.
+
+- The mode is read as before the clock tree, without the generated clocks at the
+  mux output, because the model keeps only clocks defined on ports. clk_hi then
+  reaches the core through the open mux gate with the latency of core_clk_hi, so
+  every core port arc is related to clk_hi and every APB arc to pclk.
+- The mode's constraints are read without set_driving_cell. The command would
+  count an input's driving cell into every arc from that port, about 25 ps in a
+  clock arc, and the top sets its own drivers.
+- Each ASAP7 library with the clock gate's falling arc condition
+  ((ENA) + (!ENA * SE)) is read from a copy without it. The condition turns the
+  arc off once the enable is held at 1, and the core clock would lose its
+  insertion through the mux.
+
+The step fails when the model holds no cell geo_assembler or no arc from clk_hi
+or from pclk. Views were last written for run R4. Run R5 wrote none.
+
+6.2 What the models leave out
+-----------------------------
+
+The models cover the ports of mode full at SS and FF. What they leave out is given
+in the table below, with what the top does instead.
+
+=================================  ==============================================================
+Left out                           At the top
+=================================  ==============================================================
+mode reduced (no clk_lo arcs)      timed against the budgets of the interface description,
+                                   section 1, or with the block's netlist, SPEF and mode SDC
+mode shift, scan_clk and the scan  the same, with the 4.0 ns budgets of mode shift
+ports
+driving cells of the inputs        the top's own drivers
+rst_n, presetn, rate_sel and       no timing relation to a clock, because each is taken by a
+rate_ack                           synchronizer
+paths inside the block             timed by the block's sign-off
+a typical corner                   none
+=================================  ==============================================================
+
+The SRAM views of the kit are typical only, so every figure of the block that rests
+on a macro path is an estimate. No port arc passes through a macro, because every
+stream and APB port is registered at the block's edge.
+
+7. Power
 ========
 
-The block takes VDD and VSS from the chip's M8 and M9 grid. Its power pins are
-M9 straps at a pitch of at most 50 um on each net, and the chip's M9 grid must land
-on every one of them. M8 and M9 over the block carry power only. No chip signal is
-routed over the block, because the block uses M1 to M7.
+7.1 Supply pins
+---------------
 
-The block's static drop is at most 2% on each rail, counted from its own M9 pins.
-The drop of the chip's grid to those pins adds to it, so the chip's budget for its
-own grid is what remains of the chip's limit after the block's 2%. The block's
-power is about 61 mW at full rate, of which 26.3 mW are the macros. Both figures
-are estimates until the power run of the final netlist.
+The block takes VDD and VSS at its M9 straps, which run vertically over the whole
+core height. The straps of run R6's floorplan database are given in the table
+below, in um.
 
-7. Scan
+=====  =====  ======  =====  ================  ==================  =====  ================
+Net    Layer  Straps  Width  First strap (x)   Last strap (x)      Pitch  y
+=====  =====  ======  =====  ================  ==================  =====  ================
+VSS    M9     14      1.600  3.360 to 4.960    284.160 to 285.760  21.60  2.151 to 153.909
+VDD    M9     14      1.600  5.460 to 7.060    286.260 to 287.860  21.60  2.151 to 153.909
+=====  =====  ======  =====  ================  ==================  =====  ================
+
+The chip's M9 grid must land on every strap. M8 and M9 over the block carry power
+only. No chip signal is routed over the block, because the block uses M1 to M7.
+
+7.2 Grid and feed model
+-----------------------
+
+The block's grid is given in the table below. Each pitch holds one strap of each
+net.
+
+=====  ==============  =========  =========  ==========================================
+Layer  Direction       Width      Pitch      Role
+=====  ==============  =========  =========  ==========================================
+M1,    rows            0.018 um   0.54 um    cell rails
+M2
+M5     vertical        0.120 um   5.40 um    over the rows and the macros, which join on
+                                             their M4 supply pins
+M6     horizontal      0.288 um   5.40 um    mesh
+M7     vertical        0.544 um   10.80 um   mesh
+M8     horizontal      1.600 um   21.60 um   the top's power over the block
+M9     vertical        1.600 um   21.60 um   the block's supply pins
+=====  ==============  =========  =========  ==========================================
+
+The static IR analysis of the sign-off feeds each net at the block's own M9 pins
+and counts no resistance of the chip's grid. It runs at the 0.70 V of the typical
+corner, at the power of the workload test=workload_full on the final netlist with
+its parasitics, at full rate. The SRAM macros enter at the fixed powers of the
+specification's limits, because their views are typical only. The figures are
+given in the table below.
+
+=========================================  ======================================  ==============
+Figure                                     Value                                   Run
+=========================================  ======================================  ==============
+macro power (8 x 2.5, 4 x 1.5, 1 x 0.3)    26.3 mW                                 assumed
+block power, specification's estimate      61 mW, 88 mA at 0.70 V                  estimate
+block power at test=workload_full          102.8 mW, about 147 mA at 0.70 V        R5
+static drop, worst node                    2.02% (14.1 mV) on both rails, at the   R5
+                                           geometry table macro, VDD node at
+                                           (9.475, 120.192) um
+static drop, every other node              at most 1.07% (7.46 mV)                 R5
+limit, each rail                           2%                                      specification
+=========================================  ======================================  ==============
+
+The block's drop is counted from its own M9 pins. The drop of the chip's grid to
+those pins adds to it, so the chip's budget for its own grid is what remains of the
+chip's limit after the block's share, which is 2.02% in run R5 and 2% once the
+block meets its limit.
+
+8. Scan
 =======
 
-The block has 16 scan chains on scan_in[15:0] and scan_out[15:0]. Scan test is
-used as follows.
+8.1 Chains
+----------
 
-- test_mode = 1 puts scan_clk on the core tree and on the APB tree. scan_clk runs at
-  up to 100 MHz.
-- scan_en = 1 shifts, and scan_en = 0 captures on the next scan_clk edge.
-- rst_n and presetn are held high during scan test. After test_mode rises, at
-  least 4 scan_clk cycles pass before the first shift, so that the unscanned reset
-  synchronizers hold their released state.
-- clk_hi and clk_lo may run or stop during scan test. The clock mux's flops are
-  not on the chains.
-- scan_out is low while test_mode is low, so the chip may leave the scan outputs
-  unconnected in mission mode.
+The block has full scan in 16 chains. Chain n runs from scan_in[n] to scan_out[n].
+The flow swaps every flop for a scan flop (SDFH) before placement and stitches the
+chains by location after the first placement, so the RTL and the synthesis netlist
+have no chains and the scan-inserted netlist of the hand-off has them. The chain
+figures are given in the table below.
 
-The chain order and lengths are in the scan-inserted netlist of the hand-off. The
-flops kept off the chains are listed in the specification, section 17, and are not
-observed by scan test.
+======  ==========  ========================  ======================================  =========
+Run     Scan flops  Lengths                   Lockup latch                            Load time
+======  ==========  ========================  ======================================  =========
+F1      8,932       15 of 559, chain 15 547   one                                     5.59 us
+R6      9,188       15 of 575, chain 15 563   one, in chain 0 after 193 APB flops     5.75 us
+======  ==========  ========================  ======================================  =========
 
-8. Hand-off views
+The R6 figures are from its chain file, written when the chains were stitched.
+Every chain starts and ends at the west edge, runs east along the lower half of a
+band of the core and back west along its upper half. The APB flops lead chain 0
+and pass to its core flops through the lockup latch (DLLx1, open while its clock
+is low, on the APB tree's clock), because the core and APB trees are balanced
+separately. The ASAP7 scan flop has only an inverted output, so every stage
+inverts. The latch does not invert and adds no shift cycle.
+
+Every clock gate of the core takes scan_en on its test enable, so every gated
+clock runs while shifting. The clock mux's own gates are not opened by scan_en.
+
+8.2 Flops left off the chains
+-----------------------------
+
+The 27 flops in the table below are kept off the chains (run R6). None of them is
+observed in scan test.
+
+=====================================================  =====  ===================================
+Flops                                                  Count  Reason
+=====================================================  =====  ===================================
+clock mux enables, grants and their synchronizers      10     they run on clk_hi and clk_lo, and
+                                                              shifting them would glitch the clock
+core reset synchronizer and the core_rst stage         3      shifting them would pulse the core
+                                                              reset
+APB reset synchronizer                                 2      shifting them would pulse the APB
+                                                              reset
+first stages of the other synchronizers                12     each feeds only its second stage
+=====================================================  =====  ===================================
+
+8.3 Test mode and gating
+------------------------
+
+test_mode = 1 puts scan_clk on the core tree and on the APB tree through the test
+clock selects. Each scan_in passes an AND gate with test_mode before the first
+flop of its chain, and each scan_out an AND gate after the last. scan_in is
+therefore ignored while test_mode is low, and scan_out is low, so the chip may
+leave the scan outputs unconnected in mission mode. clk_hi and clk_lo do not reach
+the core while test_mode is high.
+
+The SRAM enables are not gated in test mode, so shift and capture can write every
+macro, the geometry table included. The stream, APB and rate_ack outputs follow the
+scan flops during scan test, so the neighbours ignore them until the block is reset.
+
+8.4 Shift protocol
+------------------
+
+Scan test follows the steps below.
+
+1. rst_n and presetn are held high during the whole of scan test, so that the
+   unscanned reset flops hold their released state.
+2. test_mode is set to 1, and at least 4 scan_clk cycles pass before the first
+   shift. scan_clk runs at up to 100 MHz.
+3. scan_en = 1 shifts. scan_in is driven after a falling edge of scan_clk and
+   scan_out is sampled on a falling edge. The bit driven before rising edge n
+   leaves a chain of L flops after edge n + L - 1, inverted when L is odd. Every
+   chain of F1 and R6 has an odd length, so every scan_out is the inverse of its
+   scan_in.
+4. scan_en = 0 captures on the next scan_clk edge, and scan_en = 1 then unloads
+   the chains while the next pattern is loaded.
+5. After scan test, test_mode returns to 0 and both resets of section 2 are
+   applied, and every geometry record is committed again.
+
+The shift through every chain is simulated on the final netlist by
+``make scan-shift`` (16 of 16 chains pass on run R5). Capture is not simulated by
+the project.
+
+9. Hand-off views
 =================
 
-The views below are built by the Makefile from a clean checkout.
+The views below are built by ``make views`` from the final database of a clean
+checkout.
 
 ==================  ===========================================================
 View                Content
@@ -255,14 +554,54 @@ View                Content
 routed database     OpenROAD database of the routed block
 GDS                 layout of the block
 LEF                 abstract with pins, obstructions and the M9 power pins
-Liberty             timing model of the block at SS and FF
-netlist             scan-inserted Verilog netlist
-SPEF                parasitics of the routed block
-SDC                 constraints for the modes full, reduced and shift
-pin file            pin positions, edges and layers
+Liberty             timing model of mode full at SS and FF (section 6)
+netlist             scan-inserted Verilog netlist, with and without supplies
+SPEF                parasitics of the routed block at SS and FF
+SDC                 constraints of the modes full, reduced and shift, as committed
+                    and as written on the final netlist
+pin table           every signal pin with its direction, layer, side and
+                    coordinates, generated by ``make view-pins``
+scan chain file     chain, position, instance and cell of every chain element
 ==================  ===========================================================
 
-The SRAM views of the kit are typical only, so every figure of the block that rests
-on a macro path is an estimate. This holds for the Liberty model's timing through
-the banks and for the macro power. The README states whether the block is signed
-off.
+10. Known limitations
+=====================
+
+The block is not signed off. Run R5's whole sign-off run ends SIGNOFF FAIL, with
+23 checks passing. Its ECO stage stopped in its router (DRT-1231), so R5's layout
+is the routed database without the ECO's slew and timing repair. The misses are
+given in the table below with R5's figures.
+
+=======================  ==============  ========================================================
+Item                     Limit           Run R5
+=======================  ==============  ========================================================
+core_clk insertion       380 ps          469.9 ps (SS), 326.4 ps (FF), set by one lane 3 register
+                                         on a long wire from its leaf
+core_clk skew            80 ps           170.0 ps (SS), 133.5 ps (FF)
+setup, mode full, SS     0 ps            -31.3 ps at 85 endpoints, at the gather's bank select
+hold, FF                 0 ps            -1.2 ps at one endpoint, in every mode
+clock slew, TT           60 ps           90.1 ps at one register clock pin
+data slew, SS            320 ps          657 pins over, worst 415 ps, which the ECO stage repairs
+clock ports              a buffer ahead  clk_hi and clk_lo each drive the mux's 5 synchronizer
+                         of registers    flops with no buffer
+static IR drop           2% per rail     2.02% at 102.8 mW
+=======================  ==============  ========================================================
+
+Of these, the insertion, the skew and the IR drop change what the chip does, as
+sections 1.2 and 7.2 describe. The others lie inside the block. The RTL since R5
+carries a change for the setup miss (the specification, section 18), and the tree
+step now puts a buffer between each clock port and the synchronizers. Neither has
+been routed yet.
+
+The limitations of the function at the chip are the following.
+
+- No register clears the row tracker's newest band tag, so a source that restarts
+  its frame numbers, or moves them by 2^21 frames or more, must be preceded by a
+  core reset (section 2.4).
+- An APB master that is not reset with presetn and keeps presenting a transfer
+  through the reset has it served a second time (section 2.2, the design review,
+  finding F3).
+- The APB tree is delayed by 12 buffers so that its registers meet the core's in
+  scan capture, so pclk's insertion is about 300 ps at the slow corner (run R1).
+- Every figure that rests on the typical-only SRAM views is an estimate, which
+  holds for the macro power of section 7.2.

@@ -28,7 +28,7 @@ is not the workload's. The trial ran on run R6's tree database (4_cts.odb) with 
 
 The drop at the table's node for the database's own grid (IR_PDN empty) and for the grid with the
 table's own M5 and M6 straps (flow/pdn.tcl after this trial) is given in the table below. The nodes
-around the table lie at 1.3 to 2.3 mV in both.
+around the table lie at 1.2 to 2.3 mV in both.
 
 =====================================  ===========  ===========
 Grid                                   VDD (mV)     VSS (mV)
