@@ -78,11 +78,15 @@ repair_timing_helper
 
 # ---- legalization ---------------------------------------------------------------
 # Cells that the repair left alone stay locked, so only new and resized
-# cells move and the route around them survives. The new and resized cells
-# keep one site free on each side. In run R5 the router found no access
-# point on the SE pin of a locked flop (DRT-1231), a pin of a net that the
-# repair had rebuffered; new cells legalized against it are the likely
-# cause, which that run's database did not let be examined.
+# cells move and the route around them survives. New cells keep one site
+# free on each side. In run R5 the router found no access point on the SE
+# pin of a locked flop (DRT-1231), a pin of a net that the repair had
+# rebuffered; new cells legalized against it are the likely cause, which
+# that run's database did not let be examined. Resized cells are not
+# padded: in run R6, 1,498 of 7,350 padded new and resized cells could not
+# keep their padding beside locked neighbours, and legalization failed
+# (DPL-0033). Should the padding still fail, legalization runs again
+# without it, and the log says so.
 set kept 0
 set padded {}
 foreach inst [$block getInsts] {
@@ -97,17 +101,22 @@ foreach inst [$block getInsts] {
   if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr kept
-  } elseif {$status ne "FIRM" && $status ne "FIXED"} {
-    lappend padded $inst
   }
 }
+
 # Set on the database instances directly: the names hold brackets, which
 # set_placement_padding -instances would read as patterns.
 foreach inst $padded {
   dpl::set_padding_inst $inst 1 1
 }
-puts "ECO: [llength $padded] new or resized cells padded by one site on each side"
-detailed_placement
+puts "ECO: [llength $padded] new cells padded by one site on each side"
+if {[catch {detailed_placement} message]} {
+  puts "ECO: legalization with padding failed ($message), run again without padding"
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
