@@ -846,6 +846,18 @@ zero-delay models of the kit cells, switches 411 times at grant phases that neve
 repeat, and measures a shortest pulse of 470.5 ps, high and low. Cell and wire
 delays are not included.
 
+The layout's clock path is simulated by ``make clock-mux-layout``
+(tests/clock_mux_layout). For each corner, scripts/clock_path_cone.tcl writes the
+path from the clock ports through the mux, the test and core selects and the tree
+to the earliest and latest leaves as a netlist of the cells' functions with their
+routed rise and fall delays from STA, because the kit's Verilog models of the L and
+SL cells carry no timing. The rate control is its RTL. The bench switches 600
+times in each direction, with the core's clock gates toggling (traffic) and held
+open (idle), and fails on a short pulse, on both gates open at once and on a switch
+longer than 8 clk_lo cycles. It fails as required on a mux whose cross-coupled
+enables are cut (tests/cases/clock_mux_layout). The figures of each run are in its
+record.
+
 14. Resets
 ==========
 

@@ -6,9 +6,10 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # The project's own checks, one make target each: the floorplan targets
 # (utilization, SLVT share, pin order and the rest) on the placed database,
 # insertion and skew and the gather depth on the final database, the rate
-# switch and its pulse widths, the four-state reset and the scan shift on
+# switch and its pulse widths on zero-delay models and on the timed clock
+# path of the layout, the four-state reset and the scan shift on
 # the final netlist.
-SIGNOFF_CHECKS ?= flow-check clock-tree gather-depth clock-mux reset-x scan-shift
+SIGNOFF_CHECKS ?= flow-check clock-tree gather-depth clock-mux clock-mux-layout reset-x scan-shift
 
 .PHONY: signoff
 
