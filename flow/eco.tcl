@@ -167,7 +167,59 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# In runs R5 and R6 the router stopped on DRT-1231, a flop's SE pin without
+# an access point, on a net that the repair had rebuffered. Every signal
+# wire is then cleared and the whole design is routed again from the guides
+# of the incremental global route, which takes about as long as the first
+# detailed route. The cells around the named pin go to the log first.
+proc report_pin_neighbours {block message} {
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    return
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    return
+  }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - 1000 && [$other_box xMin] <= [$box xMax] + 1000 &&
+        [$other_box yMax] >= [$box yMin] - 300 && [$other_box yMin] <= [$box yMax] + 300} {
+      puts "ECO: beside [$inst getName]: [$other getName] [[$other getMaster] getName] at [$other getLocation]"
+    }
+  }
+}
+
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "ECO: detailed route stopped on $message, every signal wire cleared and routed again"
+  set log_file {}
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  }
+  if {$log_file ne {} && [file exists $log_file]} {
+    set channel [open $log_file]
+    foreach line [split [read $channel] \n] {
+      if {[string match {*DRT-1231*} $line]} {
+        puts "ECO: $line"
+        report_pin_neighbours $block $line
+      }
+    }
+    close $channel
+  }
+  set cleared_all 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared_all
+    }
+  }
+  puts "ECO: wires of $cleared_all nets cleared"
+  detailed_route {*}$route_args
+}
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
