@@ -19,7 +19,7 @@ VIEW_SCRIPTS = flow/views
 # ---- view files ------------------------------------------------------------------
 VIEW_GDS            = $(VIEW_DIR)/geo_assembler.gds
 VIEW_LEF            = $(VIEW_DIR)/geo_assembler.lef
-VIEW_LIBERTY        = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/geo_assembler_$(corner).lib)
+VIEW_LIBERTY        = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/geo_assembler_$(corner).lib $(VIEW_DIR)/geo_assembler_$(corner)_min.lib)
 VIEW_NETLIST        = $(VIEW_DIR)/geo_assembler.v
 VIEW_SUPPLY_NETLIST = $(VIEW_DIR)/geo_assembler_supplies.v
 VIEW_SPEF           = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/geo_assembler_$(corner).spef)
@@ -57,7 +57,7 @@ view_session = openroad -no_init -exit -threads $(VIEW_THREADS) $(VIEW_SCRIPTS)/
   echo "VIEW FAIL $(2): see $(VIEW_LOGS)/$(2).log"; \
   exit 1; }
 
-.PHONY: views view-gds view-lef view-lib view-netlist view-spef view-sdc view-pins view-clean view-input-missing
+.PHONY: views view-gds view-lef view-lib view-netlist view-spef view-sdc view-pins view-clean view-input-missing views-commit
 
 views: $(VIEW_FILES)
 	@for file in $(VIEW_FILES); do \
@@ -125,16 +125,24 @@ $(VIEW_DIR)/geo_assembler_%.spef: $(VIEW_DATABASE) $(VIEW_SCRIPTS)/spef.tcl $(VI
 # ============================================================================
 # Timing models, one Liberty a corner
 # ============================================================================
-# Each corner in its own session with only its own libraries
-$(VIEW_DIR)/geo_assembler_%.lib: $(VIEW_DATABASE) $(if $(filter spef,$(VIEW_PARASITICS)),$(VIEW_DIR)/geo_assembler_%.spef) \
-                                 $(VIEW_CONSTRAINTS) $(VIEW_SCRIPTS)/liberty.tcl $(VIEW_SCRIPTS)/load.tcl
-	@mkdir -p $(@D) $(VIEW_LOGS)
-	@rm -rf $@ $@.tmp $(VIEW_SCRATCH)/lib_$*
-	@FINAL_ODB=$(FINAL_ODB) VIEW_OUTPUT=$@.tmp VIEW_CORNER=$* VIEW_SCRATCH=$(VIEW_SCRATCH)/lib_$* \
-	  VIEW_SPEF=$(if $(filter spef,$(VIEW_PARASITICS)),$(VIEW_DIR)/geo_assembler_$*.spef) \
-	  VIEW_LIBS="$(VIEW_LIBRARIES_$*)" CONSTRAINTS_DIR=$(abspath constraints) \
-	  $(call view_session,liberty,lib_$*,$@.tmp)
-	@mv $@.tmp $@
+# Each corner in its own session with only its own libraries. The session
+# writes the model with the latest clock-to-output delays and its _min twin
+# with the earliest.
+define liberty_rule
+$(VIEW_DIR)/geo_assembler_$(1).lib $(VIEW_DIR)/geo_assembler_$(1)_min.lib &: \
+    $(VIEW_DATABASE) $(if $(filter spef,$(VIEW_PARASITICS)),$(VIEW_DIR)/geo_assembler_$(1).spef) $(VIEW_CONSTRAINTS) \
+    $(VIEW_SCRIPTS)/liberty.tcl $(VIEW_SCRIPTS)/arcs.tcl $(VIEW_SCRIPTS)/model.sdc $(VIEW_SCRIPTS)/load.tcl
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	@rm -rf $(VIEW_DIR)/geo_assembler_$(1).lib* $(VIEW_DIR)/geo_assembler_$(1)_min.lib* $(VIEW_SCRATCH)/lib_$(1)
+	@FINAL_ODB=$(FINAL_ODB) VIEW_CORNER=$(1) VIEW_SCRATCH=$(VIEW_SCRATCH)/lib_$(1) \
+	  VIEW_OUTPUT=$(VIEW_DIR)/geo_assembler_$(1).lib.tmp VIEW_MIN_OUTPUT=$(VIEW_DIR)/geo_assembler_$(1)_min.lib.tmp \
+	  VIEW_SPEF=$(if $(filter spef,$(VIEW_PARASITICS)),$(VIEW_DIR)/geo_assembler_$(1).spef) \
+	  VIEW_LIBS="$$(VIEW_LIBRARIES_$(1))" CONSTRAINTS_DIR=$(abspath constraints) \
+	  $$(call view_session,liberty,lib_$(1),$(VIEW_DIR)/geo_assembler_$(1).lib.tmp $(VIEW_DIR)/geo_assembler_$(1)_min.lib.tmp)
+	@mv $(VIEW_DIR)/geo_assembler_$(1)_min.lib.tmp $(VIEW_DIR)/geo_assembler_$(1)_min.lib
+	@mv $(VIEW_DIR)/geo_assembler_$(1).lib.tmp $(VIEW_DIR)/geo_assembler_$(1).lib
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_rule,$(corner))))
 
 # ============================================================================
 # Constraints
@@ -155,6 +163,19 @@ $(VIEW_DIR)/sdc/geo_assembler_%.sdc: $(VIEW_DATABASE) $(VIEW_SLOW_SPEF) $(VIEW_C
 	  VIEW_SPEF=$(VIEW_SLOW_SPEF) VIEW_LIBS="$(VIEW_LIBRARIES_slow)" CONSTRAINTS_DIR=$(abspath constraints) \
 	  $(call view_session,sdc,sdc_$*,$@.tmp)
 	@mv $@.tmp $@
+
+# ============================================================================
+# Committed views
+# ============================================================================
+# The abstract, the timing models and the pin table are kept in views/.
+# Sign-off holds them equal to the views just built, so they are copied
+# again whenever the final database changes.
+VIEW_COMMITTED = $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_PINS)
+
+views-commit: $(VIEW_COMMITTED)
+	@mkdir -p views
+	@cp $(VIEW_COMMITTED) views/
+	@for file in $(notdir $(VIEW_COMMITTED)); do echo "VIEW COMMIT views/$$file"; done
 
 view-input-missing:
 

@@ -110,3 +110,18 @@ reason = "APB reset, asserted asynchronously and released through the APB side's
 scheme = "reset"
 from   = ["core_rst_reg"]
 reason = "the core's reset state, read on the APB side through a two-flop ga_sync (u_regs.u_core_reset_sync)"
+
+# ---- committed views ---------------------------------------------------------
+# make views-commit copies the abstract, the timing models and the pin table
+# from the views of the final database.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*_pins.txt"
+built     = "build/views/*_pins.txt"

@@ -9,6 +9,14 @@ set supply_layer M9
 read_database [require_env FINAL_ODB]
 write_abstract_lef -bloat_occupied_layers $output
 
+# ---- first line naming the generator -------------------------------------------------
+set channel [open $output]
+set text [read $channel]
+close $channel
+set channel [open $output w]
+puts -nonewline $channel "# [regsub {\.tmp$} [file tail $output] {}]: written by flow/views/lef.tcl\n$text"
+close $channel
+
 # ============================================================================
 # Pins against the database
 # ============================================================================

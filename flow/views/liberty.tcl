@@ -1,13 +1,16 @@
 # ============================================================================
 # liberty.tcl : timing model of one corner
 # ============================================================================
-source [file join [file dirname [info script]] load.tcl]
+set here [file dirname [file normalize [info script]]]
+source [file join $here load.tcl]
+source [file join $here arcs.tcl]
 
 set corner      [require_env VIEW_CORNER]
 set output      [require_env VIEW_OUTPUT]
+set min_output  [require_env VIEW_MIN_OUTPUT]
 set scratch     [require_env VIEW_SCRATCH]
 set constraints [require_env CONSTRAINTS_DIR]
-set mode        full
+set mode        model
 set spef        ""
 if {[info exists ::env(VIEW_SPEF)]} {
   set spef $::env(VIEW_SPEF)
@@ -29,7 +32,7 @@ read_parasitics $spef
 # constraints without set_driving_cell.
 set model_constraints [file join $scratch constraints]
 file mkdir $model_constraints
-foreach file [glob -directory $constraints *.sdc] {
+foreach file [concat [glob -directory $constraints *.sdc] [file join $here model.sdc]] {
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
@@ -61,9 +64,11 @@ foreach file [glob -directory $constraints *.sdc] {
 
 # write_timing_model keeps only the checks and outputs of clocks that are
 # defined on ports, and drops those of a generated clock inside the block.
-# The mode is therefore read as before the tree, so that clk_hi itself
-# reaches the core through the open gate of the mux, with the same latency
-# as core_clk_hi.
+# The constraints are therefore read as before the tree, so that clk_hi
+# and clk_lo themselves reach the core through the mux, each with the same
+# latency as its core clock. Mode reduced times the ports against clk_lo,
+# so both rates go into the one model (flow/views/model.sdc). Scan shift
+# is not modelled.
 read_mode $model_constraints $mode 0
 
 # ---- no driver left ------------------------------------------------------------
@@ -81,17 +86,68 @@ if {[regexp -line {^\s*set_driving_cell} $text]} {
 # Model
 # ============================================================================
 write_timing_model -library_name geo_assembler_$corner -cell_name geo_assembler $output
+write_timing_model -library_name geo_assembler_${corner}_min -cell_name geo_assembler $min_output
 
-# ---- arcs of each running clock ---------------------------------------------------
-# clk_hi runs the core in this mode and pclk the APB registers
-set channel [open $output]
-set text [read $channel]
-close $channel
+# ---- derated checks and output delays ----------------------------------------------
+# write_timing_model sets the derates aside, and a parent's set_timing_derate
+# -cell_delay never reaches a check arc, so the setup and hold values are
+# replaced by the margins under the mode's derates. The delay arcs stay
+# nominal for the parent to derate like any cell.
+#
+# Each clock-to-output table is shifted to the nominal arrival at the
+# mode's load, because write_timing_model builds it from the last driver's
+# lumped delay (up to 15 ps high on run R6's tree database). An arc has one
+# delay, the latest, which overstated the hold slack at the outputs by up
+# to 35 ps there. The _min model of the corner has the earliest arrivals,
+# for a parent to read with read_liberty -min.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs [get_full_name $port]
+  }
+}
+set outputs {}
+set loads   [dict create]
+foreach port [all_outputs] {
+  lappend outputs [get_full_name $port]
+  dict set loads [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+}
+# The margins are tabled over the input's transition, because the first
+# gate behind a port moved them by up to 10 ps between an ideal edge and
+# the mode's driving cell.
+set transitions {5 20 40 80}
+set margins [dict create]
+foreach transition $transitions {
+  dict set margins $transition [check_margins $inputs $transition]
+}
+unset_timing_derate
+set arrivals [output_arrivals $outputs]
+rewrite_model $output max $transitions $margins $arrivals $loads
+rewrite_model $min_output min $transitions $margins $arrivals $loads
+
+# ---- first line naming the generator -------------------------------------------------
+foreach path [list $min_output $output] {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set channel [open $path w]
+  puts -nonewline $channel "/* [regsub {\.tmp$} [file tail $path] {}]: written by flow/views/liberty.tcl */\n$text"
+  close $channel
+}
+
+# ---- arcs of each clock ---------------------------------------------------------------
+# clk_hi and clk_lo run the core in the two rate modes and pclk the APB registers
 if {![regexp {cell\s*\(\s*"?geo_assembler"?\s*\)} $text]} {
   puts "VIEW FAIL: $output holds no cell geo_assembler"
   exit 1
 }
-foreach clock {clk_hi pclk} {
+foreach clock {clk_hi clk_lo pclk} {
   set arcs [regexp -all "related_pin : \"$clock\"" $text]
   if {$arcs == 0} {
     puts "VIEW FAIL: $output has no timing arc from $clock"

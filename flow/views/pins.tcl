@@ -73,6 +73,7 @@ set rows [lsort -command {apply {{a b} {
 }}} $rows]
 
 set channel [open $output w]
+puts $channel "# [regsub {\.tmp$} [file tail $output] {}]: written by flow/views/pins.tcl"
 puts $channel [format "%-20s %-9s %-5s %-5s %10s %10s" name direction layer side x_um y_um]
 foreach row $rows {
   lassign $row side position name direction layer x y
