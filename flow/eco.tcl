@@ -169,56 +169,93 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
 
 # In runs R5 and R6 the router stopped on DRT-1231, a flop's SE pin without
-# an access point, on a net that the repair had rebuffered. Every signal
-# wire is then cleared and the whole design is routed again from the guides
-# of the incremental global route, which takes about as long as the first
-# detailed route. The cells around the named pin go to the log first.
-proc report_pin_neighbours {block message} {
-  if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
-    return
+# an access point, on a net that the repair had rebuffered. The flop and its
+# neighbours had not moved (R6: u_sequencer.record_u0[11]_reg), and a full
+# reroute in the same session left 3,347 violations that no iteration
+# removed. The wires of other nets that pass over the named pins' cells
+# block the access, so the wires of every net whose guide crosses those
+# cells on M1 to M4 are cleared, and the route is run again, up to three
+# times.
+proc named_pin_cells {log_file} {
+  set block [ord::get_db_block]
+  set cells {}
+  if {$log_file eq {} || ![file exists $log_file]} {
+    return $cells
   }
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
-  if {$inst eq "NULL"} {
-    return
-  }
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - 1000 && [$other_box xMin] <= [$box xMax] + 1000 &&
-        [$other_box yMax] >= [$box yMin] - 300 && [$other_box yMin] <= [$box yMax] + 300} {
-      puts "ECO: beside [$inst getName]: [$other getName] [[$other getMaster] getName] at [$other getLocation]"
+  set channel [open $log_file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name]} {
+      continue
     }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 962 "DRT-1231 names $inst_name, which is not in the database."
+    }
+    lappend cells $inst
   }
+  close $channel
+  return [lsort -unique $cells]
 }
 
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+proc clear_wires_over {cells} {
+  set block  [ord::get_db_block]
+  set margin 1000
+  set boxes  {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
-  puts "ECO: detailed route stopped on $message, every signal wire cleared and routed again"
-  set log_file {}
-  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
-    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  }
-  if {$log_file ne {} && [file exists $log_file]} {
-    set channel [open $log_file]
-    foreach line [split [read $channel] \n] {
-      if {[string match {*DRT-1231*} $line]} {
-        puts "ECO: $line"
-        report_pin_neighbours $block $line
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 4} {
+        continue
+      }
+      set guide_box [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$guide_box xMax] >= $x0 && [$guide_box xMin] <= $x1 && [$guide_box yMax] >= $y0 && [$guide_box yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
       }
     }
-    close $channel
-  }
-  set cleared_all 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$hit} {
       odb::dbWire_destroy [$net getWire]
-      incr cleared_all
+      incr cleared
     }
   }
-  puts "ECO: wires of $cleared_all nets cleared"
-  detailed_route {*}$route_args
+  return $cleared
+}
+
+set log_file {}
+if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 3} {
+    error $message
+  }
+  set cells [named_pin_cells $log_file]
+  if {[llength $cells] == 0} {
+    utl::error FLW 963 "The router stopped on DRT-1231, and no named pin was found in the log."
+  }
+  set cleared [clear_wires_over $cells]
+  puts "ECO: detailed route attempt $attempt stopped on DRT-1231 at [join [lmap inst $cells {$inst getName}] {, }]; wires of $cleared nets over them cleared"
 }
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
