@@ -11,7 +11,7 @@ below. The port and register behaviour is in the interface description, and the
 design in the specification.
 
 The block is not signed off. Where a figure of the layout matters to the chip, it
-is given with the run that made it, which is run R5 until the release run replaces
+is given with the run that made it, which is run R6 until the release run replaces
 it, and its misses are listed in section 10.
 
 1. Clocks
@@ -59,20 +59,19 @@ the routed layout.
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 Clock        Port    Mode     Corner  Earliest  Latest  Skew   Run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
-core_clk_hi  clk_hi  full     SS      299.9     469.9   170.0  R5, ``make clock-tree``
-core_clk_hi  clk_hi  full     FF      192.9     326.4   133.5  R5, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  SS      299.9     469.9   170.0  R5, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  FF      192.9     326.4   133.5  R5, ``make clock-tree``
-pclk         pclk    full     SS      290.4     294.7   4.3    R1, not measured on R5
+core_clk_hi  clk_hi  full     SS      305.3     405.8   100.5  R6, ``make clock-tree``
+core_clk_hi  clk_hi  full     FF      195.0     286.6   91.6   R6, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  SS      305.6     406.1   100.5  R6, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  FF      195.0     286.7   91.6   R6, ``make clock-tree``
+pclk         pclk    full     SS      344.1     348.8   4.7    R6, ``make clock-tree``
+pclk         pclk    full     FF      206.6     211.5   4.9    R6, ``make clock-tree``
 scan_clk     --      shift    --      --        --      --     not measured on a routed run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 
-Run R5 reports the same latest arrival and skew in mode reduced as in mode full,
-and the earliest arrival of mode reduced is taken as their difference. The latest
-register of both corners is one register of lane 3 (section 10). The mean arrival
-at the port registers, from which the budgets count, was not reported for R5 and
-is to be filled from the release run. The exact arcs of the ports are in the
-Liberty views (section 6).
+The latest registers at the slow corner are the gather's select and tap registers,
+and the earliest the slot tags. The mean arrival at the port registers, from which
+the budgets count, was not reported for R6 and is to be filled from the release
+run. The exact arcs of the ports are in the Liberty views (section 6).
 
 2. Resets
 =========
@@ -349,15 +348,22 @@ because with a second corner loaded the fast model would take the slow
 clock-to-output and hide hold misses at the top. Each session reads the final
 database and that corner's SPEF extracted from the routed layout. ASAP7 has one set
 of extraction rules, which serves both corners. OpenSTA's write_timing_model then
-writes the model from mode full's constraints, which carry the 5% OCV derate and
-the 10% derate of the SRAM macros.
+writes the model from constraints with clk_hi and clk_lo together
+(flow/views/model.sdc), so that it holds the arcs of both rates. A second model of
+each corner, geo_assembler_slow_min and geo_assembler_fast_min, holds the earliest
+delays for hold at the top (``read_liberty -min``).
 
 Three steps differ from a plain run of the command, each for a reason given below.
 
-- The mode is read as before the clock tree, without the generated clocks at the
-  mux output, because the model keeps only clocks defined on ports. clk_hi then
-  reaches the core through the open mux gate with the latency of core_clk_hi, so
-  every core port arc is related to clk_hi and every APB arc to pclk.
+- The constraints are read as before the clock tree, without the generated clocks
+  at the mux output, because the model keeps only clocks defined on ports. clk_hi
+  and clk_lo then reach the core through the mux gates with the latency of
+  core_clk_hi and core_clk_lo, so every core port arc is related to clk_hi and to
+  clk_lo, and every APB arc to pclk.
+- write_timing_model drops the derates from the setup and hold checks, so their
+  values are replaced by the margins under the mode's derates, tabled over the
+  input transition. Each clock-to-output table is moved to the arrival at the
+  mode's 5 fF load.
 - The mode's constraints are read without set_driving_cell. The command would
   count an input's driving cell into every arc from that port, about 25 ps in a
   clock arc, and the top sets its own drivers.
@@ -367,21 +373,23 @@ Three steps differ from a plain run of the command, each for a reason given belo
   insertion through the mux.
 
 The step fails when the model holds no cell geo_assembler or no arc from clk_hi
-or from pclk. Views were last written for run R4. Run R5 wrote none.
+or from pclk. ``make views-check`` times each model in a wrapper with the port
+budgets of modes full and reduced against the flat routed block, one corner a
+session, and fails on a port path that differs by more than 10 ps. On run R6's ECO
+layout the 4,216 port paths differ by -5.08 to +6.11 ps. The committed models in
+views/ were written from that layout.
 
 6.2 What the models leave out
 -----------------------------
 
-The models cover the ports of mode full at SS and FF. What they leave out is given
-in the table below, with what the top does instead.
+The models cover the ports of modes full and reduced at SS and FF. What they leave
+out is given in the table below, with what the top does instead.
 
 =================================  ==============================================================
 Left out                           At the top
 =================================  ==============================================================
-mode reduced (no clk_lo arcs)      timed against the budgets of the interface description,
-                                   section 1, or with the block's netlist, SPEF and mode SDC
-mode shift, scan_clk and the scan  the same, with the 4.0 ns budgets of mode shift
-ports
+mode shift, scan_clk and the scan  timed with the block's netlist, SPEF and mode SDC, with the
+ports                              4.0 ns budgets of mode shift
 driving cells of the inputs        the top's own drivers
 rst_n, presetn, rate_sel and       no timing relation to a clock, because each is taken by a
 rate_ack                           synchronizer
@@ -444,8 +452,9 @@ Figure                                     Value                                
 =========================================  ======================================  ==============
 macro power (8 x 2.5, 4 x 1.5, 1 x 0.3)    26.3 mW                                 assumed
 block power, specification's estimate      61 mW, 88 mA at 0.70 V                  estimate
-block power at test=workload_full          102.8 mW, about 147 mA at 0.70 V        R5
-static drop, worst node                    2.02% (14.1 mV) on both rails, at the   R5
+block power at test=workload_full          102.8 mW, about 147 mA at 0.70 V        R6
+block power, mode reduced, its workload    73.5 mW (``make power-modes``)          R6, ECO layout
+static drop, worst node                    2.02% (14.1 mV) on both rails, at the   R6
                                            geometry table macro, VDD node at
                                            (9.475, 120.192) um
 static drop, every other node              at most 1.07% (7.46 mV)                 R5
@@ -454,7 +463,7 @@ limit, each rail                           2%                                   
 
 The block's drop is counted from its own M9 pins. The drop of the chip's grid to
 those pins adds to it, so the chip's budget for its own grid is what remains of the
-chip's limit after the block's share, which is 2.02% in run R5 and 2% once the
+chip's limit after the block's share, which is 2.02% in run R6 and 2% once the
 block meets its limit.
 
 8. Scan
@@ -539,7 +548,7 @@ Scan test follows the steps below.
    applied, and every geometry record is committed again.
 
 The shift through every chain is simulated on the final netlist by
-``make scan-shift`` (16 of 16 chains pass on run R5). Capture is not simulated by
+``make scan-shift`` (16 of 16 chains pass on run R6). Capture is not simulated by
 the project.
 
 9. Hand-off views
@@ -567,31 +576,28 @@ scan chain file     chain, position, instance and cell of every chain element
 10. Known limitations
 =====================
 
-The block is not signed off. Run R5's whole sign-off run ends SIGNOFF FAIL, with
-23 checks passing. Its ECO stage stopped in its router (DRT-1231), so R5's layout
-is the routed database without the ECO's slew and timing repair. The misses are
-given in the table below with R5's figures.
+The block is not signed off. Run R6's whole sign-off run ends SIGNOFF FAIL, with
+23 checks passing. Its ECO stage met every mode at both corners but left router
+violations, so R6's recorded layout is the routed database without the ECO's slew
+and timing repair. The misses are given in the table below with R6's figures.
 
 =======================  ==============  ========================================================
-Item                     Limit           Run R5
+Item                     Limit           Run R6
 =======================  ==============  ========================================================
-core_clk insertion       380 ps          469.9 ps (SS), 326.4 ps (FF), set by one lane 3 register
-                                         on a long wire from its leaf
-core_clk skew            80 ps           170.0 ps (SS), 133.5 ps (FF)
-setup, mode full, SS     0 ps            -31.3 ps at 85 endpoints, at the gather's bank select
-hold, FF                 0 ps            -1.2 ps at one endpoint, in every mode
-clock slew, TT           60 ps           90.1 ps at one register clock pin
-data slew, SS            320 ps          657 pins over, worst 415 ps, which the ECO stage repairs
-clock ports              a buffer ahead  clk_hi and clk_lo each drive the mux's 5 synchronizer
-                         of registers    flops with no buffer
+core_clk insertion       380 ps          405.8 ps (SS), 286.6 ps (FF), at the gather's select and
+                                         tap registers
+core_clk skew            80 ps           100.5 ps (SS), 91.6 ps (FF)
+setup, mode full, SS     0 ps            -44.4 ps at 6 endpoints, g3_taps to lane 2 stage 1
+hold, FF                 0 ps            -0.15 ps at one endpoint, in every mode
+hold, mode shift, SS     0 ps            -4.5 ps, a core flop to an APB synchronizer's first
+                                         stage, both on scan_clk
+data slew, SS            320 ps          693 pins over, worst 417 ps, which the ECO stage repairs
 static IR drop           2% per rail     2.02% at 102.8 mW
 =======================  ==============  ========================================================
 
 Of these, the insertion, the skew and the IR drop change what the chip does, as
-sections 1.2 and 7.2 describe. The others lie inside the block. The RTL since R5
-carries a change for the setup miss (the specification, section 18), and the tree
-step now puts a buffer between each clock port and the synchronizers. Neither has
-been routed yet.
+sections 1.2 and 7.2 describe. The others lie inside the block. The geometry table's
+own grid, which came after R6, has not been routed yet.
 
 The limitations of the function at the chip are the following.
 

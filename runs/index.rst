@@ -26,6 +26,7 @@ R2     fa181d5   slices spread, tree rebuilt     70,317   53.0%   -12.6     -142
 R3     fa181d5   slices by rank, sign-off        70,317   53.0%   -13.4     -160.2     +3.5  0         2
 R4     fa181d5   make signoff, clean checkout    70,317   53.3%   --        --         -4.9  0         0
 R5     94681b8   mode clocks, selects, tree      70,593   53.4%   --        --         -1.2  0         0
+R6     cab1817   bank select copies, ECO router  70,248   53.0%   --        --         -4.5  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -55,14 +56,23 @@ step on (runs/routed_r5.rst). Its ECO stage stopped in its router, so its layout
 database without the ECO; its hold figure is signoff's and its DRC column the router's count after
 detailed routing. eco_timer.rst compares the ECO stage's timer with sign-off on run R4's layout.
 
+R6 ran the RTL and flow of cab1817 in a clean clone through detailed route, then the ECO stage of
+later commits on its routed database (runs/routed_r6.rst). Its recorded layout is the routed
+database without the ECO; its hold figure is signoff's (mode shift, slow corner) and its DRC
+column the router's count after detailed routing. ir_table.rst is a grid trial on R6's tree
+database.
+
 2. Records
 ==========
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.
 - placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
+- routed_r6.rst: run R6, the bank select copies, the routed tree, the ECO stage's repair and its
+  router's stops, and the layout picture (routed_r6.png); signoff.csv holds the figures of its
+  ``--record`` run.
+- ir_table.rst: a grid trial over the geometry table on run R6's tree database.
 - routed_r5.rst: run R5, the mode clocks, the kept tap selects, the tree trials and the routed
-  tree, its insertion budget against R4's, and the layout picture (routed_r5.png); signoff.csv
-  holds the figures of its ``--record`` run.
+  tree, its insertion budget against R4's, and the layout picture (routed_r5.png).
 - eco_timer.rst: the ECO stage's timer against sign-off's timing on one routed layout.
 - routed_r4.rst: run R4, the first ``make signoff`` from a clean checkout, its ECO stage, the
   clock tree fault that set its timing, the tree trials after it, and the layout picture
@@ -75,8 +85,8 @@ detailed routing. eco_timer.rst compares the ECO stage's timer with sign-off on 
 3. Not run
 ==========
 
-Run R5's ECO stage did not complete, so the repeated rounds of the stage (ECO_ROUNDS) have not run
-on this design. The paragraph below is the record
+The ECO stage of runs R5 and R6 did not complete a clean route, so the repeated rounds of the stage
+(ECO_ROUNDS) have not run on this design. The paragraph below is the record
 of the runs before R1. A first clock tree step ran on S1
 (not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from

@@ -1,0 +1,128 @@
+=================================================
+Run R6: bank select copies and the ECO's router
+=================================================
+
+1. What ran
+===========
+
+R6 built the RTL of cab1817 with its flow in a clean clone, ``make signoff THREADS=10
+FLOW_REPORTS=0 ECO_ALLOW_MISS=1``, through detailed route. Against run R5 it changes:
+
+- sixteen kept copies of each bank select, one for each bit slice (design review, finding S3);
+- the tree step of 5e68ddf, which puts one BUFx4f between each clock port and the rate mux's
+  synchronizers;
+- the ECO stage's padding of new cells.
+
+The ECO stage then stopped, and its script was mended in the repository while the clone waited at
+its routed database (5_2_route.odb). The clone took each new flow/eco.tcl and kept cab1817's grid
+and pin scripts, so the table grid of e5065f8 is not in R6. Three layouts came out of the one
+routed database:
+
+============  ==========================================  ============================================
+Layout        ECO stage                                   Result
+============  ==========================================  ============================================
+R6 (record)   none: ORFS ``finish`` on the filled route   whole sign-off run with ``--record``, own
+                                                          checks
+R6-E1         eco.tcl of 74f8323, one round               timing met, 3,347 router violations left
+R6-E2         eco.tcl of 20ccb91, one round               see section 4
+============  ==========================================  ============================================
+
+The first ECO attempt (a5f66d9's predecessor) padded 7,350 new and resized cells, and
+legalization failed on 1,498 of them (DPL-0033). a5f66d9 pads only new cells (287 in R6). Its
+incremental detailed route then stopped after 7 minutes on ``[ERROR DRT-1231] Pin
+u_sequencer.record_u0\[11\]_reg/SE does not have access point``, as R5's had at
+``g3_taps[446]_reg/SE``.
+
+2. Figures
+==========
+
+The figures of the record layout are given in the table below against run R5.
+
+================================================  ======================  ======================
+Figure                                            R5                      R6
+================================================  ======================  ======================
+Cells at synthesis                                70,593                  70,248 (signoff 70,235)
+Utilization after placement                       53.37%                  53%
+Hold buffers from the tree step and global route  7,716 and 115           6,252 and 456
+Core clock, tree only, slow (make clock-tree)     313.9 to 429.7 ps       322.0 to 424.0 ps
+Core clock, routed, slow corner                   299.9 to 469.9 ps       305.3 to 405.8 ps
+Core clock skew, routed, slow and fast corner     170.0 ps, 133.5 ps      100.5 ps, 91.6 ps
+Global route overflow, resources used             0, 21.01%               0, 21.22%
+Router violations by round                        25,710, 4,279, 3,608,   25,859, 4,353, 3,283,
+                                                  122, 0                  216, 2, 2, 0
+Setup WNS, slow corner, full / reduced / shift    -31.3 / +79.5 /         -44.4 / +133.9 /
+                                                  +604.2 ps               +588.5 ps
+Hold WNS, fast corner; slow corner, shift         -1.2 ps; +11.5 ps       -0.15 ps; -4.5 ps
+Data slew over 320 ps at the slow corner          657 pins, worst 415 ps  693 pins, worst 417 ps
+IR drop, worst rail                               2.02% at 102.8 mW       2.02% at 102.8 mW
+Sign-off verdict                                  FAIL, 23 pass           FAIL, 23 pass
+================================================  ======================  ======================
+
+The tree step took 8 min 23 s, global route 11 min 12 s and detailed route 43 min 10 s (33.9 GB).
+
+3. Clock tree
+=============
+
+``make clock-tree`` on the record layout:
+
+.. code-block:: text
+
+   INFO figures: slow full core_clk_hi 9015 sinks, arrival 305.3 to 405.8 ps, skew 100.5 ps
+   INFO latest: slow full core_clk_hi u_gather.g1_left_select[81]_reg/CLK 405.8 ps, u_gather.g2_tap_select[215]_reg/CLK 405.7 ps, ...
+   INFO earliest: slow full core_clk_hi slot_tag[36]_reg/CLK 305.3 ps, slot_tag[28]_reg/CLK 305.4 ps, ...
+   INFO figures: fast full core_clk_hi 9015 sinks, arrival 195.0 to 286.6 ps, skew 91.6 ps
+
+Mode reduced gives the same figures within 0.4 ps. The port buffer ahead of the mux's
+synchronizers (5e68ddf) cleared sign-off's clocks check, and the clock slew at the typical corner
+now passes. Lane 3's late row selects of R5 are gone; the latest registers are now the gather's
+select and tap registers, and the earliest the slot tags, which the tree step already delays by
+two BUFx2.
+
+The path to the latest register of the tree database (4_cts.odb, placement parasitics, slow corner,
+no derate) spends 64 ps from the port through the mux and the core select, 94 ps in the trunk
+driver and three 60 um repeaters to the register tree's root, 45 ps in the root and the first
+level, 65 ps in three more repeaters to the leaf, 39 ps in the leaf and the clock gate, and 70 ps
+in the gate's own three levels. A tree-only trial on R6's placement with repeaters every 120 um in
+place of 60 um stopped in the tree step's own check: one branch net had 273 ps of slew at a leaf's
+input (limit 120 ps). The 60 um rule stays.
+
+4. ECO
+======
+
+The ECO timer read the routed database before any repair as:
+
+.. code-block:: text
+
+   before: ECO TIMING full slow setup -44.4 tns -109.8 hold 20.2 endpoints 6
+   before: ECO TIMING reduced slow setup 133.9 tns 0.0 hold 20.2 endpoints 0
+   before: ECO TIMING shift slow setup 588.5 tns 0.0 hold -4.5 endpoints 0
+   before: ECO TIMING full fast setup 286.4 tns 0.0 hold -0.1 endpoints 0
+   before: ECO TIMING reduced fast setup 495.2 tns 0.0 hold -0.1 endpoints 0
+   before: ECO TIMING shift fast setup 659.9 tns 0.0 hold -0.1 endpoints 0
+
+These equal sign-off's figures of the record layout (-44.4 ps setup, -4.5 ps hold in shift at the
+slow corner, -0.15 ps hold at the fast corner). The repair then inserted 104 buffers on 89 nets
+with slew over the limit, resized 18 cells and inserted 183 hold buffers, and legalization placed
+the 287 new cells, padded by a site, with the other 78,281 cells locked.
+
+R6-E1 cleared every signal wire after DRT-1231 and routed the design again in the same session. The
+route ended with 3,347 violations (1,588 shorts, 885 end-of-line keep-outs, 457 spacing and others,
+spread over the core) that 60 iterations did not change. Timed after its extraction it met every
+mode at both corners:
+
+.. code-block:: text
+
+   round_1: ECO TIMING full slow setup 0.9 tns 0.0 hold 20.6 endpoints 0
+   round_1: ECO TIMING reduced slow setup 135.3 tns 0.0 hold 20.6 endpoints 0
+   round_1: ECO TIMING shift slow setup 586.6 tns 0.0 hold 12.0 endpoints 0
+   round_1: ECO TIMING full fast setup 287.0 tns 0.0 hold 6.7 endpoints 0
+   round_1: ECO TIMING reduced fast setup 497.1 tns 0.0 hold 6.7 endpoints 0
+   round_1: ECO TIMING shift fast setup 659.0 tns 0.0 hold 6.7 endpoints 0
+
+Sign-off's timing checks on R6-E1's final layout (a run stopped after slack and electrical) agreed:
+no setup or hold miss in any mode at any corner, and 60 pins over the slew limit at the slow
+corner (worst 374.5 ps at ``u_gather.g2_tap_select[316]_reg/D``). A detailed route of R6-E1's
+layout in a fresh session stopped on the same DRT-1231 at ``u_sequencer.record_u0[11]_reg/SE``.
+That flop and its neighbours stand exactly where they stood in the routed database, so the
+repair's cells do not block the pin; the pin's own M2 shape spans the cell, and wires of other
+nets over it are the likely block.
