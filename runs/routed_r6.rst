@@ -27,7 +27,7 @@ R6-E1         eco.tcl of 74f8323, one round               timing met, 3,347 rout
 R6-E2         eco.tcl of 20ccb91, one round               see section 4
 ============  ==========================================  ============================================
 
-The first ECO attempt (a5f66d9's predecessor) padded 7,350 new and resized cells, and
+The first ECO attempt, with cab1817's eco.tcl, padded 7,350 new and resized cells, and
 legalization failed on 1,498 of them (DPL-0033). a5f66d9 pads only new cells (287 in R6). Its
 incremental detailed route then stopped after 7 minutes on ``[ERROR DRT-1231] Pin
 u_sequencer.record_u0\[11\]_reg/SE does not have access point``, as R5's had at
@@ -126,3 +126,78 @@ layout in a fresh session stopped on the same DRT-1231 at ``u_sequencer.record_u
 That flop and its neighbours stand exactly where they stood in the routed database, so the
 repair's cells do not block the pin; the pin's own M2 shape spans the cell, and wires of other
 nets over it are the likely block.
+
+5. Setup and hold
+=================
+
+The worst setup path of the record layout, mode full, slow corner (the ECO timer's report, equal
+to sign-off's):
+
+.. code-block:: text
+
+   400.2  400.2   clock network delay (propagated)
+   124.0  524.2 v g3_taps[142]_reg/QN (SDFHx1_ASAP7_75t_L)
+   173.8  787.4 ^ _090669_/Y (INVx1_ASAP7_75t_R)
+   117.0 1087.4 v _100444_/Y (XNOR2x2_ASAP7_75t_R)
+    2.5 1282.0 ^ u_lanes.gen_lane[2].u_lane.l1_even[42]_reg/D (SDFHx1_ASAP7_75t_L)
+   315.6 1256.6   clock network delay (propagated)
+   -44.4   slack (VIOLATED)
+
+The bank select no longer leads (R5's worst path, finding S3). The path is lane stage 1 behind the
+tap registers, and the capture clock arrives 85 ps before the launch clock; an INVx1 at the end of
+a long net takes 174 ps. The fast-corner hold miss (g1_left_select[44] to g2_tap_select[140],
+-0.15 ps) has 93 ps between its launch and capture clocks. The hold miss in mode shift at the slow
+corner (-4.5 ps) runs from irq_flags[3] (core tree) to the first stage of the APB side's flag
+synchronizer (APB tree), both on scan_clk. The ECO's repair met all three on R6-E1's layout.
+
+6. IR drop
+==========
+
+.. code-block:: text
+
+   fail drop/VDD: 2.0203 % (at most 2), 14.1 mV at u_core_regs.u_geometry_table.u_macro (9.475, 120.192)
+   fail drop/VSS: 2.0227 % (at most 2), 14.2 mV at u_core_regs.u_geometry_table.u_macro (9.475, 119.808)
+
+R6 has the core straps alone over the geometry table, as R5 had, and the same drop. The table's own
+grid (runs/ir_table.rst) came after R6 started.
+
+7. Sign-off
+===========
+
+``signoff run signoff/geo_assembler.toml -j 8 --record`` on the record layout (20 min), beside the
+own checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL geo_assembler (not signed off): 23 passed; failed: slack, clocks; open: ir, electrical
+
+LVS, DRC, routing, crossings, equivalence, gate-level simulation, power (102.8 mW), mutants and the
+goals pass. clocks passes on every item and asks for the removal of the pending rows on clock slew
+and on the clock ports' synchronizers. slack fails on the hold miss in mode shift at the slow
+corner, which no pending row covered; signoff/pending now lists it. The own checks flow-check,
+gather-depth (3 cycles), clock-mux, clock-mux-layout, reset-x and scan-shift (16 of 16) pass;
+clock-tree fails (section 3).
+
+8. Figures on R6-E1's layout
+============================
+
+The power of each rate mode (``make power-modes``) and the model check (``make views-check``) ran on
+R6-E1's final layout, whose timing is met and whose route is not clean. Power at the typical
+corner, mW:
+
+=============  =========  ========  ========
+Class          Cells      full      reduced
+=============  =========  ========  ========
+clock tree     1,443      7.94      4.75
+registers      9,216      11.05     6.78
+logic          61,036     17.70     11.50
+hold buffers   6,891      0.70      0.46
+macros         13         65.42     50.02
+total          78,599     102.81    73.51
+=============  =========  ========  ========
+
+Sign-off's power figure on the same layout was 102.85 mW. The views check found the 4,216 port
+paths of modes full and reduced at both corners within -5.08 and +6.11 ps of the flat block. The
+layout clock path simulation (``make clock-mux-layout``) ran on the routed database before the ECO
+with its extracted SPEF: switches of 5.80 and 5.39 clk_lo cycles and shortest pulses of 439.3 ps
+(slow) and 453.5 ps (fast); a mux with cut enables fails on a 22.3 ps pulse.
