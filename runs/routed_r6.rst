@@ -24,7 +24,7 @@ Layout        ECO stage                                   Result
 R6 (record)   none: ORFS ``finish`` on the filled route   whole sign-off run with ``--record``, own
                                                           checks
 R6-E1         eco.tcl of 74f8323, one round               timing met, 3,347 router violations left
-R6-E2         eco.tcl of 20ccb91, one round               see section 4
+R6-E2         eco.tcl of 20ccb91, one round               past DRT-1231, the same 3,347 violations left
 ============  ==========================================  ============================================
 
 The first ECO attempt, with cab1817's eco.tcl, padded 7,350 new and resized cells, and
@@ -126,6 +126,23 @@ layout in a fresh session stopped on the same DRT-1231 at ``u_sequencer.record_u
 That flop and its neighbours stand exactly where they stood in the routed database, so the
 repair's cells do not block the pin; the pin's own M2 shape spans the cell, and wires of other
 nets over it are the likely block.
+
+R6-E2 ran the stage of 20ccb91, which on DRT-1231 clears the wires of every net whose guide
+crosses the named cell on M1 to M4 and routes again:
+
+.. code-block:: text
+
+   ECO: detailed route attempt 1 stopped on DRT-1231 at u_sequencer.record_u0\[11\]_reg; wires of 89 nets over them cleared
+
+The second attempt passed the pin, but its route also ended with 3,347 violations, of the same
+kinds and counts as R6-E1's, unchanged over 60 iterations. Of them, 1,093 lie within 2 um of the
+287 new and 18 resized cells, and the rest elsewhere in the core, so neither the reroute nor the
+repair's cells explain them. The routed database itself had none at the end of its own detailed
+route. Why the ECO session's router finds them was not found in this run. E2's timing after the
+round: -6.1 ps at one endpoint in mode full at the slow corner (the 89 rerouted nets), every other
+mode and corner met, and the stage reported its miss (ECO_ALLOW_MISS=1). E2's sign-off run was
+stopped before it ended; its own clock-mux-layout check failed as it must on SPEF older than the
+database, because E2's views were not written.
 
 5. Setup and hold
 =================

@@ -113,8 +113,10 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   served a second time (design review F3).
 - The ECO stage's incremental router stops on DRT-1231 at a scan flop's SE pin whose net the slew
   repair rebuffered (runs R5 and R6). In R6 the flop and its neighbours had not moved. Clearing
-  every signal wire and routing again in the same session left 3,347 violations; the stage now
-  clears the wires of the nets whose guides cross the named cell and routes again (20ccb91). Run
+  every signal wire and routing again in the same session left 3,347 violations. The stage now
+  clears the wires of the nets whose guides cross the named cell and routes again (20ccb91), which
+  got past the pin, but that route ended with the same 3,347 violations, whose cause is not found
+  (runs/routed_r6.rst, section 4). Run
   R6's recorded layout is therefore the routed database without the ECO's repair, which leaves
   693 data pins over the 320 ps slew limit at the slow corner and the setup and hold misses. The
   stage's repeated rounds (ECO_ROUNDS) have not run on this design.
