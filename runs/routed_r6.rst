@@ -138,7 +138,11 @@ The second attempt passed the pin, but its route also ended with 3,347 violation
 kinds and counts as R6-E1's, unchanged over 60 iterations. Of them, 1,093 lie within 2 um of the
 287 new and 18 resized cells, and the rest elsewhere in the core, so neither the reroute nor the
 repair's cells explain them. The routed database itself had none at the end of its own detailed
-route. Why the ECO session's router finds them was not found in this run. E2's timing after the
+route. A probe then ran detailed_route for one round on the unchanged routed database
+(5_2_route.odb) in a fresh session, with no repair and no wire cleared: it stopped on the same
+``[ERROR DRT-1231] Pin u_sequencer.record_u0\[11\]_reg/SE does not have access point``. The stop
+therefore comes from routing again on this routed database at all, not from the ECO's changes; the
+3,347 violations were not examined further. E2's timing after the
 round: -6.1 ps at one endpoint in mode full at the slow corner (the 89 rerouted nets), every other
 mode and corner met, and the stage reported its miss (ECO_ALLOW_MISS=1). E2's sign-off run was
 stopped before it ended; its own clock-mux-layout check failed as it must on SPEF older than the
