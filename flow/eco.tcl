@@ -1,6 +1,9 @@
 # ============================================================================
 # eco.tcl : slew and timing repair on the routed database
 # ============================================================================
+# This session repairs, legalizes, clears the wires of the nets that the
+# repair changed and routes them globally; it writes 5_4_eco_placed.odb.
+# flow/eco_route.tcl routes that database in detail, in sessions of its own.
 # ECO_INPUT_ODB and ECO_INPUT_SPEF name the round's database and its
 # extraction in the results folder: the routed database in the first round,
 # the last round's result after it.
@@ -162,108 +165,6 @@ puts "ECO: [dict size $touched] nets touched, wires of $cleared cleared"
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# ---- detailed route ---------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
-
-# In runs R5 and R6 the router stopped on DRT-1231, a flop's SE pin without
-# an access point, on a net that the repair had rebuffered. The flop and its
-# neighbours had not moved (R6: u_sequencer.record_u0[11]_reg), and a full
-# reroute in the same session left 3,347 violations that no iteration
-# removed. The wires of other nets that pass over the named pins' cells
-# block the access, so the wires of every net whose guide crosses those
-# cells on M1 to M4 are cleared, and the route is run again, up to three
-# times.
-proc named_pin_cells {log_file} {
-  set block [ord::get_db_block]
-  set cells {}
-  if {$log_file eq {} || ![file exists $log_file]} {
-    return $cells
-  }
-  set channel [open $log_file]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name]} {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 962 "DRT-1231 names $inst_name, which is not in the database."
-    }
-    lappend cells $inst
-  }
-  close $channel
-  return [lsort -unique $cells]
-}
-
-proc clear_wires_over {cells} {
-  set block  [ord::get_db_block]
-  set margin 1000
-  set boxes  {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set hit 0
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] > 4} {
-        continue
-      }
-      set guide_box [$guide getBox]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$guide_box xMax] >= $x0 && [$guide_box xMin] <= $x1 && [$guide_box yMax] >= $y0 && [$guide_box yMin] <= $y1} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        break
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-set log_file {}
-if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
-  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= 3} {
-    error $message
-  }
-  set cells [named_pin_cells $log_file]
-  if {[llength $cells] == 0} {
-    utl::error FLW 963 "The router stopped on DRT-1231, and no named pin was found in the log."
-  }
-  set cleared [clear_wires_over $cells]
-  puts "ECO: detailed route attempt $attempt stopped on DRT-1231 at [join [lmap inst $cells {$inst getName}] {, }]; wires of $cleared nets over them cleared"
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
 global_connect
-check_placement
-eco_report "after, the new wires estimated"
-
-orfs_write_db  $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db  $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_placed.sdc

@@ -62,7 +62,7 @@ flow-route: flow-home
 # the extracted SPEF). A round repeats while a mode misses, up to
 # ECO_ROUNDS, and the stage then fails. ECO_ALLOW_MISS=1 lets a run that
 # records its misses go on to sign-off, with the miss in the stage's log.
-FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_time.tcl
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_time.tcl
 ECO_MODES      ?= full reduced shift
 ECO_CORNERS    ?= slow fast
 ECO_ROUNDS     ?= 2
@@ -116,6 +116,14 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_ECO_INPUTS)
 	while :; do \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_INPUT_ODB=$$input ECO_INPUT_SPEF=$$spef || exit 1; \
+	  rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc; \
+	  attempt=1; \
+	  while :; do \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route_$${round}_$$attempt \
+	      ECO_ROUTE_ATTEMPT=$$attempt ECO_ALLOW_MISS=$(ECO_ALLOW_MISS) || exit 1; \
+	    test -e $(FLOW_RESULTS)/5_4_eco_retry || break; \
+	    cat $(FLOW_RESULTS)/5_4_eco_retry; attempt=$$((attempt + 1)); \
+	  done; \
 	  test -s $(FLOW_RESULTS)/5_4_eco.odb -a -s $(FLOW_RESULTS)/5_4_eco.sdc || exit 1; \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
 	    ECO_EXTRACT_ODB=5_4_eco.odb ECO_EXTRACT_SPEF=5_4_eco_round_$$round.spef || exit 1; \
