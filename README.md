@@ -72,8 +72,10 @@ GDS, LEF, Liberty and SPEF for each corner, the final netlist, the SDC of each m
 then runs the whole `signoff run signoff/geo_assembler.toml` and the project's own checks: the
 floorplan targets (`make flow-check`: utilization, SLVT share, pin order, gather gates), insertion and
 skew (`make clock-tree`), the gather depth (`make gather-depth`), the rate switch and its pulse widths
-(`make clock-mux`), the four-state reset (`make reset-x`) and the scan shift through every chain
-(`make scan-shift`). Each own check has bad cases (`make flow-cases`, `make checks-cases`,
+(`make clock-mux`, and on the layout's timed clock path `make clock-mux-layout`), the four-state
+reset (`make reset-x`), the scan shift through every chain (`make scan-shift`), the timing models
+against the flat block (`make views-check`) and the power of each rate mode by class
+(`make power-modes`). Each own check has bad cases (`make flow-cases`, `make checks-cases`,
 `make scan-cases`, and the clock-mux simulation's own). The design is one flat level, so timing
 across a hierarchy of partitions does not apply. Run R4 ran `make signoff THREADS=12 FLOW_REPORTS=0` in a clean clone,
 from synthesis to the last own check, in 2 h 36 min (runs/routed_r4.rst). The ECO stage times its
