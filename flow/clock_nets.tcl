@@ -81,3 +81,61 @@ proc check_clock_nets {step names} {
   puts "CLOCK NETS $step: $checked changed clock nets checked, $failures over a limit"
   return $failures
 }
+
+# Sizes up, one step at a time, the driver of each changed clock net whose
+# slowest tree-buffer input is over its slew limit, while a larger size of
+# the same family and threshold voltage exists (BUFx12f, BUFx16f, BUFx24).
+# Run R7's first tree step hung the clock buffers of two bank macros on one
+# net of the tree's fifth level, which then read 136 ps at one of them
+# against 120 ps. The check above still judges every net afterwards.
+proc size_up_slow_clock_drivers {names} {
+  set limit_slew        [dict get $::clock_net_limits slew_ps]
+  set limit_buffer_slew [dict get $::clock_net_limits buffer_slew_ps]
+  set sizes {BUFx12f BUFx16f BUFx24}
+  set resized 0
+  foreach name [lsort -unique $names] {
+    for {set step 0} {$step < [llength $sizes]} {incr step} {
+      set net [get_nets -quiet $name]
+      if {$net eq {}} {
+        break
+      }
+      set over 0
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell  [get_property [get_cells -of_objects $pin] ref_name]
+        set limit [expr {[string match BUF* $cell] ? $limit_buffer_slew : $limit_slew}]
+        if {[get_property $pin slew_max] > $limit} {
+          set over 1
+        }
+      }
+      if {!$over} {
+        break
+      }
+      set driver {}
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set driver [get_cells -of_objects $pin]
+      }
+      if {$driver eq {}} {
+        break
+      }
+      set master [get_property $driver ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavor]} {
+        break
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        break
+      }
+      set larger [lindex $sizes [expr {$index + 1}]]_$flavor
+      set inst [[ord::get_db_block] findInst [get_full_name $driver]]
+      set new_master [[ord::get_db] findMaster $larger]
+      if {$inst eq "NULL" || $new_master eq "NULL"} {
+        break
+      }
+      $inst swapMaster $new_master
+      puts "Clock tree: driver [get_full_name $driver] of $name from $master to $larger for its loads' slew"
+      incr resized
+      estimate_parasitics -placement
+    }
+  }
+  return $resized
+}

@@ -709,6 +709,7 @@ set_dont_use $small_buffers
 repair_clock_nets -max_wire_length 60
 unset_dont_use $small_buffers
 estimate_parasitics -placement
+size_up_slow_clock_drivers $::changed_clock_nets
 if {[check_clock_nets tree $::changed_clock_nets] > 0} {
   utl::error FLW 961 "A clock net that this step changed is over its fanout, capacitance or slew limit."
 }
