@@ -40,11 +40,22 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Instances named by DRT-1231 in the error message
-proc named_pins {message} {
+# Pins named by DRT-1231 in this session's log: the error that reaches the
+# script names the message's number only.
+proc named_pins {} {
   set block [ord::get_db_block]
   set pins {}
-  foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $message] {
+  if {![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
+    utl::error FLW 967 "LOG_DIR or RUN_LOG_NAME_STEM is not set, so the log of DRT-1231 cannot be read."
+  }
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log_file]} {
+    utl::error FLW 968 "The session's log $log_file does not exist."
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  foreach {match inst_name pin_name} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
@@ -54,7 +65,7 @@ proc named_pins {message} {
     }
     lappend pins [list $inst $pin_name]
   }
-  return $pins
+  return [lsort -unique $pins]
 }
 
 # Clears the wires of the pins' nets and of every net whose guide crosses
@@ -122,7 +133,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
   if {$attempt > $clear_attempts} {
     utl::error FLW 964 "ECO route attempt $attempt, on the whole design, stopped on DRT-1231: $message"
   }
-  set pins [named_pins $message]
+  set pins [named_pins]
   if {[llength $pins] == 0} {
     utl::error FLW 963 "The router stopped on DRT-1231 and named no pin: $message"
   }

@@ -30,7 +30,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOOR_CASES    = $(filter-out %/apply.tcl,$(wildcard tests/cases/floorplan/*.tcl))
 
-.PHONY: eco-time flow-home flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-check flow-cases flow-early flow-report flow-image flow-ci flow-clean
+.PHONY: eco-time eco-route flow-home flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-check flow-cases flow-early flow-report flow-image flow-ci flow-clean
 
 flow-home:
 	@test -n "$(FLOW_HOME)" -a -f "$(FLOW_HOME)/Makefile" || \
@@ -101,6 +101,22 @@ eco-time: flow-home
 	done; \
 	exit $$status
 
+# Detailed route of 5_4_eco_placed.odb into 5_4_eco.odb, one attempt a
+# session (flow/eco_route.tcl); an attempt that stops on DRT-1231 leaves
+# 5_4_eco_retry and its database for the next.
+ECO_ROUTE_ROUND ?= 1
+eco-route: flow-home
+	@rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc; \
+	test -s $(FLOW_RESULTS)/5_4_eco_placed.odb || { echo "ECO FAIL: no 5_4_eco_placed.odb"; exit 1; }; \
+	attempt=1; \
+	while :; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route_$(ECO_ROUTE_ROUND)_$$attempt \
+	    ECO_ROUTE_ATTEMPT=$$attempt ECO_ALLOW_MISS=$(ECO_ALLOW_MISS) || exit 1; \
+	  test -e $(FLOW_RESULTS)/5_4_eco_retry || break; \
+	  cat $(FLOW_RESULTS)/5_4_eco_retry; attempt=$$((attempt + 1)); \
+	done; \
+	test -s $(FLOW_RESULTS)/5_4_eco.odb
+
 # A miss is a negative setup slack at the slow corner or a negative hold
 # slack at either corner, in any mode.
 # Fields: label, ECO, TIMING, mode, corner, setup, ps, tns, ps, hold, ps, ...
@@ -116,14 +132,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_ECO_INPUTS)
 	while :; do \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_INPUT_ODB=$$input ECO_INPUT_SPEF=$$spef || exit 1; \
-	  rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc; \
-	  attempt=1; \
-	  while :; do \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route_$${round}_$$attempt \
-	      ECO_ROUTE_ATTEMPT=$$attempt ECO_ALLOW_MISS=$(ECO_ALLOW_MISS) || exit 1; \
-	    test -e $(FLOW_RESULTS)/5_4_eco_retry || break; \
-	    cat $(FLOW_RESULTS)/5_4_eco_retry; attempt=$$((attempt + 1)); \
-	  done; \
+	  $(MAKE) --no-print-directory eco-route ECO_ROUTE_ROUND=$$round || exit 1; \
 	  test -s $(FLOW_RESULTS)/5_4_eco.odb -a -s $(FLOW_RESULTS)/5_4_eco.sdc || exit 1; \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
 	    ECO_EXTRACT_ODB=5_4_eco.odb ECO_EXTRACT_SPEF=5_4_eco_round_$$round.spef || exit 1; \
