@@ -11,7 +11,8 @@ set ::changed_clock_nets {}
 # Macro clock pins onto leaves
 # ============================================================================
 # Each macro finds the leaf buffer nearest its clock pin among the tree
-# buffers that drive registers from the macro's own clock net, and takes that
+# buffers that drive registers from the macro's own clock net, whose input
+# net takes no other macro yet, and takes that
 # buffer's input net, one stage ahead of the registers around it. Its inputs
 # then have the macro's hold time in hand from registers of the same leaf,
 # and its read data gains the stage on its way to them. Leaves behind a clock
@@ -71,8 +72,13 @@ proc cts_from_root {net root} {
   return 0
 }
 
+# One macro to a net: in run R7's first tree step the buffers of bank 2 and
+# bank 6 on one fifth-level net read 136 ps at bank 6's (129.6 ps with its
+# driver at BUFx24) against the step's 120 ps, since the net then reached
+# both banks.
 set macro_index   0
 set macro_buffers {}
+set macro_nets    [dict create]
 foreach entry $::sram_clocks {
   lassign $entry name root
   set leaves [cts_leaves $block $root]
@@ -88,6 +94,9 @@ foreach entry $::sram_clocks {
   set distance 0
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y input
+    if {[dict exists $macro_nets [$input getName]]} {
+      continue
+    }
     set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $here < $distance} {
       set best     $input
@@ -96,7 +105,11 @@ foreach entry $::sram_clocks {
       set distance $here
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 942 "Every leaf input net of the $root tree already drives a macro, none is left for $name."
+  }
   $pin connect $best
+  dict set macro_nets [$best getName] $name
   lappend ::changed_clock_nets [$best getName]
   lappend macro_buffers [list $name $leaf_at]
   puts "Clock tree: $name on [$best getName], ahead of [$leaf_net getName], [expr {$distance / 1000.0}] um away"
