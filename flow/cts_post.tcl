@@ -72,10 +72,15 @@ proc cts_from_root {net root} {
   return 0
 }
 
-# One macro to a net: in run R7's first tree step the buffers of bank 2 and
-# bank 6 on one fifth-level net read 136 ps at bank 6's (129.6 ps with its
-# driver at BUFx24) against the step's 120 ps, since the net then reached
-# both banks.
+# A macro takes a net that carries no other macro where its leaf lies at
+# most macro_share_um further than the nearest: in run R7's first tree step
+# the buffers of bank 2 and bank 6 on one fifth-level net read 136 ps at
+# bank 6's (129.6 ps with its driver at BUFx24) against the step's 120 ps,
+# since the net then reached both banks. Bank 6's next free leaf lay 8 um
+# further. Taking a free net at any distance sent two transposer banks to
+# leaves 52 um away, whose own buffers then read 90 ps at the macros' clock
+# pins against 60 ps; their shared nets had passed in run R6.
+set macro_share_um 15
 set macro_index   0
 set macro_buffers {}
 set macro_nets    [dict create]
@@ -90,23 +95,28 @@ foreach entry $::sram_clocks {
   set box  [$pin getBBox]
   set x    [$box xMin]
   set y    [$box yMin]
-  set best ""
-  set distance 0
+  # The nearest leaf, and the nearest whose input net carries no macro yet
+  set nearest {}
+  set free    {}
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y input
-    if {[dict exists $macro_nets [$input getName]]} {
-      continue
-    }
     set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $here < $distance} {
-      set best     $input
-      set leaf_net $net
-      set leaf_at  [list $leaf_x $leaf_y]
-      set distance $here
+    if {$nearest eq {} || $here < [lindex $nearest 0]} {
+      set nearest [list $here $leaf]
+    }
+    if {![dict exists $macro_nets [$input getName]] && ($free eq {} || $here < [lindex $free 0])} {
+      set free [list $here $leaf]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 942 "Every leaf input net of the $root tree already drives a macro, none is left for $name."
+  set chosen $nearest
+  if {$free ne {} && [lindex $free 0] <= [lindex $nearest 0] + $macro_share_um * 1000} {
+    set chosen $free
+  }
+  set best ""
+  if {$chosen ne {}} {
+    set distance [lindex $chosen 0]
+    lassign [lindex $chosen 1] leaf_net leaf_x leaf_y best
+    set leaf_at [list $leaf_x $leaf_y]
   }
   $pin connect $best
   dict set macro_nets [$best getName] $name
