@@ -59,8 +59,9 @@ sign-off verdict                   SIGNOFF PASS   SIGNOFF FAIL, 23 checks pass
 3. Open items
 =============
 
-- The ECO stage's router stops on DRT-1231 at a scan flop's SE pin, so the recorded layout has
-  no ECO repair.
+- The recorded layout has no ECO repair. The ECO stage's route, now one session for each
+  attempt, routed R6's repair clean in the trial R6-E3 (setup -6.1 ps at one endpoint after one
+  round), which was not signed off.
 - core_clk insertion and skew miss their limits at the slow corner.
 - The static IR drop is 2.02%; the geometry table's own grid has not been routed.
 - The views in views/ must be written again from the release layout.

@@ -62,6 +62,18 @@ database without the ECO; its hold figure is signoff's (mode shift, slow corner)
 column the router's count after detailed routing. ir_table.rst is a grid trial on R6's tree
 database.
 
+R7 ran the flow of 43718c7 (R6's RTL, the table grid of e5065f8, the ECO route of c28f2f4, the
+margins of global route's repair) in a clean clone, through global route so far. Its first two
+tree steps failed on the step's own clock-net check, as they must: two bank macros' clock buffers
+on one fifth-level net read 136 ps at one of them against 120 ps, and, with one macro to a net,
+two transposer banks sent to leaves 52 um away read 90 ps at their clock pins against 60 ps. The
+step now sizes up the driver of a net over its limit and lets a macro take a free net only
+within 15 um of its nearest leaf (b413f1e, 43718c7); the third tree step passed its check with
+73 changed clock nets and inserted 7,386 hold buffers (R6: 6,252). Global route, from the
+step's log: 0 overflow at 20.74% of the resources, 378 buffers on 220 nets for slew and 68
+resizes at a slew margin of 20%, setup +30.2 ps at a margin of 30 ps, 132 hold buffers. Its
+detailed route, ECO and sign-off have no figure yet, so R7 has no row above.
+
 2. Records
 ==========
 
@@ -85,8 +97,9 @@ database.
 3. Not run
 ==========
 
-The ECO stage of runs R5 and R6 did not complete a clean route, so the repeated rounds of the stage
-(ECO_ROUNDS) have not run on this design. The paragraph below is the record
+The ECO stage's route on R6's routed database completed clean only in the trial R6-E3, one round
+(runs/routed_r6.rst, section 4), so the stage's repeated rounds (ECO_ROUNDS) have not run on this
+design, and no ECO layout has been through sign-off. The paragraph below is the record
 of the runs before R1. A first clock tree step ran on S1
 (not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from

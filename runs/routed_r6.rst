@@ -25,6 +25,8 @@ R6 (record)   none: ORFS ``finish`` on the filled route   whole sign-off run wit
                                                           checks
 R6-E1         eco.tcl of 74f8323, one round               timing met, 3,347 router violations left
 R6-E2         eco.tcl of 20ccb91, one round               past DRT-1231, the same 3,347 violations left
+R6-E3         eco.tcl and eco_route.tcl of c28f2f4, one   routed clean: 0 violations; -6.1 ps at one
+              round                                       endpoint in mode full at the slow corner
 ============  ==========================================  ============================================
 
 The first ECO attempt, with cab1817's eco.tcl, padded 7,350 new and resized cells, and
@@ -147,6 +149,55 @@ round: -6.1 ps at one endpoint in mode full at the slow corner (the 89 rerouted 
 mode and corner met, and the stage reported its miss (ECO_ALLOW_MISS=1). E2's sign-off run was
 stopped before it ended; its own clock-mux-layout check failed as it must on SPEF older than the
 database, because E2's views were not written.
+
+R6-E3: a fresh session for each route attempt
+----------------------------------------------
+
+The first attempt of R6-E3 (``make eco-route`` of c28f2f4, 5 threads) showed that iteration 0
+already counts 1,407, then 2,342, then 3,347 violations as its workers reach the regions that
+hold them, in the session that then stops on DRT-1231. R6-E1 and R6-E2 had called the router a
+second time in that same session, and the router keeps its own copy of the design between two
+calls: the wires cleared in the database after the first call did not reach the second, which
+is why clearing every wire (E1) and clearing 89 nets (E2) ended with the same 3,347 violations.
+The ECO stage now writes its repaired, globally routed database (5_4_eco_placed.odb) and routes
+it in detail in sessions of their own (flow/eco_route.tcl): a session that stops on DRT-1231
+clears the wires of the named pin's net and of the nets whose guides cross its cell, writes the
+database and leaves a marker, and the stage starts the next session.
+
+On R6's routed database, with the same repair as E1 and E2 (287 new cells, 18 resized, 608 nets
+touched):
+
+.. code-block:: text
+
+   ECO route attempt 1 stopped on DRT-1231 at u_sequencer.record_u0\[11\]_reg/SE; wires of 89 nets cleared
+   ECO route attempt 2: 697 nets without wires
+   [INFO DRT-0199]   Number of violations = 4915.
+   [INFO DRT-0199]   Number of violations = 553.
+   [INFO DRT-0199]   Number of violations = 415.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route attempt 2: 0 router violations left
+
+Attempt 1 took 17 minutes to reach the stop and attempt 2 40 minutes, at 5 threads. Extracted
+in a session of its own and timed by the stage's timer in every mode at both corners:
+
+.. code-block:: text
+
+   e3: ECO TIMING full slow setup -6.1 tns -6.1 hold 20.7 endpoints 1
+   e3: ECO TIMING reduced slow setup 133.6 tns 0.0 hold 20.7 endpoints 0
+   e3: ECO TIMING shift slow setup 588.5 tns 0.0 hold 11.6 endpoints 0
+   e3: ECO TIMING full fast setup 286.0 tns 0.0 hold 8.2 endpoints 0
+   e3: ECO TIMING reduced fast setup 495.1 tns 0.0 hold 8.2 endpoints 0
+   e3: ECO TIMING shift fast setup 659.8 tns 0.0 hold 8.2 endpoints 0
+
+Hold is met in every mode at both corners (the shift miss of -4.5 ps is gone), and setup in all
+but one endpoint, -6.1 ps in mode full at the slow corner, as in R6-E2: the 89 rerouted nets'
+new wires. The stage's second round (ECO_ROUNDS=2, not run here: this trial ran one round) is the
+step meant for such a remainder. R6-E3 was not finished to GDS and sign-off did not run on it, so
+its slew, IR and clock figures are not measured; it ran after R6's record, and the recorded
+layout stays the routed database without the ECO.
 
 5. Setup and hold
 =================

@@ -67,7 +67,7 @@ project's checks and signoff's early run in every mode (`make flow-ci`), and the
 
 `make signoff` builds the layout to GDS (`make flow-final`, which runs the ECO stage `make flow-eco` on
 the routed database first: slew and timing repair on extracted parasitics, then a route of the changed
-nets), writes the hand-off views (`make views`:
+nets, each attempt in a session of its own, `make eco-route`), writes the hand-off views (`make views`:
 GDS, LEF, Liberty and SPEF for each corner, the final netlist, the SDC of each mode and the pin table),
 then runs the whole `signoff run signoff/geo_assembler.toml` and the project's own checks: the
 floorplan targets (`make flow-check`: utilization, SLVT share, pin order, gather gates), insertion and
@@ -113,15 +113,16 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- The ECO stage's incremental router stops on DRT-1231 at a scan flop's SE pin whose net the slew
-  repair rebuffered (runs R5 and R6). In R6 the flop and its neighbours had not moved. Clearing
-  every signal wire and routing again in the same session left 3,347 violations. The stage now
-  clears the wires of the nets whose guides cross the named cell and routes again (20ccb91), which
-  got past the pin, but that route ended with the same 3,347 violations, whose cause is not found
-  (runs/routed_r6.rst, section 4). Run
-  R6's recorded layout is therefore the routed database without the ECO's repair, which leaves
-  693 data pins over the 320 ps slew limit at the slow corner and the setup and hold misses. The
-  stage's repeated rounds (ECO_ROUNDS) have not run on this design.
+- The recorded layout of run R6 is the routed database without the ECO's repair, which leaves
+  693 data pins over the 320 ps slew limit at the slow corner and the setup and hold misses: the
+  ECO stage's router stopped on DRT-1231 at a scan flop's SE pin (runs R5 and R6), and its retries
+  in the same session left 3,347 violations. The cause was the router's own copy of the design,
+  kept between two calls in one session. The stage now routes in a session of its own for each
+  attempt and clears the named pin's nets between them (flow/eco_route.tcl). On R6's database
+  (trial R6-E3, runs/routed_r6.rst, section 4) the second attempt routed clean, with hold met in
+  every mode at both corners and -6.1 ps of setup at one endpoint in mode full at the slow
+  corner after one round; no ECO layout has yet been through sign-off, and the stage's second
+  round has not run.
 - The core clock insertion and skew miss 380 ps and 80 ps in every run so far: 305.3 to 405.8 ps
   at the slow corner in run R6 (R5 299.9 to 469.9 ps). The path to the latest register spends
   about 94 ps between the core select by the west edge and the register tree's root, and six 60 um
