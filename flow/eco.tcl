@@ -14,6 +14,11 @@ load_design $eco_input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# A later round reads the last round's result, which holds fill cells: they
+# would leave legalization no room for the repair's cells. flow/eco_route.tcl
+# places them again after the route.
+remove_fillers
+
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
