@@ -72,7 +72,9 @@ within 15 um of its nearest leaf (b413f1e, 43718c7); the third tree step passed 
 73 changed clock nets and inserted 7,386 hold buffers (R6: 6,252). Global route, from the
 step's log: 0 overflow at 20.74% of the resources, 378 buffers on 220 nets for slew and 68
 resizes at a slew margin of 20%, setup +30.2 ps at a margin of 30 ps, 132 hold buffers. Its
-detailed route, ECO and sign-off have no figure yet, so R7 has no row above.
+detailed route ended clean in 34 min 40 s at 10 threads (33.8 GB), with violations after each
+iteration of 26,227, 4,401, 3,294, 183, 4, 4 and 0. Its ECO stage and sign-off have not run, so R7
+has no row above.
 
 2. Records
 ==========
