@@ -9,8 +9,11 @@
 #
 # Inputs: ECO_TIME_ODB, ECO_TIME_SPEF, ECO_TIME_MODE, ECO_TIME_CORNER (a name
 # for the report), ECO_TIME_LIBRARIES, CONSTRAINTS_DIR. Prints one line
-#   ECO TIMING <mode> <corner> setup <ps> tns <ps> hold <ps> endpoints <n>
-# and exits 1 on any missing input or parse failure.
+#   ECO TIMING <mode> <corner> setup <ps> tns <ps> hold <ps> endpoints <n> slew <n>
+# and exits 1 on any missing input or parse failure. slew counts the pins
+# over their transition limit (Liberty's 320 ps, sign-off's limit): in run
+# R7 the first round's reroute left one data pin at 321.2 ps, which the
+# timing figures alone did not show.
 
 proc fail {message} {
   puts "ECO TIMING FAIL: $message"
@@ -62,7 +65,14 @@ set failing 0
 foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   incr failing
 }
+set slews [sta::max_slew_violation_count]
+if {![string is integer -strict $slews]} {
+  fail "no slew count for $mode $corner ($slews)"
+}
 report_checks -path_delay max -digits 1 -group_path_count 1
 report_checks -path_delay min -digits 1 -group_path_count 1
-puts [format "ECO TIMING %s %s setup %.1f tns %.1f hold %.1f endpoints %d" \
-  $mode $corner $setup $tns $hold $failing]
+if {$slews > 0} {
+  report_check_types -max_slew -violators -digits 1
+}
+puts [format "ECO TIMING %s %s setup %.1f tns %.1f hold %.1f endpoints %d slew %d" \
+  $mode $corner $setup $tns $hold $failing $slews]

@@ -117,10 +117,12 @@ eco-route: flow-home
 	done; \
 	test -s $(FLOW_RESULTS)/5_4_eco.odb
 
-# A miss is a negative setup slack at the slow corner or a negative hold
-# slack at either corner, in any mode.
-# Fields: label, ECO, TIMING, mode, corner, setup, ps, tns, ps, hold, ps, ...
-eco_missed = awk -v label="$(1):" '$$1 == label && (($$5 == "slow" && $$7 < 0) || $$11 < 0) { missed = 1 } END { exit !missed }' $(ECO_LOG)
+# A miss is a negative setup slack at the slow corner, a negative hold
+# slack at either corner, or a pin over its slew limit at either corner, in
+# any mode. A line without its slew count is a miss too.
+# Fields: label, ECO, TIMING, mode, corner, setup, ps, tns, ps, hold, ps,
+# endpoints, n, slew, n
+eco_missed = awk -v label="$(1):" '$$1 == label && (($$5 == "slow" && $$7 < 0) || $$11 < 0 || $$14 != "slew" || $$15 > 0) { missed = 1 } END { exit !missed }' $(ECO_LOG)
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_ECO_INPUTS)
 	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_4_eco_*.spef $(ECO_LOG)
