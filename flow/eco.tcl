@@ -84,6 +84,181 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 
+# ---- slew by the extracted wires ------------------------------------------------
+# repair_design can leave a net that the extraction puts over its limit. In
+# run R7's second round it found a BUFx2 (place9476) that drove 46.5 fF of
+# routed wire to g2_tap_select[315]_reg/D at 321.2 ps (limit 320 ps) and
+# changed nothing. Each driver of a pin that is still over its limit is
+# sized up within its family and Vt (the next drive strength that is not
+# barred), for up to three passes. Nets of the clock tree are left to the
+# tree step. Every line that the report marks as violated must parse.
+proc eco_dont_use {name} {
+  if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_next_size {name} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> family drive fast flavor]} {
+    return {}
+  }
+  set rank [expr {2 * $drive + ($fast eq "f")}]
+  set best {}
+  set best_rank 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $candidate -> c_family c_drive c_fast c_flavor]} {
+        continue
+      }
+      if {$c_family ne $family || $c_flavor ne $flavor || [eco_dont_use $candidate]} {
+        continue
+      }
+      set c_rank [expr {2 * $c_drive + ($c_fast eq "f")}]
+      if {$c_rank > $rank && ($best eq {} || $c_rank < $best_rank)} {
+        set best $master
+        set best_rank $c_rank
+      }
+    }
+  }
+  return $best
+}
+
+proc eco_slew_violators {} {
+  set pins {}
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 1
+  }
+  foreach line [split $report "\n"] {
+    if {[string first "(VIOLATED)" $line] < 0} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      utl::error FLW 961 "ECO: slew report line not parsed: $line"
+    }
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_sized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set violators [eco_slew_violators]
+  puts "ECO slew pass $pass: [llength $violators] pins over their limit by the extraction"
+  if {[llength $violators] == 0} {
+    break
+  }
+  set drivers [dict create]
+  foreach name $violators {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq {}} {
+      utl::error FLW 962 "ECO: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq {}} {
+      puts "ECO slew: $name is not a cell pin, left"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "ECO slew: $name is on clock net [$net getName], left to the tree step"
+      continue
+    }
+    set driver {}
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver eq {}} {
+      puts "ECO slew: $name has no cell driver, left"
+      continue
+    }
+    dict set drivers [$driver getName] $driver
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [dict get $drivers $name]
+    set master [[$inst getMaster] getName]
+    set larger [eco_next_size $master]
+    if {$larger eq {}} {
+      puts "ECO slew: driver $name ($master) has no larger size, left"
+      continue
+    }
+    $inst swapMaster $larger
+    puts "ECO slew: driver $name from $master to [$larger getName]"
+    incr changed
+    incr slew_sized
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
+    }
+  } else {
+    read_spef $::env(RESULTS_DIR)/$eco_spef
+  }
+}
+puts "ECO: $slew_sized drivers sized up for slew by the extraction"
+
+# ---- port buffers by their pins ---------------------------------------------------
+# A port whose only cell is a buffer far from the pin leaves a long wire on
+# the port net, which the timing models take as a lumped load. In run R7 the
+# buffer of s_axis_tdata[0] stood 90 um from its pin (19.3 fF of wire), and
+# the slow corner's model differed from the flat block by 13.3 ps on that
+# port (limit 10 ps); ports whose wires were under 50 um stayed within
+# 9.8 ps. Such a buffer moves to the pin, inside the core; legalization
+# below places it on the nearest free sites, and the route rebuilds both of
+# its nets.
+set port_buffer_um [expr {[env_var_exists_and_non_empty ECO_PORT_BUFFER_UM] ? $::env(ECO_PORT_BUFFER_UM) : 40}]
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst  [$iterm getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst isFixed]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$iterm getAvgXY] found ix iy
+  if {!$found} {
+    continue
+  }
+  set distance [ord::dbu_to_microns [expr {abs($ix - $px) + abs($iy - $py)}]]
+  if {$distance <= $port_buffer_um} {
+    continue
+  }
+  set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  puts [format "ECO port buffer: %s of %s moved to its pin, %.1f um away" [$inst getName] [$bterm getName] $distance]
+  incr moved_buffers
+}
+puts "ECO: $moved_buffers port buffers moved to their pins (over $port_buffer_um um)"
+
 # ---- legalization ---------------------------------------------------------------
 # Cells that the repair left alone stay locked, so only new and resized
 # cells move and the route around them survives. New cells keep one site
@@ -106,7 +281,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $placed_before $name] master location status
-  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr kept
   }
