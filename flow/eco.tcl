@@ -90,7 +90,10 @@ repair_timing_helper
 # routed wire to g2_tap_select[315]_reg/D at 321.2 ps (limit 320 ps) and
 # changed nothing. Each driver of a pin that is still over its limit is
 # sized up within its family and Vt (the next drive strength that is not
-# barred), for up to three passes. Nets of the clock tree are left to the
+# barred), for up to three passes. A new master keeps the net's wire, so the
+# extraction still holds for it; the parasitics are neither estimated nor
+# read again between passes, since that would put the old wires back on
+# the nets that the repair rebuilt. Nets of the clock tree are left to the
 # tree step. Every line that the report marks as violated must parse.
 proc eco_dont_use {name} {
   if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -205,14 +208,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   if {$changed == 0} {
     break
-  }
-  estimate_parasitics -placement
-  if {[env_var_exists_and_non_empty CORNERS]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
-    }
-  } else {
-    read_spef $::env(RESULTS_DIR)/$eco_spef
   }
 }
 puts "ECO: $slew_sized drivers sized up for slew by the extraction"
