@@ -1,15 +1,15 @@
 name,figure,value
 geo_assembler,bench_lab_pixels_per_lane_cycle,1
-geo_assembler,cell_area_um2,11003.8
+geo_assembler,cell_area_um2,11095.7
 geo_assembler,core_area_um2,45968.1
 geo_assembler,die_area_um2,47951
 geo_assembler,excepted_endpoints,948
 geo_assembler,exceptions,24
-geo_assembler,hold_slack_ns,-0.004524
+geo_assembler,hold_slack_ns,0.009144
 geo_assembler,max_delays_ns,0.941
 geo_assembler,period_ns,0.941
-geo_assembler,power_mw,102.777
-geo_assembler,setup_slack_ns,-0.044392
+geo_assembler,power_mw,102.409
+geo_assembler,setup_slack_ns,0.009832
 geo_assembler,synth_cells,70235
 geo_assembler,timed_endpoints,69472
-geo_assembler,wire_length_um,766727
+geo_assembler,wire_length_um,749983
