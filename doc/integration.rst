@@ -10,9 +10,10 @@ clocks, resets, stream neighbours, power and scan access under the conditions
 below. The port and register behaviour is in the interface description, and the
 design in the specification.
 
-The block is not signed off. Where a figure of the layout matters to the chip, it
-is given with the run that made it, which is run R6 until the release run replaces
-it, and its misses are listed in section 10.
+The block is release 1.0, the layout of run R7, whose whole sign-off run ends
+SIGNOFF PASS. Where a figure of the layout matters to the chip, it is given with
+the run that made it, and the specification's limits that the layout misses, the
+core clock's insertion and skew, are listed in section 10.
 
 1. Clocks
 =========
@@ -52,26 +53,40 @@ The port budgets of section 4 count from the mean clock arrival at the block's
 registers.
 
 The specification's limit is 380 ps of insertion and 80 ps of skew in each domain.
-The figures that the top must balance until the release run replaces them are
+The figures that the top must balance are
 given in the table below, in ps from the clock port to the register clock pins of
 the routed layout.
 
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 Clock        Port    Mode     Corner  Earliest  Latest  Skew   Run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
-core_clk_hi  clk_hi  full     SS      305.3     405.8   100.5  R6, ``make clock-tree``
-core_clk_hi  clk_hi  full     FF      195.0     286.6   91.6   R6, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  SS      305.6     406.1   100.5  R6, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  FF      195.0     286.7   91.6   R6, ``make clock-tree``
-pclk         pclk    full     SS      344.1     348.8   4.7    R6, ``make clock-tree``
-pclk         pclk    full     FF      206.6     211.5   4.9    R6, ``make clock-tree``
+core_clk_hi  clk_hi  full     SS      288.6     403.1   114.5  R7, ``make clock-tree``
+core_clk_hi  clk_hi  full     FF      186.0     267.9   81.9   R7, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  SS      289.0     403.4   114.5  R7, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  FF      185.8     267.8   81.9   R7, ``make clock-tree``
+pclk         pclk    full     SS      337.1     342.0   4.9    R7, ``make clock-tree``
+pclk         pclk    full     FF      201.7     206.2   4.5    R7, ``make clock-tree``
 scan_clk     --      shift    --      --        --      --     not measured on a routed run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 
-The latest registers at the slow corner are the gather's select and tap registers,
-and the earliest the slot tags. The mean arrival at the port registers, from which
-the budgets count, was not reported for R6 and is to be filled from the release
-run. The exact arcs of the ports are in the Liberty views (section 6).
+The latest registers at the slow corner are the ingress head registers, and the
+earliest the slot tags. The mean clock arrival at the port registers, from which the
+budgets count, is given in the table below from sign-off's port skew check of run
+R7, with the widest distance of one port register from that mean.
+
+===========  =======  ======  ============  ==============
+Clock        Mode     Corner  Mean arrival  Widest distance
+===========  =======  ======  ============  ==============
+core_clk_hi  full     SS      347.1 ps      38.4 ps
+core_clk_hi  full     TT      270.8 ps      33.3 ps
+core_clk_hi  full     FF      231.0 ps      31.7 ps
+core_clk_lo  reduced  SS      347.1 ps      38.4 ps
+core_clk_lo  reduced  FF      230.6 ps      31.7 ps
+pclk         full     SS      332.0 ps      2.3 ps
+pclk         full     FF      200.6 ps      2.3 ps
+===========  =======  ======  ============  ==============
+
+The exact arcs of the ports are in the Liberty views (section 6).
 
 2. Resets
 =========
@@ -266,7 +281,7 @@ edge and with M4 at the north end of the west edge. The east and south edges hav
 no pins.
 
 The figures below were read from the pin table that the views generate
-(``make view-pins``, flow/views/pins.tcl) on run R6's placed database. The pins are
+(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; run R7's views give the same table. The pins are
 fixed at the floorplan, and its floorplan database gives the same table. Coordinates are the centres of the pin shapes in um from the die's
 lower left corner. Every north pin is at y = 155.964 um and every west pin at
 x = 0.096 um. A pin shape is 0.024 x 0.192 um on M4 and M5 and 0.032 x 0.192 um
@@ -375,9 +390,13 @@ Three steps differ from a plain run of the command, each for a reason given belo
 The step fails when the model holds no cell geo_assembler or no arc from clk_hi
 or from pclk. ``make views-check`` times each model in a wrapper with the port
 budgets of modes full and reduced against the flat routed block, one corner a
-session, and fails on a port path that differs by more than 10 ps. On run R6's ECO
-layout the 4,216 port paths differ by -5.08 to +6.11 ps. The committed models in
-views/ were written from that layout.
+session, and fails on a port path that differs by more than 10 ps. On run R7's
+layout the 4,216 port paths differ by -5.35 to +6.40 ps at SS and by -2.65 to
++3.25 ps at FF. The committed models in views/ were written from that layout. A
+port buffer far from its pin leaves a long wire on the port net, which a model
+takes as a lumped load: on run R7's first ECO layout, with the buffer of
+s_axis_tdata[0] 90 um from its pin, that port differed by 13.3 ps. The ECO stage
+now moves every port buffer more than 40 um from its pin to the pin.
 
 6.2 What the models leave out
 -----------------------------
@@ -409,7 +428,7 @@ stream and APB port is registered at the block's edge.
 
 The block takes VDD and VSS at its M9 straps, which run vertically over the whole
 core height. The straps of run R6's floorplan database are given in the table
-below, in um.
+below, in um; run R7's LEF gives the same.
 
 =====  =====  ======  =====  ================  ==================  =====  ================
 Net    Layer  Straps  Width  First strap (x)   Last strap (x)      Pitch  y
@@ -440,6 +459,10 @@ M8     horizontal      1.600 um   21.60 um   the top's power over the block
 M9     vertical        1.600 um   21.60 um   the block's supply pins
 =====  ==============  =========  =========  ==========================================
 
+Over the geometry table, the smallest macro, M5 straps on a 1.08 um pitch and M6
+straps on a 2.16 um pitch replace the core's M5 and M6 straps (specification,
+section 16.2), joined to the core's M7 straps.
+
 The static IR analysis of the sign-off feeds each net at the block's own M9 pins
 and counts no resistance of the chip's grid. It runs at the 0.70 V of the typical
 corner, at the power of the workload test=workload_full on the final netlist with
@@ -452,19 +475,18 @@ Figure                                     Value                                
 =========================================  ======================================  ==============
 macro power (8 x 2.5, 4 x 1.5, 1 x 0.3)    26.3 mW                                 assumed
 block power, specification's estimate      61 mW, 88 mA at 0.70 V                  estimate
-block power at test=workload_full          102.8 mW, about 147 mA at 0.70 V        R6
-block power, mode reduced, its workload    73.5 mW (``make power-modes``)          R6, ECO layout
-static drop, worst node                    2.02% (14.1 mV) on both rails, at the   R6
-                                           geometry table macro, VDD node at
-                                           (9.475, 120.192) um
+block power at test=workload_full          102.4 mW, about 146 mA at 0.70 V        R7
+block power, mode reduced, its workload    73.2 mW (``make power-modes``)          R7
+static drop, worst node                    1.65% (11.5 mV) on VSS and 1.51%        R7
+                                           (10.6 mV) on VDD, at the geometry
+                                           table macro, (9.475, 119.808) um
 static drop, every other node              at most 1.07% (7.46 mV)                 R5
 limit, each rail                           2%                                      specification
 =========================================  ======================================  ==============
 
 The block's drop is counted from its own M9 pins. The drop of the chip's grid to
 those pins adds to it, so the chip's budget for its own grid is what remains of the
-chip's limit after the block's share, which is 2.02% in run R6 and 2% once the
-block meets its limit.
+chip's limit after the block's share, which is 1.65% in run R7.
 
 8. Scan
 =======
@@ -483,9 +505,10 @@ Run     Scan flops  Lengths                   Lockup latch                      
 ======  ==========  ========================  ======================================  =========
 F1      8,932       15 of 559, chain 15 547   one                                     5.59 us
 R6      9,188       15 of 575, chain 15 563   one, in chain 0 after 193 APB flops     5.75 us
+R7      9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
 ======  ==========  ========================  ======================================  =========
 
-The R6 figures are from its chain file, written when the chains were stitched.
+The R6 figures are from its chain file, written when the chains were stitched, and the R7 lengths from ``make scan-shift`` on its final netlist.
 Every chain starts and ends at the west edge, runs east along the lower half of a
 band of the core and back west along its upper half. The APB flops lead chain 0
 and pass to its core flops through the lockup latch (DLLx1, open while its clock
@@ -540,7 +563,7 @@ Scan test follows the steps below.
 3. scan_en = 1 shifts. scan_in is driven after a falling edge of scan_clk and
    scan_out is sampled on a falling edge. The bit driven before rising edge n
    leaves a chain of L flops after edge n + L - 1, inverted when L is odd. Every
-   chain of F1 and R6 has an odd length, so every scan_out is the inverse of its
+   chain of F1, R6 and R7 has an odd length, so every scan_out is the inverse of its
    scan_in.
 4. scan_en = 0 captures on the next scan_clk edge, and scan_en = 1 then unloads
    the chains while the next pattern is loaded.
@@ -548,7 +571,7 @@ Scan test follows the steps below.
    applied, and every geometry record is committed again.
 
 The shift through every chain is simulated on the final netlist by
-``make scan-shift`` (16 of 16 chains pass on run R6). Capture is not simulated by
+``make scan-shift`` (16 of 16 chains pass on run R7). Capture is not simulated by
 the project.
 
 9. Hand-off views
@@ -576,28 +599,23 @@ scan chain file     chain, position, instance and cell of every chain element
 10. Known limitations
 =====================
 
-The block is not signed off. Run R6's whole sign-off run ends SIGNOFF FAIL, with
-23 checks passing. Its ECO stage met every mode at both corners but left router
-violations, so R6's recorded layout is the routed database without the ECO's slew
-and timing repair. The misses are given in the table below with R6's figures.
+Run R7's whole sign-off run ends SIGNOFF PASS. The specification's limits on the
+core clock tree are missed, as given in the table below; both are listed as open
+in the sign-off's pending list.
 
 =======================  ==============  ========================================================
-Item                     Limit           Run R6
+Item                     Limit           Run R7
 =======================  ==============  ========================================================
-core_clk insertion       380 ps          405.8 ps (SS), 286.6 ps (FF), at the gather's select and
-                                         tap registers
-core_clk skew            80 ps           100.5 ps (SS), 91.6 ps (FF)
-setup, mode full, SS     0 ps            -44.4 ps at 6 endpoints, g3_taps to lane 2 stage 1
-hold, FF                 0 ps            -0.15 ps at one endpoint, in every mode
-hold, mode shift, SS     0 ps            -4.5 ps, a core flop to an APB synchronizer's first
-                                         stage, both on scan_clk
-data slew, SS            320 ps          693 pins over, worst 417 ps, which the ECO stage repairs
-static IR drop           2% per rail     2.02% at 102.8 mW
+core_clk insertion       380 ps          403.1 ps (SS), 267.9 ps (FF), at the ingress head
+                                         registers
+core_clk skew            80 ps           114.5 ps (SS), 81.9 ps (FF), between the ingress head
+                                         registers and the slot tags
 =======================  ==============  ========================================================
 
-Of these, the insertion, the skew and the IR drop change what the chip does, as
-sections 1.2 and 7.2 describe. The others lie inside the block. The geometry table's
-own grid, which came after R6, has not been routed yet.
+The insertion changes what the chip does: its stream neighbours balance to the
+block's core_clk insertion at the port registers (section 1.2), whose mean lies at
+347.1 ps at the slow corner. The skew lies inside the block, where sign-off's timing
+passes with it in every mode at every corner.
 
 The limitations of the function at the chip are the following.
 

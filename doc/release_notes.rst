@@ -5,9 +5,19 @@ geo_assembler release 1.0 notes
 Release 1.0 hands geo_assembler, the geometry assembler of the pixel-detector
 back-end ASIC, to chip integration as a hard block in ASAP7. It is built from one
 commit of the repository by ``make signoff``, which runs the flow to GDS, writes the
-hand-off views and runs the sign-off and the project's own checks. Release 1.0 has
-not been cut: the latest run, R6, ends SIGNOFF FAIL, and the items of section 3 are
-open. The figures below are R6's until the release run replaces them.
+hand-off views and runs the sign-off and the project's own checks. Release 1.0 is
+the layout of run R7, built by the flow of commit 51e0f95 from the RTL of cab1817
+(runs/routed_r7.rst). Its whole sign-off run ends SIGNOFF PASS, and ``signoff run
+signoff/geo_assembler.toml --release`` on the same build passes (30 checks, the
+locked limits and the record included). The open items of section 3 are the core
+clock tree's insertion and skew, which the project's own ``make clock-tree`` fails.
+
+R7 ran ``make signoff`` in a clean clone of 43718c7 through detailed route. The ECO
+stage of 51e0f95, finishing, the views and the sign-off then ran in that clone with
+``make flow-final``, ``make views`` and ``signoff run``, on its routed database,
+which make kept because no input of the earlier stages had changed
+(runs/routed_r7.rst, section 1). No single ``make signoff`` from a clean checkout of
+the release commit has run from synthesis to the last check.
 
 1. Contents
 ===========
@@ -37,34 +47,37 @@ checks       sign-off configuration with the locked limits and the pending list,
 2. Figures
 ==========
 
-The figures of run R6 are given in the table below. Those marked E1 come from R6's ECO
-layout, whose timing is met and whose route is not clean.
+The figures of the release layout, run R7, are given in the table below.
 
 =================================  =============  ==================================================
-Figure                             Limit          Run R6
+Figure                             Limit          Run R7
 =================================  =============  ==================================================
-cells at synthesis                 100,000        70,248
-core_clk insertion, SS / FF        380 ps         405.8 / 286.6 ps
-core_clk skew, SS / FF             80 ps          100.5 / 91.6 ps
-setup WNS, full / reduced / shift  0 ps           -44.4 / +133.9 / +588.5 ps (E1: +0.9 ps in full)
-hold WNS                           0 ps           -0.15 ps at FF, -4.5 ps in shift at SS (E1: met)
-data slew over 320 ps, SS          none           693 pins (E1: 60)
-static IR drop                     2% per rail    2.02% at 102.8 mW
-power, full / reduced              --             102.81 / 73.51 mW (E1)
-rate switch on the layout          8 clk_lo       5.80 / 5.39 cycles, shortest pulse 439.3 ps
-timing models against flat block   10 ps          -5.08 to +6.11 ps over 4,216 port paths (E1)
-sign-off verdict                   SIGNOFF PASS   SIGNOFF FAIL, 23 checks pass
+cells at synthesis                 100,000        70,248 (70,235 by sign-off)
+core_clk insertion, SS / FF        380 ps         403.1 / 267.9 ps (missed at SS)
+core_clk skew, SS / FF             80 ps          114.5 / 81.9 ps (missed)
+setup WNS, full / reduced / shift  0 ps           +9.8 / +59.3 / +589.9 ps at SS
+hold WNS                           0 ps           +9.1 ps at FF, +17.8 ps in shift at SS
+data slew, SS                      320 ps         none over, worst 318.2 ps
+clock slew, TT                     60 ps          55.1 ps
+static IR drop                     2% per rail    1.65% (VSS), 1.51% (VDD) at 102.4 mW
+power, full / reduced              --             102.37 / 73.23 mW (``make power-modes``)
+rate switch on the layout          8 clk_lo       5.80 / 5.38 cycles at most, shortest pulse 443.3 ps
+pulse width slack, full, SS / FF   0 ps           +384.9 / +403.5 ps
+timing models against flat block   10 ps          -5.35 to +6.40 ps over 4,216 port paths
+scan shift                         16 chains      16 of 16 pass
+sign-off verdict                   SIGNOFF PASS   SIGNOFF PASS, 28 checks pass
+release bars                       pass           passes, 30 checks
 =================================  =============  ==================================================
 
 3. Open items
 =============
 
-- The recorded layout has no ECO repair. The ECO stage's route, now one session for each
-  attempt, routed R6's repair clean in the trial R6-E3 (setup -6.1 ps at one endpoint after one
-  round), which was not signed off.
-- core_clk insertion and skew miss their limits at the slow corner.
-- The static IR drop is 2.02%; the geometry table's own grid has not been routed.
-- The views in views/ must be written again from the release layout.
+- core_clk insertion and skew miss their limits (380 ps and 80 ps) at the slow corner, and the
+  skew by 1.9 ps at the fast corner. Four runs with different trees missed them; both are listed
+  in signoff/pending with their best figures, and ``make clock-tree`` fails on them. The chip
+  balances its stream neighbours to the insertion given in the integration notes, section 1.2.
+- The ECO stage's second round has not run on the release layout, which met the stage's criteria
+  after its first.
 
 4. Known limitations
 ====================

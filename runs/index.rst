@@ -27,6 +27,7 @@ R3     fa181d5   slices by rank, sign-off        70,317   53.0%   -13.4     -160
 R4     fa181d5   make signoff, clean checkout    70,317   53.3%   --        --         -4.9  0         0
 R5     94681b8   mode clocks, selects, tree      70,593   53.4%   --        --         -1.2  0         0
 R6     cab1817   bank select copies, ECO router  70,248   53.0%   --        --         -4.5  0         0
+R7     cab1817   table grid, margins, ECO        70,248   53.3%   --        --         +9.1  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -63,27 +64,33 @@ column the router's count after detailed routing. ir_table.rst is a grid trial o
 database.
 
 R7 ran the flow of 43718c7 (R6's RTL, the table grid of e5065f8, the ECO route of c28f2f4, the
-margins of global route's repair) in a clean clone, through global route so far. Its first two
-tree steps failed on the step's own clock-net check, as they must: two bank macros' clock buffers
-on one fifth-level net read 136 ps at one of them against 120 ps, and, with one macro to a net,
-two transposer banks sent to leaves 52 um away read 90 ps at their clock pins against 60 ps. The
-step now sizes up the driver of a net over its limit and lets a macro take a free net only
-within 15 um of its nearest leaf (b413f1e, 43718c7); the third tree step passed its check with
-73 changed clock nets and inserted 7,386 hold buffers (R6: 6,252). Global route, from the
-step's log: 0 overflow at 20.74% of the resources, 378 buffers on 220 nets for slew and 68
-resizes at a slew margin of 20%, setup +30.2 ps at a margin of 30 ps, 132 hold buffers. Its
-detailed route ended clean in 34 min 40 s at 10 threads (33.8 GB), with violations after each
-iteration of 26,227, 4,401, 3,294, 183, 4, 4 and 0. Its ECO stage and sign-off have not run, so R7
-has no row above.
+margins of global route's repair) in a clean clone through detailed route, then the ECO stage of
+51e0f95 on its routed database, finishing, the views and the whole sign-off run, which passes
+(runs/routed_r7.rst). Its first two tree steps failed on the step's own clock-net check, as they
+must: two bank macros' clock buffers on one fifth-level net read 136 ps at one of them against
+120 ps, and, with one macro to a net, two transposer banks sent to leaves 52 um away read 90 ps at
+their clock pins against 60 ps. The step now sizes up the driver of a net over its limit and lets
+a macro take a free net only within 15 um of its nearest leaf (b413f1e, 43718c7); the third tree
+step passed its check with 73 changed clock nets and inserted 7,386 hold buffers (R6: 6,252).
+Global route, from the step's log: 0 overflow at 20.74% of the resources, 378 buffers on 220 nets
+for slew and 68 resizes at a slew margin of 20%, setup +30.2 ps at a margin of 30 ps, 132 hold
+buffers. Its detailed route ended clean in 34 min 40 s at 10 threads, with violations after each
+iteration of 26,227, 4,401, 3,294, 183, 4, 4 and 0. A first ECO (R7-E1, eco.tcl of 80ea900) met
+timing but left one pin 1.2 ps over the slew limit, and its timing models missed the flat block
+by 13.3 ps on one port; both were mended at their cause before the recorded ECO. Its
+utilization is that of ``make flow-check``, its hold figure sign-off's worst (fast corner), and
+its DRC column the router's count after the ECO stage.
 
 2. Records
 ==========
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.
 - placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
+- routed_r7.rst: run R7, the table grid routed, global route's margins, the ECO stage's slew pass
+  and port buffers, SIGNOFF PASS, and the layout picture (routed_r7.png); signoff.csv holds the
+  figures of its ``--record`` run.
 - routed_r6.rst: run R6, the bank select copies, the routed tree, the ECO stage's repair and its
-  router's stops, and the layout picture (routed_r6.png); signoff.csv holds the figures of its
-  ``--record`` run.
+  router's stops, and the layout picture (routed_r6.png).
 - ir_table.rst: a grid trial over the geometry table on run R6's tree database.
 - routed_r5.rst: run R5, the mode clocks, the kept tap selects, the tree trials and the routed
   tree, its insertion budget against R4's, and the layout picture (routed_r5.png).
@@ -99,9 +106,9 @@ has no row above.
 3. Not run
 ==========
 
-The ECO stage's route on R6's routed database completed clean only in the trial R6-E3, one round
-(runs/routed_r6.rst, section 4), so the stage's repeated rounds (ECO_ROUNDS) have not run on this
-design, and no ECO layout has been through sign-off. The paragraph below is the record
+The ECO stage's second round (ECO_ROUNDS) has run on this design only by hand, on R7-E1's layout,
+where it was stopped after its repair (runs/routed_r7.rst, section 4.3); the recorded ECO met its
+criteria after one round. The paragraph below is the record
 of the runs before R1. A first clock tree step ran on S1
 (not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from
