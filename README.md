@@ -18,6 +18,11 @@ core clock tree misses the specification's 380 ps of insertion and 80 ps of skew
 signoff/pending with their best figures (Known limitations). The RTL is frozen, with two changes
 from sign-off reports since (doc/specification.rst, section 18).
 
+R7 ran `make signoff` in a clean clone through detailed route; the ECO stage of 51e0f95,
+finishing, the views and the sign-off then ran in that clone on its routed database, which make
+kept since no input of the earlier stages had changed. No single `make signoff` of the release
+commit has yet run from a clean checkout to the last check (doc/release_notes.rst).
+
 ![Routed layout of run R7](runs/routed_r7.png)
 
 ## Targets and results
@@ -79,8 +84,10 @@ against the flat block (`make views-check`) and the power of each rate mode by c
 across a hierarchy of partitions does not apply. Run R4 ran `make signoff THREADS=12 FLOW_REPORTS=0` in a clean clone,
 from synthesis to the last own check, in 2 h 36 min (runs/routed_r4.rst). The ECO stage times its
 input and each round's result in every mode at both corners as sign-off does (flow/eco_time.tcl,
-`make eco-time`), repeats up to `ECO_ROUNDS` while a mode misses, and then fails; `ECO_ALLOW_MISS=1`
-lets a run that records its misses go on.
+`make eco-time`), repeats up to `ECO_ROUNDS` while a mode misses setup or hold or has a pin over
+its slew limit, and then fails; `ECO_ALLOW_MISS=1` lets a run that records its misses go on.
+Besides the resizer's repair, each round sizes up the drivers of pins that the extracted wires
+still put over the slew limit, and moves a port buffer more than 40 um from its pin to the pin.
 
 ## Tools
 
