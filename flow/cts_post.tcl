@@ -461,6 +461,184 @@ while {$changed} {
 }
 puts "Clock tree: $chain_buffers delay buffers of the tree builder bypassed and removed"
 
+# ---- buffers stacked at one place ----------------------------------------------
+# The tree builder and the wire repair leave buffers in a chain at one
+# place. On run R7's tree the register tree's root buffer drove one more
+# root buffer 0.3 um away (16.6 ps at the slow corner, routed), each gate
+# drove one buffer beside it ahead of its leaves (16 to 18 ps), and on the
+# gate tree of tree trial T1 with the split gates (flow/gate_split.tcl,
+# runs/tree_trials.rst) three BUFx12f stood at one point ahead of a 48 um
+# wire to the westmost gates (74 ps). A buffer of the core tree whose
+# input net carries no other load and is driven by a BUFx12f or larger, or
+# by a gate, within stack_um of it is removed, and the driver takes its
+# loads. The delay and balance buffers that this step adds itself are kept.
+# The limits of every net so changed are checked at the end of the step.
+set stack_um 3.0
+# Buffers of the core tree: those below the core clock select, through
+# buffers and clock gates
+proc core_tree_buffers {block} {
+  set buffers [dict create]
+  set nets [list [[[$block findInst u_clocking.u_core_select.u_mux] findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} {
+        continue
+      }
+      if {[dict exists $buffers [$inst getName]]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        dict set buffers [$inst getName] 1
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+proc collapse_stacked_repeaters {block distance_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tree [core_tree_buffers $block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $tree $name] || [regexp {^(early_clock_delay|macro_clock|core_clock_trunk|apb_clock_delay)} $name]} {
+        continue
+      }
+      set input  [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$input getITerms]] != 2} {
+        continue
+      }
+      set driver {}
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || ![regexp {^(BUFx12f|BUFx16f|BUFx24|ICGx4)_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $distance_um * $dbu} {
+        continue
+      }
+      # The loads move to the input net, and the repeater and its net go
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbNet_destroy $output
+      odb::dbInst_destroy $inst
+      lappend ::changed_clock_nets [$input getName]
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+puts "Clock tree: [collapse_stacked_repeaters $block $stack_um] stacked buffers removed"
+
+# ---- clock gates on their nearest leaf ------------------------------------------
+# The tree builder clusters the gates in fours within 40 um, and tree
+# trial T2 with the split gates left one gate 51 um from its leaf, 32 ps
+# after the other gates of that leaf, where another leaf lay 20 um from
+# it. Each core gate whose leaf lies more than gate_leaf_um further than the
+# nearest leaf of the gate tree moves to the nearest, while that leaf drives
+# fewer than gate_leaf_fanout gates.
+set gate_leaf_um     15.0
+set gate_leaf_fanout 6
+proc gates_on_nearest_leaf {block margin_um fanout_limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  # Leaves: clock buffers that drive a core gate
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocking.* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaves [[$iterm getInst] getName] $net
+      }
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocking.* [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![dict exists $leaves [$driver getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set here [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set best {}
+    dict for {name leaf_net} $leaves {
+      set leaf [$block findInst $name]
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf_net]
+      }
+    }
+    lassign $best distance leaf_net
+    if {$here - $distance <= $margin_um * $dbu} {
+      continue
+    }
+    set gates 0
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr gates
+      }
+    }
+    if {$gates >= $fanout_limit} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $leaf_net
+    lappend ::changed_clock_nets [$net getName] [$leaf_net getName]
+    puts [format "Clock tree: gate %s from a leaf %.1f um away to one %.1f um away" \
+      [$inst getName] [expr {$here / double($dbu)}] [expr {$distance / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+puts "Clock tree: [gates_on_nearest_leaf $block $gate_leaf_um $gate_leaf_fanout] clock gates moved to their nearest leaf"
+
 # ---- rate mux sinks on the clock ports -----------------------------------------
 # The mux's synchronizers took chains of up to 19 delay buffers (run R3),
 # which balanced them against the whole core tree and crowded the west edge.
@@ -731,6 +909,168 @@ set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUF
 set_dont_use $small_buffers
 repair_clock_nets -max_wire_length 60
 unset_dont_use $small_buffers
+
+puts "Clock tree: [collapse_stacked_repeaters $block $stack_um] stacked buffers removed after the wire repair"
+
+# ---- repeaters stacked at a branching buffer -----------------------------------
+# A wire repeater beside a buffer that drives other branches too adds its
+# own delay to its branch: on the gate tree of tree trial T3 a BUFx12f
+# 0.9 um from a tree buffer drove the 36 um wire to the north-east gates,
+# 22 ps at the slow corner. Each such repeater is removed and
+# its driver takes its loads, unless the driver's net then goes over
+# stack_cap_ff or a load over its slew: 100 ps at a buffer, 50 ps at a gate
+# or register. The repeater is then put back.
+set stack_cap_ff 50.0
+proc collapse_stacked_on_branches {block distance_um cap_limit} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set tree [core_tree_buffers $block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $tree $name] || ![regexp {^(wire|max_length)} $name]} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getITerms]] <= 2} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUFx12f|BUFx16f|BUFx24)_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $distance_um * $dbu} {
+      continue
+    }
+    set master      [$inst getMaster]
+    set output_name [$output getName]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbNet_destroy $output
+    odb::dbInst_destroy $inst
+    estimate_parasitics -placement
+    set ok [expr {[clock_net_capacitance [$input getName]] <= $cap_limit}]
+    foreach pin [get_pins -quiet -of_objects [get_nets [$input getName]] -filter "direction==input"] {
+      set cell  [get_property [get_cells -of_objects $pin] ref_name]
+      set limit [expr {[string match BUF* $cell] ? 100.0 : 50.0}]
+      if {[get_property $pin slew_max] > $limit} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      lappend ::changed_clock_nets [$input getName]
+      incr removed
+      continue
+    }
+    # Put back
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $output_name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    puts "Clock tree: repeater $name kept, its driver would be over a limit"
+  }
+  estimate_parasitics -placement
+  return $removed
+}
+puts "Clock tree: [collapse_stacked_on_branches $block $stack_um $stack_cap_ff] repeaters at branching buffers removed"
+
+# ---- macro clock buffers ahead of wire repeaters -------------------------------
+# On run R7 two transposer banks took their clock from a wire repeater that
+# the wire repair had put ahead of their macro clock buffers, and were the
+# latest sinks of the core tree (393.0 and 395.0 ps, routed, slow corner),
+# 23 ps after the other macros. A macro clock buffer whose input net is
+# driven by a wire repeater takes the repeater's input net instead, unless
+# that net then goes over stack_cap_ff or a load over its slew (the step's
+# 120 ps at a buffer, 50 ps at a gate or register); it goes back otherwise.
+proc macro_buffers_ahead {block cap_limit} {
+  set moved 0
+  # The latest macro first, by its clock pin, since a move loads the net
+  # above and two macros can share a repeater
+  set order {}
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_* [$inst getName]]} {
+      continue
+    }
+    set arrival 0.0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set here [clock_pin_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        if {$here ne {}} {
+          set arrival [expr {max($arrival, $here)}]
+        }
+      }
+    }
+    lappend order [list $arrival $inst]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set inst [lindex $entry 1]
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(wire|max_length)} [$driver getName]]} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $upper
+    estimate_parasitics -placement
+    set cap  [clock_net_capacitance [$upper getName]]
+    set ok   [expr {$cap <= $cap_limit}]
+    set slew 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets [$upper getName]] -filter "direction==input"] {
+      set cell  [get_property [get_cells -of_objects $load] ref_name]
+      set limit [expr {[string match BUF* $cell] ? 120.0 : 50.0}]
+      set slew  [expr {max($slew, [get_property $load slew_max])}]
+      if {[get_property $load slew_max] > $limit} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      lappend ::changed_clock_nets [$upper getName] [$net getName]
+      puts "Clock tree: macro clock buffer [$inst getName] ahead of [$driver getName]"
+      incr moved
+    } else {
+      $pin disconnect
+      $pin connect $net
+      puts [format "Clock tree: macro clock buffer %s kept behind %s, a limit would be broken (%.1f fF, worst load slew %.1f ps)" [$inst getName] [$driver getName] $cap $slew]
+    }
+  }
+  # A repeater left without a load goes
+  set removed [remove_idle_buffers $block]
+  estimate_parasitics -placement
+  return [list $moved $removed]
+}
+lassign [macro_buffers_ahead $block $stack_cap_ff] moved removed
+puts "Clock tree: $moved macro clock buffers moved ahead of wire repeaters, $removed idle buffers removed"
 estimate_parasitics -placement
 size_up_slow_clock_drivers $::changed_clock_nets
 if {[check_clock_nets tree $::changed_clock_nets] > 0} {

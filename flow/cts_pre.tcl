@@ -107,3 +107,5 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Clock tree: $swapped clock gates to SLVT, those of the core to ICGx4"
+
+source $::env(FLOW_DIR)/gate_split.tcl

@@ -1,0 +1,93 @@
+=====================================================
+Tree trials T1 to T13: the core tree on R7's placement
+=====================================================
+
+1. What ran
+===========
+
+Run R7's routed core tree missed both of its targets: 288.6 to 403.1 ps at the slow corner
+(insertion limit 380 ps, skew 114.5 ps against 80 ps) and 81.9 ps of skew at the fast corner
+(runs/routed_r7.rst, section 3). The trials below rebuilt only the tree step (4_1_cts) on R7's
+placed database (3_place.odb of its build), one after the other at 4 threads, with the step's
+own trial switch ``TREE_ONLY=1``, which writes the tree before repair (4_0_tree.odb) and stops.
+Each trial's tree was read with ``scripts/tree_arrivals.tcl`` (T1 to T12 with an earlier form of
+the same script, which read the same pins the same way): mode full, slow corner, no derate,
+placement estimate of the flow's wire settings. Routing moves these figures: R7's own tree read
+299.7 to 418.5 ps this way, and 288.6 to 403.1 ps routed.
+
+2. Where R7's tree lost its time
+================================
+
+On R7's routed database (slow corner, its extraction), by class of sink:
+
+==============================  ==================  =====================================
+Class                           Sinks               Arrival
+==============================  ==================  =====================================
+Registers behind no gate        4,852               327.8 to 385.1 ps
+Registers behind a clock gate   4,150               288.6 to 403.1 ps
+Macros                          13                  345.9 to 395.0 ps
+==============================  ==================  =====================================
+
+- The gates with 137 to 290 registers, spread over up to 80 x 35 um, took three buffer levels
+  below the gate: 85 to 103 ps from the gate's clock pin to their registers, against 49 to
+  56 ps for the gates with 8 to 32 registers. They held the latest registers.
+- Buffers stood in chains at one place. The register tree's root buffer drove a second root
+  buffer 0.3 um away (16.6 ps), every gate drove one buffer beside it ahead of its leaves
+  (16 to 18 ps), and wire repeaters stood at the tree buffers that drove them.
+- The arrivals at the gates' own clock pins spread from 233 to 308 ps: the gate tree reached
+  the west and north-east gates through two and three more repeaters than the others.
+- Two transposer banks took their clock from a wire repeater ahead of their macro clock
+  buffers, 23 ps after the other macros (393.0 and 395.0 ps).
+
+3. Trials
+=========
+
+========  ===============================================================  =======================================
+Trial     Change against the one before                                    Tree, slow corner (placement estimate)
+========  ===============================================================  =======================================
+R7        R7's own tree step                                               299.7 to 418.5 ps, spread 118.8 ps
+T1        Each gate with more than 32 registers split into gates of at     registers 328.8 to 408.6 ps, spread
+          most 32 by their locations (flow/gate_split.tcl): 20 gates       79.8 ps (macros not read)
+          into 104 more
+T2        Wire repeaters stacked on one driver with no other load          328.8 to 404.6 ps, spread 75.8 ps
+          removed, on the core tree only (the first form also took the
+          placement's repair buffers on data nets, and the step's own
+          clock-net check stopped it on five scan and data nets)
+T3        Every stacked buffer of the core tree with a single load         314.2 to 400.2 ps, spread 86.0 ps
+          removed where its driver is a BUFx12f or larger or a gate:
+          148 buffers, among them the register tree's second root and
+          the buffer after each gate
+T4, T5    The step's procedure that moves late gates up their path, in     no change (the flow session's latest
+          one and in four passes                                           register stayed at 533.5 ps); dropped
+T6        Ran in the same folder as T5 and was not read                    --
+T7        Each gate whose leaf lies more than 15 um further than the       319.6 to 389.3 ps, spread 69.7 ps
+          nearest leaf of the gate tree moves to it (11 gates)             (registers to 378.6 ps)
+T8        Wire repeaters beside a branching tree buffer removed where the  319.6 to 391.7 ps (registers to
+          net stays within 50 fF and the loads' slews within 100 ps at a   381.0 ps, macros to 391.7 ps)
+          buffer and 50 ps at a gate or register (2 removed); a macro
+          clock buffer behind a wire repeater takes the repeater's input
+          net under the same limits (1 of 2 moved)
+T9        Macro clock buffers BUFx16f in place of BUFx12f                  macros 344.0 to 393.2 ps; dropped
+T10       Macro clock buffers beside the driver of their tree net in       stopped by the step's own clock-net
+          place of the leaf                                                check (7 macro clock pins at 64.9 to
+                                                                           98.5 ps, limit 60 ps); dropped
+T11, T12  The latest macro first in the macro move                         no change: both banks sit on one net
+T13       The macro move's limit at a buffer's input is the step's own     319.6 to 379.6 ps, spread 60.0 ps
+          120 ps (2 of 2 moved)
+========  ===============================================================  =======================================
+
+T13's tree by class, both corners:
+
+==============================  ==============================  ==============================
+Class                           Slow corner                     Fast corner
+==============================  ==============================  ==============================
+Registers behind no gate        319.6 to 379.6 ps               208.8 to 249.9 ps
+Registers behind a clock gate   323.0 to 375.2 ps               208.5 to 245.7 ps
+Macros                          342.3 to 369.0 ps               223.7 to 247.9 ps
+All sinks                       319.6 to 379.6 ps (60.0 ps)     208.5 to 249.9 ps (41.4 ps)
+==============================  ==============================  ==============================
+
+R7's tree read 192.1 to 275.5 ps (83.4 ps) at the fast corner the same way. The step's own check
+passed on every net that T13 changed (238 nets). T13's tree step is the flow's tree step from
+the commit that adds this record; whether the routed tree meets 380 ps and 80 ps is for the
+next full run and make clock-tree to show.
