@@ -54,6 +54,17 @@ proc eco_report {label} {
 }
 eco_report before
 
+# Pins over their slew limit by the extraction, at either corner, before
+# the repair. The resizer estimates the wires of every net again from
+# placement, so that after repair_design the extraction's violators can no
+# longer be seen: run R8, a clean build of commit 4892e50, read 15 pins over
+# the limit at the fast corner before its second round and none in its slew
+# pass, and the round ended with 24. They are read here and mended in the
+# slew pass.
+with_output_to_variable ::eco_slew_before {
+  report_check_types -max_slew -violators -digits 1
+}
+
 # ---- snapshot -----------------------------------------------------------------
 # Cells and the pins of each net before the repair, to find what moved
 proc net_pins {net} {
@@ -150,9 +161,77 @@ proc eco_slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# The pins of the report read before the repair that still stand. The
+# repair may have rebuilt their nets by its own estimate, as it did in run
+# R8, whose second round ended with more pins over the limit than it began
+# with: each is mended again on the net that it is on now, and the round's
+# extraction judges the result.
+proc eco_slew_before_pins {} {
+  set pins {}
+  foreach line [split $::eco_slew_before "\n"] {
+    if {[string first "(VIOLATED)" $line] < 0} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      utl::error FLW 961 "ECO: slew report line not parsed: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne {}} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A driver with no larger size splits its net: the half of the loads that
+# lies furthest from it takes a BUFx12f of its Vt at their middle. In run
+# R8 a BUFx24 drove 61 tap-select inputs along 45 um (92 fF), 335 ps at the
+# furthest at the fast corner, limit 320 ps.
+proc eco_split_net {driver net} {
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set far   [lrange $loads [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  set pins  {}
+  foreach load $far {
+    lassign $load distance x y iterm
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  regexp {_(ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> flavor
+  set cell BUFx12f_$flavor
+  set name eco_slew_split_[incr ::eco_split_index]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {$sum_x / double([llength $far]) / $dbu}] [expr {$sum_y / double([llength $far]) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  return $cell
+}
+set ::eco_split_index 0
+
 set slew_sized 0
+set slew_split 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set violators [eco_slew_violators]
+  if {$pass == 1} {
+    set earlier [eco_slew_before_pins]
+    puts "ECO slew pass 1: [llength $earlier] pins over their limit by the extraction before the repair"
+    set violators [lsort -unique [concat $violators $earlier]]
+  }
   puts "ECO slew pass $pass: [llength $violators] pins over their limit by the extraction"
   if {[llength $violators] == 0} {
     break
@@ -190,14 +269,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       puts "ECO slew: $name has no cell driver, left"
       continue
     }
-    dict set drivers [$driver getName] $driver
+    dict set drivers [$driver getName] [list $driver $net]
   }
   set changed 0
   foreach name [dict keys $drivers] {
-    set inst [dict get $drivers $name]
+    lassign [dict get $drivers $name] inst net
     set master [[$inst getMaster] getName]
     set larger [eco_next_size $master]
     if {$larger eq {}} {
+      if {$pass == 1} {
+        set cell [eco_split_net $inst $net]
+        if {$cell ne {}} {
+          puts "ECO slew: driver $name ($master) has no larger size, the far half of net [$net getName] takes a $cell"
+          incr slew_split
+          continue
+        }
+      }
       puts "ECO slew: driver $name ($master) has no larger size, left"
       continue
     }
@@ -210,7 +297,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
-puts "ECO: $slew_sized drivers sized up for slew by the extraction"
+puts "ECO: $slew_sized drivers sized up and $slew_split nets split for slew by the extraction"
 
 # ---- port buffers by their pins ---------------------------------------------------
 # A port whose only cell is a buffer far from the pin leaves a long wire on
