@@ -87,8 +87,25 @@ proc check_clock_nets {step names} {
 # the same family and threshold voltage exists (BUFx12f, BUFx16f, BUFx24).
 # Run R7's first tree step hung the clock buffers of two bank macros on one
 # net of the tree's fifth level, which then read 136 ps at one of them
-# against 120 ps. The check above still judges every net afterwards.
+# against 120 ps. A larger driver loads the net above it, which can put a
+# net that was judged before it over its limit: run R9's tree step sized up
+# a repeater ahead of two transposer banks and then read 64.3 ps at the
+# clock pin of a third, beside them, against 60 ps. The passes repeat while
+# one of them sizes a driver, up to four. The check above still judges every
+# net afterwards.
 proc size_up_slow_clock_drivers {names} {
+  set resized 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set sized [size_up_slow_clock_drivers_once $names]
+    incr resized $sized
+    if {$sized == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
+proc size_up_slow_clock_drivers_once {names} {
   set limit_slew        [dict get $::clock_net_limits slew_ps]
   set limit_buffer_slew [dict get $::clock_net_limits buffer_slew_ps]
   set sizes {BUFx12f BUFx16f BUFx24}
