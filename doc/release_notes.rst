@@ -16,8 +16,13 @@ R7 ran ``make signoff`` in a clean clone of 43718c7 through detailed route. The 
 stage of 51e0f95, finishing, the views and the sign-off then ran in that clone with
 ``make flow-final``, ``make views`` and ``signoff run``, on its routed database,
 which make kept because no input of the earlier stages had changed
-(runs/routed_r7.rst, section 1). No single ``make signoff`` from a clean checkout of
-the release commit has run from synthesis to the last check.
+(runs/routed_r7.rst, section 1). Run R8 then ran ``make signoff`` in a clean clone of
+the release commit 4892e50 from synthesis. It did not repeat R7's layout (the
+resizer's repair in placement differed at the same thread count) and stopped in the
+ECO stage, with 24 pins over the slew limit at the fast corner that the stage's slew
+pass did not see (runs/routed_r9.rst, section 2). The release commit therefore does
+not rebuild release 1.0's layout from a clean checkout. e875150 mends the slew pass;
+run R9 built the later tree step with it (section 3).
 
 1. Contents
 ===========
@@ -76,8 +81,17 @@ release bars                       pass           passes, 30 checks
   skew by 1.9 ps at the fast corner. Four runs with different trees missed them; both are listed
   in signoff/pending with their best figures, and ``make clock-tree`` fails on them. The chip
   balances its stream neighbours to the insertion given in the integration notes, section 1.2.
+- A clean build of the release commit stops in the ECO stage (run R8), so ``make signoff`` from a
+  clean checkout has not rebuilt the release layout. The stage's slew pass is mended in e875150
+  (run R8-E2 met the stage's criteria with it on R8's failing round); a release built by one
+  ``make signoff`` of a later commit from a clean checkout is still to come.
+- Run R9, with the tree step of runs/tree_trials.rst, was not finished: after its ECO stage's first
+  round its routed tree read 305.5 to 385.3 ps (79.8 ps) at the slow corner and 64.3 ps of
+  spread at the fast corner, the one sink over 380 ps being transposer bank 1's macro clock pin,
+  and setup was 2.4 ps short on one crossing path in mode full (runs/routed_r9.rst). It is not
+  part of release 1.0.
 - The ECO stage's second round has not run on the release layout, which met the stage's criteria
-  after its first.
+  after its first. It ran in run R8.
 
 4. Known limitations
 ====================

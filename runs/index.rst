@@ -28,6 +28,8 @@ R4     fa181d5   make signoff, clean checkout    70,317   53.3%   --        --  
 R5     94681b8   mode clocks, selects, tree      70,593   53.4%   --        --         -1.2  0         0
 R6     cab1817   bank select copies, ECO router  70,248   53.0%   --        --         -4.5  0         0
 R7     cab1817   table grid, margins, ECO        70,248   53.3%   --        --         +9.1  0         0
+R8     cab1817   release commit, clean clone     70,248   --      --        --         --    0         0
+R9     cab1817   split gates, slew pass          70,248   --      --        --         +10   0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -81,8 +83,30 @@ by 13.3 ps on one port; both were mended at their cause before the recorded ECO.
 utilization is that of ``make flow-check``, its hold figure sign-off's worst (fast corner), and
 its DRC column the router's count after the ECO stage.
 
+R8 ran ``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of 4892e50, release 1.0's
+commit. From the resizer's repair in placement on it differed from R7 at the same thread count;
+its detailed route was clean, and its ECO stage stopped after two rounds with pins over the slew
+limit at the fast corner (runs/routed_r9.rst, section 2), so it has no sign-off verdict or hold
+figure. Its DRC column is the router's count after detailed routing. tree_trials.rst gives the
+tree step's trials T1 to T13 on R7's placement.
+
+R9 ran ``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of e875150 (the tree step of
+the trials and the mended slew pass of the ECO stage), which stopped on the tree step's own
+clock-net check, and again in that clone with c3dd22a pulled, from the tree step on
+(runs/routed_r9.rst). Its tree step passed its check; global route had no overflow, detailed
+route ended clean after 8 iterations, and the ECO stage's first round met slew at both corners
+and hold in every mode (+10.0 ps at the fast corner, the ECO timer's figure), with setup 2.4 ps
+short on one crossing path. Its second round, finishing, views and sign-off had not ended when
+the record was written. Its hold figure is the ECO timer's worst after the first round, its DRC
+column the router's count after that round.
+
 2. Records
 ==========
+
+- routed_r9.rst: runs R8 and R9, the release commit rebuilt and stopped in the ECO stage, the
+  mended slew pass (R8-E2), the split gates' tree routed,the ECO's first round;
+  no layout picture, since R9 was not finished.
+- tree_trials.rst: the tree step's trials T1 to T13 on R7's placement, read by class of sink.
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.
 - placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
@@ -106,9 +130,9 @@ its DRC column the router's count after the ECO stage.
 3. Not run
 ==========
 
-The ECO stage's second round (ECO_ROUNDS) has run on this design only by hand, on R7-E1's layout,
-where it was stopped after its repair (runs/routed_r7.rst, section 4.3); the recorded ECO met its
-criteria after one round. The paragraph below is the record
+The ECO stage's second round (ECO_ROUNDS) ran by hand on R7-E1's layout, where it was stopped
+after its repair (runs/routed_r7.rst, section 4.3), and in run R8, whose second round ended with
+more pins over the slew limit than it began with (runs/routed_r9.rst, section 2). The paragraph below is the record
 of the runs before R1. A first clock tree step ran on S1
 (not a valid record: its macro clock pins were hung on leaves of other trees, since fixed). On S1
 it showed, at the fast corner with placement parasitics, core clock arrivals of 277 to 421 ps from

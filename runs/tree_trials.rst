@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Tree trials T1 to T13: the core tree on R7's placement
-=====================================================
+======================================================
 
 1. What ran
 ===========
