@@ -85,11 +85,11 @@ release bars                       pass           passes, 30 checks
   clean checkout has not rebuilt the release layout. The stage's slew pass is mended in e875150
   (run R8-E2 met the stage's criteria with it on R8's failing round); a release built by one
   ``make signoff`` of a later commit from a clean checkout is still to come.
-- Run R9, with the tree step of runs/tree_trials.rst, was not finished: after its ECO stage's first
-  round its routed tree read 305.5 to 385.3 ps (79.8 ps) at the slow corner and 64.3 ps of
-  spread at the fast corner, the one sink over 380 ps being transposer bank 1's macro clock pin,
-  and setup was 2.4 ps short on one crossing path in mode full (runs/routed_r9.rst). It is not
-  part of release 1.0.
+- Run R9, with the tree step of runs/tree_trials.rst and the mended ECO stage, met the ECO's
+  criteria after two rounds, and ``make clock-tree`` on its final database meets the skew at both
+  corners (79.6 ps at SS, 64.0 ps at FF) and misses the insertion at SS by 5.1 ps at transposer
+  bank 1's macro clock pin (385.1 ps) (runs/routed_r9.rst). Its sign-off had not ended when these
+  notes were written, and it is not part of release 1.0.
 - The ECO stage's second round has not run on the release layout, which met the stage's criteria
   after its first. It ran in run R8.
 

@@ -29,7 +29,7 @@ R5     94681b8   mode clocks, selects, tree      70,593   53.4%   --        --  
 R6     cab1817   bank select copies, ECO router  70,248   53.0%   --        --         -4.5  0         0
 R7     cab1817   table grid, margins, ECO        70,248   53.3%   --        --         +9.1  0         0
 R8     cab1817   release commit, clean clone     70,248   --      --        --         --    0         0
-R9     cab1817   split gates, slew pass          70,248   --      --        --         +10   0         0
+R9     cab1817   split gates, slew pass          70,248   --      --        --         +9.8  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -95,10 +95,11 @@ the trials and the mended slew pass of the ECO stage), which stopped on the tree
 clock-net check, and again in that clone with c3dd22a pulled, from the tree step on
 (runs/routed_r9.rst). Its tree step passed its check; global route had no overflow, detailed
 route ended clean after 8 iterations, and the ECO stage's first round met slew at both corners
-and hold in every mode (+10.0 ps at the fast corner, the ECO timer's figure), with setup 2.4 ps
-short on one crossing path. Its second round, finishing, views and sign-off had not ended when
-the record was written. Its hold figure is the ECO timer's worst after the first round, its DRC
-column the router's count after that round.
+and hold in every mode, with setup 2.4 ps short on one crossing path; after the second round the
+stage passed (setup +15.9 ps, hold +9.8 ps at the fast corner), and ``make clock-tree`` on the
+final database met the skew at both corners and missed the insertion by 5.1 ps at one macro.
+Its views and sign-off had not ended when the record was written. Its hold figure is the ECO
+timer's worst after the second round (fast corner), its DRC column the router's count after the ECO.
 
 2. Records
 ==========

@@ -192,21 +192,52 @@ The first round's repair, with the mended slew pass, and its route:
 The repair inserted 53 hold buffers. Slew is met at both corners. The one endpoint still short
 in mode full at the slow corner, timeout[12]_reg from request_address[0]_reg, is a crossing from
 pclk to core_clk_hi under a maximum delay (the timer's path group "path delay"), not a core
-register path; the same endpoint was the only one before the repair (-10.6 ps). The stage then
-started its second round, which routed 13 nets.
+register path; the same endpoint was the only one before the repair (-10.6 ps).
 
-After the first round the routed tree read 305.5 to 385.3 ps (79.8 ps) at the slow corner and
-197.4 to 261.7 ps (64.3 ps) at the fast corner by ``scripts/tree_arrivals.tcl`` on
-5_4_eco_round_1.odb with its extraction, within 0.3 ps of section 5.2.
+5.4 ECO stage, second round
+---------------------------
+
+The second round routed 13 nets in one attempt and met every criterion:
+
+.. code-block:: text
+
+   round_2: ECO TIMING full slow setup 15.9 tns 0.0 hold 23.5 endpoints 0 slew 0
+   round_2: ECO TIMING reduced slow setup 143.1 tns 0.0 hold 23.5 endpoints 0 slew 0
+   round_2: ECO TIMING shift slow setup 588.8 tns 0.0 hold 13.8 endpoints 0 slew 0
+   round_2: ECO TIMING full fast setup 286.5 tns 0.0 hold 9.8 endpoints 0 slew 0
+   round_2: ECO TIMING reduced fast setup 511.1 tns 0.0 hold 9.8 endpoints 0 slew 0
+   round_2: ECO TIMING shift fast setup 659.6 tns 0.0 hold 9.8 endpoints 0 slew 0
+   ECO PASS: no miss after round 2
+
+5.5 The clock tree, make clock-tree
+-----------------------------------
+
+``make clock-tree CHECKS_BUILD=build/clockcheck_own`` on R9's final database (6_final.odb),
+beside the clone's own ``make signoff``:
+
+.. code-block:: text
+
+   INFO figures: slow full core_clk_hi 9015 sinks, arrival 305.6 to 385.1 ps, skew 79.6 ps
+   INFO figures: slow full core_clk_hi registers 9002, arrival 305.6 to 375.7 ps
+   FAIL insertion_core_clk_hi: slow full from clk_hi through the mux 385.1 ps at u_transposer.u_tp_bank_1.u_macro/clk, limit 380 ps
+   PASS skew_core_clk_hi: slow full 79.6 ps between u_transposer.u_tp_bank_1.u_macro/clk (385.1) and u_banks.u_bank_0.write_data[37]_reg/CLK (305.6), limit 80 ps
+   FAIL insertion_core_clk_lo: slow reduced from clk_lo through the mux 384.4 ps at u_transposer.u_tp_bank_1.u_macro/clk, limit 380 ps
+   PASS skew_core_clk_lo: slow reduced 79.6 ps between u_transposer.u_tp_bank_1.u_macro/clk (384.4) and u_banks.u_bank_0.write_data[37]_reg/CLK (304.9), limit 80 ps
+   INFO figures: fast full core_clk_hi 9015 sinks, arrival 197.5 to 261.5 ps, skew 64.0 ps
+   PASS insertion_core_clk_hi: fast full from clk_hi through the mux 261.5 ps at u_transposer.u_tp_bank_1.u_macro/clk, limit 380 ps
+   PASS skew_core_clk_hi: fast full 64.0 ps between u_transposer.u_tp_bank_1.u_macro/clk (261.5) and u_banks.u_bank_0.write_data[37]_reg/CLK (197.5), limit 80 ps
+   CLOCK-TREE fast reduced PASS
+   CLOCK-TREE FAIL
+
+The skew is met at both corners in both rate modes, for the first time in any run (R7: 114.5 and
+81.9 ps). The insertion is met at the fast corner and missed at the slow corner by 5.1 ps, at one
+sink: transposer bank 1's macro clock pin. Every register arrives within 375.7 ps.
 
 6. Not run
 ==========
 
-R9's second ECO round was routing when this record was written; its finishing, views, whole
-sign-off run, ``make clock-tree`` and the other own checks had not run, and the session that ran
-it ended with it. R9 has no sign-off verdict, no views and no layout picture, and it is not part
-of release 1.0. Its clock figures above come from ``scripts/tree_arrivals.tcl``, which reads the
-same clock pins as ``make clock-tree`` (an earlier form of it read R7's routed database as the
-check did, 288.6 to 403.1 ps) but is not that check. What the tree still needs is transposer bank 1's clock:
-its buffer stays behind a wire repeater, since moving it ahead read 139.0 ps at a buffer's input
-(limit 120 ps), and that pin is 5.3 ps over 380 ps.
+R9's views, whole sign-off run and own checks other than ``make clock-tree`` had not ended when
+this record was written, so R9 has no sign-off verdict and no layout picture, and it is not part
+of release 1.0. What the tree still needs is transposer bank 1's clock: its buffer stays behind a
+wire repeater, since moving it ahead read 139.0 ps at a buffer's input (limit 120 ps), and that
+pin is 5.1 ps over 380 ps.

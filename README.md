@@ -32,14 +32,13 @@ Run R9, the latest, built the tree step of the tree trials (runs/tree_trials.rst
 gates split by their registers, stacked buffers removed, gates on their nearest leaf, macro clock
 buffers ahead of wire repeaters) with that ECO stage, by `make signoff` in a clean clone of
 e875150, which stopped on the tree step's own clock-net check, and again in that clone with the
-fix of c3dd22a (runs/routed_r9.rst). Its ECO stage's first round met slew at both corners and hold in every mode, and
-left setup 2.4 ps short on one crossing path with a maximum delay (pclk to core_clk_hi, into
-timeout[12]) in mode full at the slow corner; its second round was still running when this
-README was written, and R9's finishing, views, sign-off and own checks have not run. Its routed
-tree after that first round, read by `scripts/tree_arrivals.tcl`: 305.5 to 385.3 ps (79.8 ps) at
-the slow corner and 197.4 to 261.7 ps (64.3 ps) at the fast corner. The skew is within 80 ps at
-both corners for the first time, and every register within 380 ps (375.7 ps); one sink,
-transposer bank 1's macro clock pin, is 5.3 ps over it. `make clock-tree` has not run on R9.
+fix of c3dd22a (runs/routed_r9.rst). Its ECO stage met every criterion after two rounds (setup +15.9 ps in mode full at
+the slow corner, hold +9.8 ps at the fast corner, no pin over the slew limit at either corner),
+and `make clock-tree` on its final database passes the skew at both corners in both rate modes
+for the first time (79.6 ps at the slow corner, 64.0 ps at the fast) and the insertion at the
+fast corner, and misses the insertion at the slow corner by 5.1 ps at one sink, transposer bank
+1's macro clock pin (385.1 ps; every register within 375.7 ps). R9's views, whole sign-off run
+and other own checks had not ended when this README was written.
 
 ![Routed layout of run R7](runs/routed_r7.png)
 
@@ -63,7 +62,7 @@ Each figure names the run that made it. Commits are those of this repository.
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (8e7778e); a second draw (`--seed 2`) 29 of 30 and 17 of 20, whose four survivors no test at the ports can catch (8e7778e, see Known limitations) | `make bench-ci THREADS=4`; `signoff run signoff/geo_assembler.toml --only lock,design,bench,mutants --seed 2 -j 4` |
 | Coverage of the bench | 90% of lines and branches | 98.7% of lines, 97.3% of branches (2774807) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | both **missed**: 403.1 ps and 114.5 ps at the slow corner, 267.9 ps and 81.9 ps at the fast corner, modes full and reduced; the latest registers are the ingress head registers, the earliest the slot tags (run R7, routed); best skew 100.5 ps in run R6; run R9's routed tree after its first ECO round 305.5 to 385.3 ps (79.8 ps) at the slow corner and 197.4 to 261.7 ps (64.3 ps) at the fast, the latest sink transposer bank 1's macro clock pin, read by `scripts/tree_arrivals.tcl` (R9 not finished, `make clock-tree` not run on it) | `make clock-tree` |
+| core_clk insertion, skew | at most 380 ps, 80 ps | both **missed**: 403.1 ps and 114.5 ps at the slow corner, 267.9 ps and 81.9 ps at the fast corner, modes full and reduced; the latest registers are the ingress head registers, the earliest the slot tags (run R7, routed); best skew 100.5 ps in run R6; run R9 (not signed off): 305.6 to 385.1 ps, skew 79.6 ps at the slow corner, 197.5 to 261.5 ps, skew 64.0 ps at the fast, modes full and reduced within 0.7 ps; skew met, insertion missed by 5.1 ps at transposer bank 1's macro clock pin, registers within 375.7 ps | `make clock-tree` |
 | Global route | no overflow | none, 20.74% of the resources (run R7) | `make flow-grt` |
 | Detailed route | no violation | met: 0 router violations after iteration 7 (run R7), and 0 after the ECO stage's route | `make flow-route`, signoff routing |
 | Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R7's final netlist | `make signoff` |
@@ -142,10 +141,10 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   Four runs with different trees missed them, so both stay open in signoff/pending with their best
   figures (insertion 403.1 ps in R7, skew 100.5 ps in R6). A fifth tree, with the large clock
   gates split by their registers and stacked buffers removed (runs/tree_trials.rst), read 305.5 to
-  385.3 ps at the slow corner and 64.3 ps of spread at the fast corner on run R9's routed layout
-  after its first ECO round, by `scripts/tree_arrivals.tcl`; its one sink over 380 ps is transposer
-  bank 1's macro clock pin, whose buffer stays behind a wire repeater (runs/routed_r9.rst). R9 has
-  not been finished or signed off. About 160 ps lie between the clock port
+  385.1 ps with 79.6 ps of skew at the slow corner and 64.0 ps at the fast by `make clock-tree` on
+  run R9's final database: the skew is met, and the one sink over 380 ps is transposer bank 1's
+  macro clock pin, whose buffer stays behind a wire repeater (runs/routed_r9.rst). R9 has not been
+  signed off. About 160 ps lie between the clock port
   and the register tree's root, in the rate mux, the core select and the trunk to the root, and
   the path to the latest register passes six 60 um repeaters (runs/routed_r6.rst, section 3). The
   chip must balance its stream neighbours to the insertion of doc/integration.rst, section 1.2.
