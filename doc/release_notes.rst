@@ -88,8 +88,9 @@ release bars                       pass           passes, 30 checks
 - Run R9, with the tree step of runs/tree_trials.rst and the mended ECO stage, met the ECO's
   criteria after two rounds, and ``make clock-tree`` on its final database meets the skew at both
   corners (79.6 ps at SS, 64.0 ps at FF) and misses the insertion at SS by 5.1 ps at transposer
-  bank 1's macro clock pin (385.1 ps) (runs/routed_r9.rst). Its sign-off had not ended when these
-  notes were written, and it is not part of release 1.0.
+  bank 1's macro clock pin (385.1 ps) (runs/routed_r9.rst). Its sign-off ends SIGNOFF FAIL on two
+  register clock pins at 103.9 ps of clock slew at the typical corner (limit 60 ps), besides the
+  views and record that are release 1.0's; it is not part of release 1.0.
 - The ECO stage's second round has not run on the release layout, which met the stage's criteria
   after its first. It ran in run R8.
 

@@ -98,7 +98,8 @@ route ended clean after 8 iterations, and the ECO stage's first round met slew a
 and hold in every mode, with setup 2.4 ps short on one crossing path; after the second round the
 stage passed (setup +15.9 ps, hold +9.8 ps at the fast corner), and ``make clock-tree`` on the
 final database met the skew at both corners and missed the insertion by 5.1 ps at one macro.
-Its views and sign-off had not ended when the record was written. Its hold figure is the ECO
+Its whole sign-off run ends SIGNOFF FAIL: slack, electrical, IR, DRC and LVS pass, and clocks
+fails on two register clock pins at 103.9 ps of clock slew at the typical corner. Its hold figure is the ECO
 timer's worst after the second round (fast corner), its DRC column the router's count after the ECO.
 
 2. Records

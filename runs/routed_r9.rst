@@ -233,11 +233,35 @@ The skew is met at both corners in both rate modes, for the first time in any ru
 81.9 ps). The insertion is met at the fast corner and missed at the slow corner by 5.1 ps, at one
 sink: transposer bank 1's macro clock pin. Every register arrives within 375.7 ps.
 
+5.6 Sign-off
+------------
+
+The clone's ``make signoff`` then ran the whole sign-off on R9's layout and views:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 6 items passed
+   FAIL  clocks       18 of 21 items passed
+   FAIL  record       15 of 16 items passed
+   SIGNOFF FAIL geo_assembler (not signed off): 26 passed; failed: clocks, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
+
+- slack passed every item in every mode at all three corners: setup +15.9 ps in mode full,
+  +143.1 ps in reduced, +588.8 ps in shift at the slow corner; hold +9.8 ps at the fast corner.
+  electrical, ir (1.65% on VSS, 1.51% on VDD at 103.3 mW), drc, lvs, routing, crossings, equiv,
+  gatesim and the rest passed.
+- clocks failed on the clock slew at the typical corner: 103.89 ps at
+  u_lanes.gen_lane[3].u_lane.l1_carry_pick_odd[4]_reg/CLK, 2 of 9,216 clock pins over 60 ps, in
+  every mode. The tree step's own check judges the nets that it changes by the placement estimate
+  at the slow corner and passed them; this pair of pins is a miss of R9's tree, not yet traced to
+  its net. R7's tree passed this check (55.1 ps).
+- rebuilt and record failed because views/ and runs/signoff.csv hold release 1.0's (R7's) views
+  and record, as they must while R9 is not the release.
+
 6. Not run
 ==========
 
-R9's views, whole sign-off run and own checks other than ``make clock-tree`` had not ended when
-this record was written, so R9 has no sign-off verdict and no layout picture, and it is not part
-of release 1.0. What the tree still needs is transposer bank 1's clock: its buffer stays behind a
-wire repeater, since moving it ahead read 139.0 ps at a buffer's input (limit 120 ps), and that
-pin is 5.1 ps over 380 ps.
+R9's own checks other than ``make clock-tree`` had not ended when this record was written. R9 has
+no layout picture, and it is not part of release 1.0. Besides the clock slew of section 5.6, what
+the tree still needs is transposer bank 1's clock: its buffer stays behind a wire repeater, since
+moving it ahead read 139.0 ps at a buffer's input (limit 120 ps), and that pin is 5.1 ps over 380
+ps.

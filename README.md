@@ -37,8 +37,11 @@ the slow corner, hold +9.8 ps at the fast corner, no pin over the slew limit at 
 and `make clock-tree` on its final database passes the skew at both corners in both rate modes
 for the first time (79.6 ps at the slow corner, 64.0 ps at the fast) and the insertion at the
 fast corner, and misses the insertion at the slow corner by 5.1 ps at one sink, transposer bank
-1's macro clock pin (385.1 ps; every register within 375.7 ps). R9's views, whole sign-off run
-and other own checks had not ended when this README was written.
+1's macro clock pin (385.1 ps; every register within 375.7 ps). R9's whole sign-off run ends SIGNOFF FAIL:
+timing, slew, IR drop, DRC and LVS pass, but its clocks check finds two register clock pins at
+103.9 ps of clock slew at the typical corner (limit 60 ps), a miss of the new tree; views/ and the
+record are release 1.0's, so rebuilt and record fail on R9 as they must. R9's other own checks
+had not ended when this README was written.
 
 ![Routed layout of run R7](runs/routed_r7.png)
 
