@@ -473,7 +473,11 @@ puts "Clock tree: $chain_buffers delay buffers of the tree builder bypassed and 
 # by a gate, within stack_um of it is removed, and the driver takes its
 # loads. The delay and balance buffers that this step adds itself are kept.
 # The limits of every net so changed are checked at the end of the step.
-set stack_um 3.0
+# On run R9's placement the wire repair left two BUFx16f 3.4 um apart on
+# the gate tree's west branch ahead of eight leaves, 20 ps before the
+# ingress registers, the latest of the tree (tree trials T17 and T18), so
+# the distance is 5 um.
+set stack_um 5.0
 # Buffers of the core tree: those below the core clock select, through
 # buffers and clock gates
 proc core_tree_buffers {block} {
@@ -638,6 +642,113 @@ proc gates_on_nearest_leaf {block margin_um fanout_limit} {
   return $moved
 }
 puts "Clock tree: [gates_on_nearest_leaf $block $gate_leaf_um $gate_leaf_fanout] clock gates moved to their nearest leaf"
+
+# ---- far registers on their nearest leaf ----------------------------------------
+# The tree builder's clusters can take a register far from the rest: run R9
+# hung two lane 3 registers at x = 135 um on a leaf buffer at (98, 75), 37 um
+# away. The router laid that leaf on M2 and M3 (leaves take the signal
+# layers), and sign-off read 103.9 ps of clock slew at those two pins at
+# the typical corner against 60 ps, where the placement estimate of the
+# slow corner had given 31.9 ps. A register whose clock pin lies more than
+# far_sink_um from its leaf buffer moves to the nearest leaf buffer of the
+# same tree (buffers alone between it and the same gate or root) that lies
+# at least far_sink_gain_um nearer and drives fewer than 32 pins.
+set far_sink_um      20.0
+set far_sink_gain_um 5.0
+# The first driver above a net that is not a buffer: a clock gate, the core
+# clock select or the trunk's head
+proc tree_head {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+proc far_registers_on_nearest_leaf {block far_um gain_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  # Leaf buffers by the head of their tree: buffers that drive a register
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set registers 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set head [tree_head $net]
+    if {$head ne {}} {
+      dict lappend leaves $head $inst
+    }
+  }
+  set moved 0
+  dict for {head buffers} $leaves {
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      lassign [[$buffer findITerm Y] getAvgXY] ok driver_x driver_y
+      foreach load [$net getITerms] {
+        set inst   [$load getInst]
+        set master [$inst getMaster]
+        if {![$load isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]] || [[$load getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lassign [$load getAvgXY] ok x y
+        set here [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$here <= $far_um * $dbu} {
+          continue
+        }
+        set best {}
+        foreach other $buffers {
+          if {$other eq $buffer} {
+            continue
+          }
+          set other_net [[$other findITerm Y] getNet]
+          if {[llength [$other_net getITerms]] > 32} {
+            continue
+          }
+          lassign [[$other findITerm Y] getAvgXY] ok other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $other_net]
+          }
+        }
+        if {$best eq {} || $here - [lindex $best 0] < $gain_um * $dbu} {
+          continue
+        }
+        lassign $best distance other_net
+        $load disconnect
+        $load connect $other_net
+        lappend ::changed_clock_nets [$net getName] [$other_net getName]
+        puts [format "Clock tree: register %s from a leaf %.1f um away to one %.1f um away" \
+          [$inst getName] [expr {$here / double($dbu)}] [expr {$distance / double($dbu)}]]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+puts "Clock tree: [far_registers_on_nearest_leaf $block $far_sink_um $far_sink_gain_um] registers moved to their nearest leaf"
 
 # ---- rate mux sinks on the clock ports -----------------------------------------
 # The mux's synchronizers took chains of up to 19 delay buffers (run R3),
@@ -1055,7 +1166,7 @@ proc macro_buffers_ahead {block cap_limit} {
       }
     }
     if {$ok} {
-      lappend ::changed_clock_nets [$upper getName] [$net getName]
+      lappend ::changed_clock_nets [$upper getName] [$net getName] [[[$inst findITerm Y] getNet] getName]
       puts "Clock tree: macro clock buffer [$inst getName] ahead of [$driver getName]"
       incr moved
     } else {

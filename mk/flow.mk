@@ -24,7 +24,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  SET_RC_TCL=$(abspath flow/set_rc.tcl) \
+  LAYER_PARASITICS_FILE=$(abspath flow/set_rc.tcl) \
   $(if $(filter 0,$(FLOW_REPORTS)),SKIP_REPORT_METRICS=1) \
   $(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))")
 

@@ -1,6 +1,6 @@
-======================================================
-Tree trials T1 to T13: the core tree on R7's placement
-======================================================
+==========================================================================
+Tree trials T1 to T18: the core tree on R7's (T1-T13) and R9's placement
+==========================================================================
 
 1. What ran
 ===========
@@ -91,3 +91,75 @@ R7's tree read 192.1 to 275.5 ps (83.4 ps) at the fast corner the same way. The 
 passed on every net that T13 changed (238 nets). T13's tree step is the flow's tree step from
 the commit that adds this record; whether the routed tree meets 380 ps and 80 ps is for the
 next full run and make clock-tree to show.
+
+4. Trials T14 to T18 on run R9's placement
+==========================================
+
+Run R9 (runs/routed_r9.rst) routed T13's tree step on its own placement and missed two
+sign-off items of the tree: transposer bank 1's macro clock pin at 385.1 ps (limit 380 ps,
+make clock-tree, slow corner), and clock slew of 103.9 ps at two lane 3 registers at the typical
+corner (limit 60 ps, sign-off's clocks check). Read on R9's databases:
+
+- The two registers sat at x = 135 um on a leaf buffer at (98, 75), 37 to 41 um from it. The
+  router laid that leaf net on M1 to M3 (the global router keeps leaf nets on the signal layers),
+  and the resistances of its routed segments summed to 4.2 kOhm. The placement estimate at the slow corner had read
+  31.9 ps at those pins. In R9's final tree 98 register clock pins lay more than 20 um from their
+  leaf buffer; the other pins of this kind read at most 39.2 ps at the typical corner.
+- Bank 1's macro clock buffer stayed behind a wire repeater (29 ps) because the move ahead of it
+  read 139.0 ps at a buffer input in the tree step's session. A fresh session of R9's tree, with
+  the same move, read 69.2 ps there (limit 120 ps) and put the bank's clock pin at 383.5 ps in
+  place of 405.2 ps (placement estimate).
+
+The trials ran the tree step on R9's placed database (3_place.odb of its build) at 10 threads,
+as R9 did, with ``TREE_ONLY=1``, and were read with ``scripts/tree_arrivals.tcl`` as above.
+
+========  ===============================================================  =======================================
+Trial     Change                                                           Tree, slow corner (placement estimate)
+========  ===============================================================  =======================================
+R9        R9's own tree step                                               317.0 to 405.2 ps, spread 88.2 ps
+                                                                           (registers to 392.3, macros to 405.2)
+T14       A register more than 20 um from its leaf buffer moves to the     registers 317.0 to 391.9 ps, macros
+          nearest leaf buffer of the same tree that lies at least 5 um     352.0 to 402.8 ps; dropped for the
+          nearer and drives fewer than 32 pins (60 moved); a macro clock   macro part: a fresh session read 86.6
+          buffer moved ahead of a repeater takes the repeater's place      and 112.6 ps at the two transposer
+                                                                           banks' clock pins, which the step's
+                                                                           own check had passed (its session
+                                                                           kept the net's estimate from before
+                                                                           the buffer moved)
+T15       T14's register move alone                                        the step read 139.0 ps again for bank
+                                                                           1's move and kept it behind the
+                                                                           repeater; the tree was not measured
+T16       T15 with the session's wire settings printed at the macro move   before sourcing flow/set_rc.tcl:
+                                                                           26.8 fF and 117.1 ps at one buffer
+                                                                           input; after it: 29.1 fF and 61.6 ps
+T17       The flow passes flow/set_rc.tcl as LAYER_PARASITICS_FILE, the    316.7 to 391.9 ps, spread 75.2 ps
+          name that the installed flow scripts read (SET_RC_TCL, used so   (registers behind no gate to 364.9,
+          far, is read by none of them): the tree builder and the step     macros 343.0 to 362.9)
+          estimate clock wires as M5 (19 Ohm/um) in place of the
+          platform's 51 Ohm/um
+T18       T17 with stacked buffers removed within 5 um in place of 3 um    316.7 to 377.2 ps, spread 60.5 ps
+          (152 in place of 150, among them a BUFx16f 3.4 um behind        (33 pins over 370 ps)
+          another ahead of the gate tree's eight west leaves)
+========  ===============================================================  =======================================
+
+T16 showed that the flow's sessions had not read flow/set_rc.tcl: every tree before T17,
+runs R1 to R9 included, was built and edited by the tree step with clock wires estimated at the
+platform's value, while the own scripts that read trees (scripts/tree_arrivals.tcl,
+make clock-tree) source flow/set_rc.tcl themselves.
+
+T18's tree by class, both corners:
+
+==============================  ==============================  ==============================
+Class                           Slow corner                     Fast corner
+==============================  ==============================  ==============================
+Registers behind no gate        326.4 to 364.9 ps               213.1 to 245.2 ps
+Registers behind a clock gate   316.7 to 377.2 ps               203.5 to 249.5 ps
+Macros                          343.0 to 362.9 ps               224.8 to 244.7 ps
+All sinks                       316.7 to 377.2 ps (60.5 ps)     203.5 to 249.5 ps (46.0 ps)
+==============================  ==============================  ==============================
+
+The step's own check passed on the 289 nets that T18 changed, and a fresh session of its tree
+read all 1,032 clock nets below the core and APB clock selects within the same limits. The
+latest pins are the ingress head registers behind the gate tree's west branch (377.2 ps), as in
+R9. T18 is the tree step of the commit that adds these rows; R9's routed tree lay 10 to 20 ps
+under its placement estimate, and the next full run shows the routed figures.
