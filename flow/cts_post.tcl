@@ -80,15 +80,43 @@ proc cts_from_root {net root} {
 # further. Taking a free net at any distance sent two transposer banks to
 # leaves 52 um away, whose own buffers then read 90 ps at the macros' clock
 # pins against 60 ps; their shared nets had passed in run R6.
+#
+# A macro's buffer adds about macro_buffer_ff (its input and the short wire
+# to it) to the net that it takes, and a net is taken only while that keeps
+# it within the capacitance limit of the step's own check (clock_nets.tcl).
+# In run R10's first tree step the tree builder's fifth-level net ahead of
+# 18 leaves read about 59 fF, and the clock buffers of bank 0 and of the
+# geometry table put it at 64.6 fF against 60 fF. Where no leaf's net has
+# room, the nearest is taken and the step's check fails.
 set macro_share_um 15
+set ::macro_buffer_ff 3.0
 set macro_index   0
 set macro_buffers {}
 set macro_nets    [dict create]
+set ::macro_net_cap [dict create]
+estimate_parasitics -placement
+proc macro_net_room {net} {
+  set name [$net getName]
+  if {![dict exists $::macro_net_cap $name]} {
+    dict set ::macro_net_cap $name [clock_net_capacitance $name]
+  }
+  set limit [dict get $::clock_net_limits capacitance_ff]
+  return [expr {[dict get $::macro_net_cap $name] + $::macro_buffer_ff <= $limit}]
+}
 foreach entry $::sram_clocks {
   lassign $entry name root
-  set leaves [cts_leaves $block $root]
-  if {[llength $leaves] == 0} {
+  set all_leaves [cts_leaves $block $root]
+  if {[llength $all_leaves] == 0} {
     utl::error FLW 941 "No leaf of the $root tree was found for $name."
+  }
+  set leaves {}
+  foreach leaf $all_leaves {
+    if {[macro_net_room [lindex $leaf 3]]} {
+      lappend leaves $leaf
+    }
+  }
+  if {[llength $leaves] == 0} {
+    set leaves $all_leaves
   }
   set inst [$block findInst $name]
   set pin  [$inst findITerm clk]
@@ -120,6 +148,9 @@ foreach entry $::sram_clocks {
   }
   $pin connect $best
   dict set macro_nets [$best getName] $name
+  if {[dict exists $::macro_net_cap [$best getName]]} {
+    dict set ::macro_net_cap [$best getName] [expr {[dict get $::macro_net_cap [$best getName]] + $::macro_buffer_ff}]
+  }
   lappend ::changed_clock_nets [$best getName]
   lappend macro_buffers [list $name $leaf_at]
   puts "Clock tree: $name on [$best getName], ahead of [$leaf_net getName], [expr {$distance / 1000.0}] um away"
@@ -127,11 +158,26 @@ foreach entry $::sram_clocks {
 
 # A macro clock pin is 25 fF. Hung straight on the net ahead of a leaf it
 # slowed that net's other leaves by 60 to 100 ps, so a buffer beside the
-# leaf drives it.
+# leaf drives it. A buffer whose leaf lies more than macro_reach_um from the
+# macro's clock pin stands on the way to the pin, macro_reach_um from it:
+# in run R10's first tree step the geometry table's leaf lay 32 um away and
+# its buffer read 60.7 ps at the macro pin as a BUFx24 (limit 60 ps).
+set macro_reach_um 20.0
 estimate_parasitics -placement
 foreach entry $macro_buffers {
   lassign $entry name leaf_at
   lassign $leaf_at leaf_x leaf_y
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set reach [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+  if {$reach > $macro_reach_um * 1000} {
+    set share  [expr {$macro_reach_um * 1000 / double($reach)}]
+    set leaf_x [expr {round($pin_x + ($leaf_x - $pin_x) * $share)}]
+    set leaf_y [expr {round($pin_y + ($leaf_y - $pin_y) * $share)}]
+    puts [format "Clock tree: %s's clock buffer %.1f um from its pin, %.1f um from its leaf" \
+      $name $macro_reach_um [expr {$reach / 1000.0 - $macro_reach_um}]]
+  }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
     -location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]] \
     -buffer_name macro_clock_$macro_index -net_name macro_clock_net_$macro_index
