@@ -1,6 +1,6 @@
-==========================================================================
-Tree trials T1 to T18: the core tree on R7's (T1-T13) and R9's placement
-==========================================================================
+=================================================================================
+Tree trials T1 to T21: the core tree on the placements of runs R7, R9 and R10
+=================================================================================
 
 1. What ran
 ===========
@@ -163,3 +163,51 @@ read all 1,032 clock nets below the core and APB clock selects within the same l
 latest pins are the ingress head registers behind the gate tree's west branch (377.2 ps), as in
 R9. T18 is the tree step of the commit that adds these rows; R9's routed tree lay 10 to 20 ps
 under its placement estimate, and the next full run shows the routed figures.
+
+5. Trials T19 to T21 on run R10's placement
+===========================================
+
+Run R10 (``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of 3420431, with T18's tree
+step) placed the design differently again and stopped in the tree step on the step's own check,
+as it must on a net over a limit:
+
+.. code-block:: text
+
+   CLOCK NET FAIL tree: clknet_5_8_0_core_clk_regs, capacitance 64.6 fF over 60.0 fF
+
+The trials ran the tree step on R10's placed database at 10 threads with ``TREE_ONLY=1``.
+
+========  ===============================================================  =======================================
+Trial     Change                                                           Result
+========  ===============================================================  =======================================
+T19       T18 with the net's capacitance, slew and loads printed after     the net read 64.6 fF from the macro
+          each part of the step                                            pass on and did not change after it:
+                                                                           the tree builder had hung 18 leaves
+                                                                           on it, and the clock buffers of bank 0
+                                                                           and of the geometry table took it
+T20       A macro takes a leaf's input net only while the net stays        the step's check failed on the
+          within 60 fF with 3 fF for the macro's buffer (BUFx12f input     geometry table's clock net: 60.7 ps at
+          2.3 fF and its short wire)                                       the macro pin with its buffer at
+                                                                           BUFx24, beside a leaf 32 um away
+T21       T20, and a macro clock buffer whose leaf lies more than 20 um    the step's check passed on 324 nets;
+          from the macro's clock pin stands on the way, 20 um from the     318.3 to 380.3 ps (62.0 ps)
+          pin (the geometry table and transposer banks 1 and 3)
+========  ===============================================================  =======================================
+
+T21's tree by class, both corners (placement estimate):
+
+==============================  ==============================  ==============================
+Class                           Slow corner                     Fast corner
+==============================  ==============================  ==============================
+Registers behind no gate        323.6 to 355.5 ps               212.2 to 238.9 ps
+Registers behind a clock gate   318.3 to 380.3 ps               204.7 to 244.9 ps
+Macros                          338.1 to 365.0 ps               221.6 to 248.0 ps
+All sinks                       318.3 to 380.3 ps (62.0 ps)     204.7 to 248.0 ps (43.3 ps)
+==============================  ==============================  ==============================
+
+A fresh session of T21's tree, reading all 1,052 clock nets below the core and APB clock selects
+against the step's limits, found one over: clknet_5_11_0_core_clk_regs, a net of the tree builder
+that the step does not change, at 61.2 ps at a dummy load's input (clkload13) against the step's
+60 ps at the slow corner, which stands in for sign-off's 60 ps at the typical corner. The step
+judges only the nets that it changes. T21 is the tree step of commit a3d65b8, with which R10 went
+on from the tree step in the same clone.
