@@ -1,15 +1,15 @@
 name,figure,value
 geo_assembler,bench_lab_pixels_per_lane_cycle,1
-geo_assembler,cell_area_um2,11095.7
+geo_assembler,cell_area_um2,10936.7
 geo_assembler,core_area_um2,45968.1
 geo_assembler,die_area_um2,47951
-geo_assembler,excepted_endpoints,948
+geo_assembler,excepted_endpoints,960
 geo_assembler,exceptions,24
-geo_assembler,hold_slack_ns,0.009144
+geo_assembler,hold_slack_ns,0.009311
 geo_assembler,max_delays_ns,0.941
 geo_assembler,period_ns,0.941
-geo_assembler,power_mw,102.409
-geo_assembler,setup_slack_ns,0.009832
+geo_assembler,power_mw,103.428
+geo_assembler,setup_slack_ns,0.01587
 geo_assembler,synth_cells,70235
-geo_assembler,timed_endpoints,69472
-geo_assembler,wire_length_um,749983
+geo_assembler,timed_endpoints,69888
+geo_assembler,wire_length_um,746354
