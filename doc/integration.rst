@@ -10,10 +10,10 @@ clocks, resets, stream neighbours, power and scan access under the conditions
 below. The port and register behaviour is in the interface description, and the
 design in the specification.
 
-The block is release 1.0, the layout of run R7, whose whole sign-off run ends
+The block is release 1.0, the layout of run R10, whose whole sign-off run ends
 SIGNOFF PASS. Where a figure of the layout matters to the chip, it is given with
-the run that made it, and the specification's limits that the layout misses, the
-core clock's insertion and skew, are listed in section 10.
+the run that made it, and the specification's limit that the layout misses, the
+core clock's insertion at the slow corner, is listed in section 10.
 
 1. Clocks
 =========
@@ -60,30 +60,31 @@ the routed layout.
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 Clock        Port    Mode     Corner  Earliest  Latest  Skew   Run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
-core_clk_hi  clk_hi  full     SS      288.6     403.1   114.5  R7, ``make clock-tree``
-core_clk_hi  clk_hi  full     FF      186.0     267.9   81.9   R7, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  SS      289.0     403.4   114.5  R7, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  FF      185.8     267.8   81.9   R7, ``make clock-tree``
-pclk         pclk    full     SS      337.1     342.0   4.9    R7, ``make clock-tree``
-pclk         pclk    full     FF      201.7     206.2   4.5    R7, ``make clock-tree``
+core_clk_hi  clk_hi  full     SS      309.2     384.2   75.0   R10, ``make clock-tree``
+core_clk_hi  clk_hi  full     FF      200.6     271.6   71.0   R10, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  SS      309.5     384.5   75.0   R10, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  FF      200.4     271.4   71.0   R10, ``make clock-tree``
+pclk         pclk    full     SS      253.9     257.9   4.0    R10, ``make clock-tree``
+pclk         pclk    full     FF      152.7     156.1   3.4    R10, ``make clock-tree``
 scan_clk     --      shift    --      --        --      --     not measured on a routed run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 
-The latest registers at the slow corner are the ingress head registers, and the
-earliest the slot tags. The mean clock arrival at the port registers, from which the
-budgets count, is given in the table below from sign-off's port skew check of run
-R7, with the widest distance of one port register from that mean.
+The latest registers at the slow corner are lane 3's stage-1 and stage-2
+registers, and the earliest bank 0's write-data registers. The mean clock arrival
+at the port registers, from which the budgets count, is given in the table below
+from sign-off's port skew check of run R10, with the widest distance of one port
+register from that mean.
 
 ===========  =======  ======  ============  ==============
 Clock        Mode     Corner  Mean arrival  Widest distance
 ===========  =======  ======  ============  ==============
-core_clk_hi  full     SS      347.1 ps      38.4 ps
-core_clk_hi  full     TT      270.8 ps      33.3 ps
-core_clk_hi  full     FF      231.0 ps      31.7 ps
-core_clk_lo  reduced  SS      347.1 ps      38.4 ps
-core_clk_lo  reduced  FF      230.6 ps      31.7 ps
-pclk         full     SS      332.0 ps      2.3 ps
-pclk         full     FF      200.6 ps      2.3 ps
+core_clk_hi  full     SS      330.6 ps      22.1 ps
+core_clk_hi  full     TT      259.5 ps      20.6 ps
+core_clk_hi  full     FF      222.7 ps      20.2 ps
+core_clk_lo  reduced  SS      330.5 ps      22.1 ps
+core_clk_lo  reduced  FF      222.3 ps      20.2 ps
+pclk         full     SS      249.0 ps      2.2 ps
+pclk         full     FF      151.0 ps      1.9 ps
 ===========  =======  ======  ============  ==============
 
 The exact arcs of the ports are in the Liberty views (section 6).
@@ -281,7 +282,7 @@ edge and with M4 at the north end of the west edge. The east and south edges hav
 no pins.
 
 The figures below were read from the pin table that the views generate
-(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; run R7's views give the same table. The pins are
+(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; the views of runs R7 and R10 give the same table. The pins are
 fixed at the floorplan, and its floorplan database gives the same table. Coordinates are the centres of the pin shapes in um from the die's
 lower left corner. Every north pin is at y = 155.964 um and every west pin at
 x = 0.096 um. A pin shape is 0.024 x 0.192 um on M4 and M5 and 0.032 x 0.192 um
@@ -390,9 +391,9 @@ Three steps differ from a plain run of the command, each for a reason given belo
 The step fails when the model holds no cell geo_assembler or no arc from clk_hi
 or from pclk. ``make views-check`` times each model in a wrapper with the port
 budgets of modes full and reduced against the flat routed block, one corner a
-session, and fails on a port path that differs by more than 10 ps. On run R7's
-layout the 4,216 port paths differ by -5.35 to +6.40 ps at SS and by -2.65 to
-+3.25 ps at FF. The committed models in views/ were written from that layout. A
+session, and fails on a port path that differs by more than 10 ps. On run R10's
+layout the largest difference of the 4,216 port paths is 6.15 ps (R7: -5.35 to
++6.40 ps at SS). The committed models in views/ were written from R10's layout. A
 port buffer far from its pin leaves a long wire on the port net, which a model
 takes as a lumped load: on run R7's first ECO layout, with the buffer of
 s_axis_tdata[0] 90 um from its pin, that port differed by 13.3 ps. The ECO stage
@@ -475,9 +476,9 @@ Figure                                     Value                                
 =========================================  ======================================  ==============
 macro power (8 x 2.5, 4 x 1.5, 1 x 0.3)    26.3 mW                                 assumed
 block power, specification's estimate      61 mW, 88 mA at 0.70 V                  estimate
-block power at test=workload_full          102.4 mW, about 146 mA at 0.70 V        R7
-block power, mode reduced, its workload    73.2 mW (``make power-modes``)          R7
-static drop, worst node                    1.65% (11.5 mV) on VSS and 1.51%        R7
+block power at test=workload_full          103.4 mW, about 148 mA at 0.70 V        R10
+block power, mode reduced, its workload    73.8 mW (``make power-modes``)          R10
+static drop, worst node                    1.65% (11.5 mV) on VSS and 1.51%        R10
                                            (10.6 mV) on VDD, at the geometry
                                            table macro, (9.475, 119.808) um
 static drop, every other node              at most 1.07% (7.46 mV)                 R5
@@ -486,7 +487,7 @@ limit, each rail                           2%                                   
 
 The block's drop is counted from its own M9 pins. The drop of the chip's grid to
 those pins adds to it, so the chip's budget for its own grid is what remains of the
-chip's limit after the block's share, which is 1.65% in run R7.
+chip's limit after the block's share, which is 1.65% in run R10.
 
 8. Scan
 =======
@@ -506,9 +507,10 @@ Run     Scan flops  Lengths                   Lockup latch                      
 F1      8,932       15 of 559, chain 15 547   one                                     5.59 us
 R6      9,188       15 of 575, chain 15 563   one, in chain 0 after 193 APB flops     5.75 us
 R7      9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
+R10     9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
 ======  ==========  ========================  ======================================  =========
 
-The R6 figures are from its chain file, written when the chains were stitched, and the R7 lengths from ``make scan-shift`` on its final netlist.
+The R6 figures are from its chain file, written when the chains were stitched, and the R7 and R10 lengths from ``make scan-shift`` on their final netlists.
 Every chain starts and ends at the west edge, runs east along the lower half of a
 band of the core and back west along its upper half. The APB flops lead chain 0
 and pass to its core flops through the lockup latch (DLLx1, open while its clock
@@ -571,7 +573,7 @@ Scan test follows the steps below.
    applied, and every geometry record is committed again.
 
 The shift through every chain is simulated on the final netlist by
-``make scan-shift`` (16 of 16 chains pass on run R7). Capture is not simulated by
+``make scan-shift`` (16 of 16 chains pass on runs R7 and R10). Capture is not simulated by
 the project.
 
 9. Hand-off views
@@ -599,23 +601,21 @@ scan chain file     chain, position, instance and cell of every chain element
 10. Known limitations
 =====================
 
-Run R7's whole sign-off run ends SIGNOFF PASS. The specification's limits on the
-core clock tree are missed, as given in the table below; both are listed as open
-in the sign-off's pending list.
+Run R10's whole sign-off run ends SIGNOFF PASS. The specification's limit on the
+core clock tree's insertion is missed at the slow corner, as given in the table
+below, and listed as open in the sign-off's pending list; the skew is met.
 
 =======================  ==============  ========================================================
-Item                     Limit           Run R7
+Item                     Limit           Run R10
 =======================  ==============  ========================================================
-core_clk insertion       380 ps          403.1 ps (SS), 267.9 ps (FF), at the ingress head
-                                         registers
-core_clk skew            80 ps           114.5 ps (SS), 81.9 ps (FF), between the ingress head
-                                         registers and the slot tags
+core_clk insertion       380 ps          384.2 ps (SS), 271.6 ps (FF), at lane 3's stage-1 and
+                                         stage-2 registers
+core_clk skew            80 ps           75.0 ps (SS), 71.0 ps (FF), met
 =======================  ==============  ========================================================
 
 The insertion changes what the chip does: its stream neighbours balance to the
 block's core_clk insertion at the port registers (section 1.2), whose mean lies at
-347.1 ps at the slow corner. The skew lies inside the block, where sign-off's timing
-passes with it in every mode at every corner.
+330.6 ps at the slow corner.
 
 The limitations of the function at the chip are the following.
 

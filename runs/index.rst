@@ -30,6 +30,7 @@ R6     cab1817   bank select copies, ECO router  70,248   53.0%   --        --  
 R7     cab1817   table grid, margins, ECO        70,248   53.3%   --        --         +9.1  0         0
 R8     cab1817   release commit, clean clone     70,248   --      --        --         --    0         0
 R9     cab1817   split gates, slew pass          70,248   --      --        --         +9.8  0         0
+R10    cab1817   M5 clock wires, far registers   70,235   --      +15.9     0.0        +9.3  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -102,19 +103,32 @@ Its whole sign-off run ends SIGNOFF FAIL: slack, electrical, IR, DRC and LVS pas
 fails on two register clock pins at 103.9 ps of clock slew at the typical corner. Its hold figure is the ECO
 timer's worst after the second round (fast corner), its DRC column the router's count after the ECO.
 
+R10 ran ``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of 3420431 (the flow's wire
+settings in effect, far registers on their nearest leaf), which stopped on the tree step's own
+clock-net check (64.6 fF against 60 fF), and again in that clone with a3d65b8 pulled, from the tree
+step on (runs/routed_r10.rst). Global route had no overflow, detailed route ended clean after 8
+iterations, and the ECO stage passed after two rounds. Its whole sign-off run, in the project's
+checkout with its views committed and ``--record``, ends SIGNOFF PASS; every own check passes but
+``make clock-tree``, which meets the skew at both corners and misses the insertion at the slow
+corner by 4.2 ps. R10 is release 1.0. Its cell count is sign-off's, its WNS and hold sign-off's
+(mode full, slow and fast corner), and its DRC column the router's count after the ECO.
+
 2. Records
 ==========
 
+- routed_r10.rst: run R10, release 1.0: the tree with the flow's wire settings, the routed tree,
+  the ECO stage, SIGNOFF PASS and the own checks, and the layout picture (routed_r10.png);
+  signoff.csv holds the figures of its ``--record`` run.
 - routed_r9.rst: runs R8 and R9, the release commit rebuilt and stopped in the ECO stage, the
   mended slew pass (R8-E2), the split gates' tree routed,the ECO's first round;
   no layout picture, since R9 was not finished.
-- tree_trials.rst: the tree step's trials T1 to T13 on R7's placement, read by class of sink.
+- tree_trials.rst: the tree step's trials T1 to T21 on the placements of runs R7, R9 and R10,
+  read by class of sink.
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.
 - placement.rst: the placed runs, their worst paths and the layout picture (placed.png).
 - routed_r7.rst: run R7, the table grid routed, global route's margins, the ECO stage's slew pass
-  and port buffers, SIGNOFF PASS, and the layout picture (routed_r7.png); signoff.csv holds the
-  figures of its ``--record`` run.
+  and port buffers, SIGNOFF PASS, and the layout picture (routed_r7.png).
 - routed_r6.rst: run R6, the bank select copies, the routed tree, the ECO stage's repair and its
   router's stops, and the layout picture (routed_r6.png).
 - ir_table.rst: a grid trial over the geometry table on run R6's tree database.
