@@ -1,7 +1,6 @@
-=====================================================================
-Run R10: the current main from a clean checkout, with the tree step's
-clock wire settings in effect
-=====================================================================
+================================================================================
+Run R10, release 1.0: a clean checkout with the flow's clock wire settings
+================================================================================
 
 1. What ran
 ===========

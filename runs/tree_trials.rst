@@ -138,7 +138,7 @@ T17       The flow passes flow/set_rc.tcl as LAYER_PARASITICS_FILE, the    316.7
           estimate clock wires as M5 (19 Ohm/um) in place of the
           platform's 51 Ohm/um
 T18       T17 with stacked buffers removed within 5 um in place of 3 um    316.7 to 377.2 ps, spread 60.5 ps
-          (152 in place of 150, among them a BUFx16f 3.4 um behind        (33 pins over 370 ps)
+          (152 in place of 150, among them a BUFx16f 3.4 um behind         (33 pins over 370 ps)
           another ahead of the gate tree's eight west leaves)
 ========  ===============================================================  =======================================
 
