@@ -18,7 +18,7 @@ R10           the same clone with a3d65b8 pulled (tree    sections 3 to 6
               of the earlier steps had changed
 ============  ==========================================  ==========================================
 
-The first ``make signoff`` ran from 02:29 to 02:47 UTC, the second from 03:23 UTC.
+The first ``make signoff`` ran from 02:29 to 02:47 UTC, the second from 03:22 to 06:09 UTC.
 
 2. The first tree step
 ======================
@@ -62,12 +62,13 @@ All sinks                       308.1 to 383.3 ps (75.2 ps)     199.6 to 270.7 p
 
 The tree's placement estimate (tree trial T21) had read 318.3 to 380.3 ps. The gated registers,
 R9's latest, came 17 ps under their estimate as before; the registers behind no gate came 28 ps
-over it. The 17 sinks over 370 ps are all lane 3's stage-1 and stage-2 registers on one leaf
-(clkbuf_leaf_250_core_clk_regs at (143, 54)), whose input net runs 58 um from the fifth-level
-buffer clkbuf_5_7_0_core_clk_regs at (91, 60) with no repeater: 68.6 ps from that buffer's input
-to the leaf's input, routed. With clock wires estimated as M5 the tree builder and the wire repair
-(60 um) left that wire whole, and the routed wire is slower than the estimate. Every other leaf
-arrives within 370 ps.
+over it. The 17 sinks over 370 ps (380.6 to 383.3 ps) are all lane 3's stage-1 and stage-2
+registers. The two whose clock paths were read in full, l1_carry_pick_odd[4] and l2_sum[7], hang
+on one leaf (clkbuf_leaf_250_core_clk_regs at (143, 54)), whose input net runs 58 um from the
+fifth-level buffer clkbuf_5_7_0_core_clk_regs at (91, 60) with no repeater: 68.6 ps from that
+buffer's input to the leaf's input, routed. With clock wires estimated as M5 the tree builder and the wire repair
+(60 um) left that wire whole, and the routed wire is slower than the estimate. Every other sink
+arrives within 370 ps (next: 369.6 ps).
 
 4. ECO stage
 ============
