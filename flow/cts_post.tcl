@@ -796,6 +796,145 @@ proc far_registers_on_nearest_leaf {block far_um gain_um} {
 }
 puts "Clock tree: [far_registers_on_nearest_leaf $block $far_sink_um $far_sink_gain_um] registers moved to their nearest leaf"
 
+# ---- far leaves on their nearest branch -----------------------------------------
+# The tree builder's upper clusters can take a leaf buffer far from the
+# rest of its branch. Run R10 hung lane 3's leaf at (143, 54) on a
+# fifth-level buffer at (91, 60), 57 um away, whose other loads lay north
+# of it: the router took that wire north and east (about 110 um on M4 and
+# M5), and sign-off read 45.7 ps from the buffer's output to the leaf where
+# the placement estimate had given 10.1 ps. Its registers were the latest
+# of the core tree (384.2 ps at the slow corner, against 380 ps). Three
+# leaves 50 to 53 um from another fifth-level buffer read 14 to 17 ps over
+# their estimate in the same way. A leaf buffer whose input lies more than
+# far_leaf_um from its driver moves to the nearest buffer of the same tree
+# that drives leaves, if that lies at least far_leaf_gain_um nearer, drives
+# fewer than far_leaf_fanout loads and keeps its capacitance within the
+# limit with the leaf's pin and wire. A move that makes the leaf's latest
+# register later in this session's estimate goes back. The gate tree's
+# leaves, which drive clock gates, are left as they are: its sinks were not
+# the late ones (363.7 ps at most on run R10).
+set far_leaf_um      45.0
+set far_leaf_gain_um 15.0
+set far_leaf_fanout  16
+# A leaf's load on its new net: the BUFx12f input and a wire at the signal
+# layers' 0.19 fF/um or less
+set far_leaf_pin_ff  2.0
+set far_leaf_wire_ff 0.19
+proc latest_register_below {net} {
+  # Arrivals are read from the timer's last search, so one is run first
+  sta::worst_slack_cmd max
+  set arrivals [sink_arrivals [register_sinks $net]]
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire_ff} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit_cap [dict get $::clock_net_limits capacitance_ff]
+  # Branches by the head of their tree: buffers that drive a leaf buffer
+  set branches [dict create]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || ![is_clock_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    # Leaves of registers only: the gate tree's leaves drive clock gates
+    set registers 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    lappend leaves $inst
+    set head [tree_head $net]
+    if {$head ne {}} {
+      dict set branches $head [$driver getInst] 1
+    }
+  }
+  estimate_parasitics -placement
+  set moved 0
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set net   [$input getNet]
+    set driver [driver_of $net]
+    set head  [tree_head $net]
+    if {$head eq {} || ![dict exists $branches $head]} {
+      continue
+    }
+    lassign [$input getAvgXY] ok x y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set here [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$here <= $far_um * $dbu} {
+      continue
+    }
+    # Candidates nearest first
+    set candidates {}
+    foreach other [dict keys [dict get $branches $head]] {
+      if {$other eq [$driver getInst]} {
+        continue
+      }
+      set output [$other findITerm Y]
+      lassign [$output getAvgXY] ok other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$here - $distance >= $gain_um * $dbu} {
+        lappend candidates [list $distance [$output getNet]]
+      }
+    }
+    set target {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance other_net
+      if {[llength [$other_net getITerms]] - 1 >= $fanout_limit} {
+        continue
+      }
+      set cap [expr {[clock_net_capacitance [$other_net getName]] + $pin_ff + $wire_ff * $distance / double($dbu)}]
+      if {$cap <= $limit_cap} {
+        set target $candidate
+        break
+      }
+    }
+    if {$target eq {}} {
+      puts [format "Clock tree: leaf %s kept %.1f um from its driver, no branch of its tree lies %.1f um nearer with room" \
+        [$leaf getName] [expr {$here / double($dbu)}] $gain_um]
+      continue
+    }
+    lassign $target distance other_net
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set before [latest_register_below $leaf_net]
+    $input disconnect
+    $input connect $other_net
+    estimate_parasitics -placement
+    set after [latest_register_below $leaf_net]
+    if {$before ne {} && $after ne {} && $after > $before} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      puts [format "Clock tree: leaf %s kept on its driver %.1f um away, the branch %.1f um away made its registers later (%.1f to %.1f ps)" \
+        [$leaf getName] [expr {$here / double($dbu)}] [expr {$distance / double($dbu)}] $before $after]
+      continue
+    }
+    lappend ::changed_clock_nets [$net getName] [$other_net getName]
+    puts [format "Clock tree: leaf %s from a driver %.1f um away to one %.1f um away, latest register %.1f to %.1f ps" \
+      [$leaf getName] [expr {$here / double($dbu)}] [expr {$distance / double($dbu)}] \
+      [expr {$before eq {} ? 0.0 : $before}] [expr {$after eq {} ? 0.0 : $after}]]
+    incr moved
+  }
+  return $moved
+}
+puts "Clock tree: [far_leaves_on_nearest_branch $block $far_leaf_um $far_leaf_gain_um $far_leaf_fanout $far_leaf_pin_ff $far_leaf_wire_ff] leaf buffers moved to their nearest branch"
+
 # ---- rate mux sinks on the clock ports -----------------------------------------
 # The mux's synchronizers took chains of up to 19 delay buffers (run R3),
 # which balanced them against the whole core tree and crowded the west edge.
@@ -842,6 +981,9 @@ foreach gate {u_gate_hi u_gate_lo} {
   }
 }
 puts "Clock tree: $mux_sinks pins below clk_hi and clk_lo on their port's net, [remove_idle_buffers $block] idle buffers removed"
+# The estimate of the leaf pass is stale once buffers are removed, and
+# insert_buffer stops on it (EST-0104)
+estimate_parasitics -placement
 
 # The synchronizer flops of each side then take one buffer of their own
 # beside the mux's gate, so that no clock port drives a register directly
