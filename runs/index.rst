@@ -120,9 +120,9 @@ corner by 4.2 ps. R10 is release 1.0. Its cell count is sign-off's, its WNS and 
   the ECO stage, SIGNOFF PASS and the own checks, and the layout picture (routed_r10.png);
   signoff.csv holds the figures of its ``--record`` run.
 - routed_r9.rst: runs R8 and R9, the release commit rebuilt and stopped in the ECO stage, the
-  mended slew pass (R8-E2), the split gates' tree routed,the ECO's first round;
+  mended slew pass (R8-E2), the split gates' tree routed, the ECO's first round;
   no layout picture, since R9 was not finished.
-- tree_trials.rst: the tree step's trials T1 to T21 on the placements of runs R7, R9 and R10,
+- tree_trials.rst: the tree step's trials T1 to T23 on the placements of runs R7, R9 and R10,
   read by class of sink.
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.

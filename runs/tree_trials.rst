@@ -1,5 +1,5 @@
 =================================================================================
-Tree trials T1 to T21: the core tree on the placements of runs R7, R9 and R10
+Tree trials T1 to T23: the core tree on the placements of runs R7, R9 and R10
 =================================================================================
 
 1. What ran
@@ -211,3 +211,84 @@ that the step does not change, at 61.2 ps at a dummy load's input (clkload13) ag
 60 ps at the slow corner, which stands in for sign-off's 60 ps at the typical corner. The step
 judges only the nets that it changes. T21 is the tree step of commit a3d65b8, with which R10 went
 on from the tree step in the same clone.
+
+6. Trials T22 and T23 on run R10's placement, after its routed tree
+===================================================================
+
+make clock-tree on R10's routed database read 384.2 ps at the slow corner from clk_hi, at lane 3's
+registers behind clkbuf_leaf_250_core_clk_regs (runs/routed_r10.rst). Each leaf buffer's input was
+timed at the slow corner, mode full, no derate, twice: on R10's final database with its sign-off
+SPEF, and on T21's tree (the same tree step on the same placement) with the placement estimate.
+The leaves whose wire from their driver read most over the estimate:
+
+==============================  ================  =========  =========  =================  =================
+Leaf buffer                     Driver            Distance   Wire,      Latest register,   Latest register,
+                                                             routed /   routed             estimate
+                                                             estimate
+==============================  ================  =========  =========  =================  =================
+clkbuf_leaf_250_core_clk_regs   clkbuf_5_7_0      57.1 um    45.7 /     384.2 ps           338.7 ps
+                                                             10.1 ps
+clkbuf_leaf_251_core_clk_regs   clkbuf_5_5_0      51.4 um    29.6 /     366.0 ps           337.1 ps
+                                                             12.4 ps
+clkbuf_leaf_255_core_clk_regs   clkbuf_5_5_0      50.0 um    28.0 /     366.3 ps           338.7 ps
+                                                             12.8 ps
+clkbuf_leaf_256_core_clk_regs   clkbuf_5_5_0      52.9 um    27.0 /     361.9 ps           337.0 ps
+                                                             13.0 ps
+clkbuf_leaf_31_core_clk_regs    clkbuf_5_7_0      47.6 um    29.5 /     364.2 ps           340.4 ps
+                                                             14.1 ps
+==============================  ================  =========  =========  =================  =================
+
+Distance is from the driver's output pin to the leaf's input pin (Manhattan). The wire is the
+arrival at the leaf's input less the arrival at its driver's output. Both drivers are fifth-level
+buffers whose other loads lie north of them (clkbuf_5_7_0 at (91, 60), its leaves up to (82, 97)).
+The routed net of clkbuf_5_7_0 in R10's DEF runs north to y = 88 um, east along it on M4 to
+x = 142 um and down M5 to the leaf at (143, 54): about 110 um of wire for a leaf 57 um away. The
+placement estimate (M5 for clock nets above the leaves) sees the 57 um. Fifth-level buffers of
+other branches lie 25 to 40 um from these leaves, with output arrivals within 8 ps of theirs
+(clkbuf_5_18_0 at (168, 56), 298.6 ps against clkbuf_5_7_0's 304.0 ps, routed).
+
+The trials added a pass to the tree step, after the far registers: a leaf buffer more than 45 um
+from its driver moves to the nearest buffer of the same tree that drives leaves, if that lies at
+least 15 um nearer, drives fewer than 16 loads and stays within 60 fF with the leaf's pin (2 fF)
+and wire (0.19 fF/um); a move that makes the leaf's latest register later in the step's estimate
+goes back. Both ran at 10 threads with ``TREE_ONLY=1`` on R10's placed database.
+
+========  ===============================================================  =======================================
+Trial     Change                                                           Result
+========  ===============================================================  =======================================
+T22       The pass on every leaf buffer                                    19 leaves moved, 17 of them leaves of
+                                                                           the gate tree, whose sinks were not the
+                                                                           late ones; the latest register read no
+                                                                           arrival before or after each move (the
+                                                                           timer had not searched since the last
+                                                                           edit), so the check never acted; the
+                                                                           step then stopped in the rate mux's
+                                                                           buffer insertion on EST-0104
+                                                                           (inconsistent parasitics state), since
+                                                                           the pass left an estimate that the
+                                                                           removal of idle buffers made stale
+T23       Leaves that drive registers only; a timing search before each    the step's check passed on 325 nets;
+          arrival is read; a new estimate after the idle buffers go        one leaf moved (clkbuf_leaf_250 from
+                                                                           57.1 um to 28.0 um, onto
+                                                                           clkbuf_5_18_0; its latest register
+                                                                           402.6 to 400.8 ps in the step's
+                                                                           derated session); clkbuf_leaf_255 went
+                                                                           back (402.5 to 404.1 ps); six leaves
+                                                                           found no branch 15 um nearer with room
+========  ===============================================================  =======================================
+
+T23's tree by class, both corners (placement estimate):
+
+==============================  ==============================  ==============================
+Class                           Slow corner                     Fast corner
+==============================  ==============================  ==============================
+Registers behind no gate        323.6 to 355.5 ps               212.2 to 238.9 ps
+Registers behind a clock gate   318.3 to 380.3 ps               204.7 to 244.9 ps
+Macros                          335.0 to 365.0 ps               221.4 to 248.0 ps
+All sinks                       318.3 to 380.3 ps (62.0 ps)     204.7 to 248.0 ps (43.3 ps)
+==============================  ==============================  ==============================
+
+The estimate barely moves, since it never saw the lateness: it is the routed wire that the pass
+shortens. The same fresh-session read of all 1,053 clock nets found the one net over the step's
+limits that T21 showed (clknet_5_11_0_core_clk_regs, 61.2 ps at clkload13, a net the step does not
+change). T23 is the tree step of commit 07162b2; the next full run shows the routed figures.
