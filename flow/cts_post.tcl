@@ -1297,6 +1297,150 @@ proc collapse_stacked_on_branches {block distance_um cap_limit} {
 }
 puts "Clock tree: [collapse_stacked_on_branches $block $stack_um $stack_cap_ff] repeaters at branching buffers removed"
 
+# ---- the trunk's repeaters, fewest and evenly spaced -----------------------------
+# The trunk runs from the driver beside the core clock select, by the west
+# edge, to the first buffer that drives more than one load, by the tree's
+# roots near the core's middle. The two wire repairs left three repeaters
+# on it, 47.6, 42.8 and 22.8 um apart on run R11's tree: the tree builder's
+# own repair had placed one and the step's 60 um repair two more beside it.
+# Every core sink pays for each repeater on the trunk. The chain keeps the
+# fewest repeaters that hold every wire within the repair's 60 um, the first
+# of them kept and placed evenly along the chain, and the rest removed. On
+# tree trial T23's tree this took the registers' root 11 ps earlier in the
+# placement estimate, at every core sink alike.
+set trunk_wire_um 60.0
+proc trunk_chain {block} {
+  set select [$block findInst u_clocking.u_core_select.u_mux]
+  set net [[$select findITerm Y] getNet]
+  set chain {}
+  # The trunk driver, then each repeater whose output drives one load
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![is_clock_buffer $inst]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+proc thin_trunk {block wire_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set chain [trunk_chain $block]
+  # chain: the trunk driver, the repeaters, and last the branching buffer
+  if {[llength $chain] < 3} {
+    return 0
+  }
+  set head [lindex $chain 0]
+  set tail [lindex $chain end]
+  set repeaters [lrange $chain 1 end-1]
+  lassign [[$head findITerm Y] getAvgXY] ok head_x head_y
+  lassign [[$tail findITerm A] getAvgXY] ok tail_x tail_y
+  set length [expr {abs($tail_x - $head_x) + abs($tail_y - $head_y)}]
+  set needed [expr {max(0, int(ceil($length / ($wire_um * $dbu))) - 1)}]
+  if {$needed >= [llength $repeaters]} {
+    return 0
+  }
+  set kept    [lrange $repeaters 0 [expr {$needed - 1}]]
+  set removed [lrange $repeaters $needed end]
+  # The last kept stage (or the driver) takes the branching buffer directly
+  set last [expr {$needed > 0 ? [lindex $kept end] : $head}]
+  set tail_input [$tail findITerm A]
+  set old_net [$tail_input getNet]
+  lappend ::changed_clock_nets [[[$last findITerm Y] getNet] getName]
+  $tail_input disconnect
+  $tail_input connect [[$last findITerm Y] getNet]
+  foreach inst $removed {
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      $iterm disconnect
+      if {$pin_net ne "NULL" && [llength [$pin_net getITerms]] == 0 && [llength [$pin_net getBTerms]] == 0} {
+        odb::dbNet_destroy $pin_net
+      }
+    }
+    puts "Clock tree: trunk repeater [$inst getName] removed"
+    odb::dbInst_destroy $inst
+  }
+  # The kept repeaters evenly along the straight line from driver to tail
+  set index 1
+  foreach inst $kept {
+    set share [expr {$index / double($needed + 1)}]
+    set x [expr {round($head_x + ($tail_x - $head_x) * $share)}]
+    set y [expr {round($head_y + ($tail_y - $head_y) * $share)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::changed_clock_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    puts [format "Clock tree: trunk repeater %s placed at (%.1f, %.1f) um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+  }
+  lappend ::changed_clock_nets [[[$head findITerm Y] getNet] getName]
+  puts [format "Clock tree: trunk of %.1f um with %d repeaters, was %d" [expr {$length / double($dbu)}] $needed [llength $repeaters]]
+  return [llength $removed]
+}
+puts "Clock tree: [thin_trunk $block $trunk_wire_um] trunk repeaters removed"
+
+# ---- clock buffers at the tree's threshold voltage ---------------------------
+# The tree builder places SLVT buffers only (CTS_ARGS), but the wire repair
+# takes the resizer's choice, which on run R10 put two LVT BUFx12f on the
+# trunk and one on the gate tree: on R10's routed database, the same buffers
+# at SLVT took every core sink 7.2 ps earlier at the slow corner (384.2 to
+# 377.0 ps at lane 3). Every buffer below the core and APB clock selects
+# takes its SLVT twin, which has the same footprint and pins.
+proc clock_buffers_to_slvt {block} {
+  set swapped 0
+  set frontier {}
+  foreach name {u_clocking.u_core_select.u_mux u_clocking.u_apb_select.u_mux} {
+    lappend frontier [[[$block findInst $name] findITerm Y] getNet]
+  }
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_clock_buffer $inst]} {
+          if {[regexp {^(BUF[A-Za-z0-9]+)_ASAP7_75t_(L|R)$} $master -> size flavor]} {
+            set twin [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} {
+              utl::error FLW 970 "No SLVT twin of $master for clock buffer [$inst getName]."
+            }
+            $inst swapMaster $twin
+            lappend ::changed_clock_nets [$net getName] [[[$inst findITerm Y] getNet] getName]
+            puts "Clock tree: clock buffer [$inst getName] from $master to ${size}_ASAP7_75t_SL"
+            incr swapped
+          }
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $swapped
+}
+puts "Clock tree: [clock_buffers_to_slvt $block] clock buffers to SLVT"
+
 # ---- macro clock buffers ahead of wire repeaters -------------------------------
 # On run R7 two transposer banks took their clock from a wire repeater that
 # the wire repair had put ahead of their macro clock buffers, and were the
