@@ -31,6 +31,7 @@ R7     cab1817   table grid, margins, ECO        70,248   53.3%   --        --  
 R8     cab1817   release commit, clean clone     70,248   --      --        --         --    0         0
 R9     cab1817   split gates, slew pass          70,248   --      --        --         +9.8  0         0
 R10    cab1817   M5 clock wires, far registers   70,235   --      +15.9     0.0        +9.3  0         0
+R11    cab1817   far leaves, on R10's placement  70,235   --      --        --         --    0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -113,16 +114,26 @@ checkout with its views committed and ``--record``, ends SIGNOFF PASS; every own
 corner by 4.2 ps. R10 is release 1.0. Its cell count is sign-off's, its WNS and hold sign-off's
 (mode full, slow and fast corner), and its DRC column the router's count after the ECO.
 
+R11 ran ``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of 07162b2 (a leaf buffer far
+from its driver moves to the nearest branch of its tree), from the tree step on, with R10's
+synthesis, floorplan and placement results in its build folder (runs/routed_r11.rst). Global
+route had no overflow and detailed route ended clean; the run was stopped in the ECO stage's first
+route once its routed tree had been read: the moved leaf's registers came 49 ps earlier, and bank
+0's clock pin became the latest sink at 382.2 ps. It has no sign-off figures. Its cell count is
+R10's synthesis, and its DRC column the router's count after detailed routing.
+
 2. Records
 ==========
 
+- routed_r11.rst: run R11, the far-leaf pass routed and stopped in the ECO stage, bank 0's clock
+  path against R10's, and the trunk's cells timed on R10's routed database.
 - routed_r10.rst: run R10, release 1.0: the tree with the flow's wire settings, the routed tree,
   the ECO stage, SIGNOFF PASS and the own checks, and the layout picture (routed_r10.png);
   signoff.csv holds the figures of its ``--record`` run.
 - routed_r9.rst: runs R8 and R9, the release commit rebuilt and stopped in the ECO stage, the
   mended slew pass (R8-E2), the split gates' tree routed, the ECO's first round;
   no layout picture, since R9 was not finished.
-- tree_trials.rst: the tree step's trials T1 to T23 on the placements of runs R7, R9 and R10,
+- tree_trials.rst: the tree step's trials T1 to T24 on the placements of runs R7, R9 and R10,
   read by class of sink.
 
 - cell_count.rst: cells by unit at synthesis, against the plan's estimate.

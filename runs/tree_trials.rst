@@ -1,5 +1,5 @@
 =================================================================================
-Tree trials T1 to T23: the core tree on the placements of runs R7, R9 and R10
+Tree trials T1 to T24: the core tree on the placements of runs R7, R9 and R10
 =================================================================================
 
 1. What ran
@@ -292,3 +292,43 @@ The estimate barely moves, since it never saw the lateness: it is the routed wir
 shortens. The same fresh-session read of all 1,053 clock nets found the one net over the step's
 limits that T21 showed (clknet_5_11_0_core_clk_regs, 61.2 ps at clkload13, a net the step does not
 change). T23 is the tree step of commit 07162b2; the next full run shows the routed figures.
+
+7. Trial T24 on run R10's placement, after run R11's routed tree
+================================================================
+
+Run R11 routed T23's tree and moved its latest sink from lane 3 to bank 0's clock pin, at 382.2 ps
+before its ECO (runs/routed_r11.rst, section 3). On R10's routed database the trunk's two LVT
+repeaters and one on the gate tree, at SLVT, took every core sink 7.2 ps earlier, and larger
+buffers were slower (runs/routed_r11.rst, section 4). T24 adds two passes to the tree step, after
+the wire repair and its clean-up: the trunk, from the driver beside the core clock select to the
+first buffer that drives more than one load, keeps the fewest repeaters that hold its wires within
+60 um, the first of them kept and placed evenly along the line, and the rest removed; then every
+buffer below the core and APB clock selects takes its SLVT twin. It ran at 10 threads with
+``TREE_ONLY=1`` on R10's placed database.
+
+.. code-block:: text
+
+   Clock tree: trunk repeater wire12210 removed
+   Clock tree: trunk repeater wire12298 placed at (68.8, 113.6) um
+   Clock tree: trunk of 116.6 um with 1 repeaters, was 2
+   Clock tree: clock buffer wire12298 from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+   Clock tree: clock buffer wire12297 from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+   Clock tree: clock buffer wire12293 from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+   CLOCK NETS tree: 326 changed clock nets checked, 0 over a limit
+
+T24's tree by class, both corners (placement estimate):
+
+==============================  ==============================  ==============================
+Class                           Slow corner                     Fast corner
+==============================  ==============================  ==============================
+Registers behind no gate        304.0 to 335.9 ps               202.3 to 229.0 ps
+Registers behind a clock gate   298.8 to 354.4 ps               195.0 to 233.2 ps
+Macros                          315.4 to 345.4 ps               211.5 to 238.2 ps
+All sinks                       298.8 to 354.4 ps (55.5 ps)     195.0 to 238.2 ps (43.2 ps)
+==============================  ==============================  ==============================
+
+Against T23 the latest sink came 25.9 ps earlier at the slow corner (the gated registers gain the
+gate tree's repeater too) and the registers behind no gate 19.6 ps. The fresh-session read of all
+1,052 clock nets again found only clknet_5_11_0_core_clk_regs over the step's limits (61.2 ps at
+the dummy load clkload13). T24 is the tree step of commit 8363905; the next full run shows the
+routed figures.
