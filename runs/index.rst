@@ -32,6 +32,7 @@ R8     cab1817   release commit, clean clone     70,248   --      --        --  
 R9     cab1817   split gates, slew pass          70,248   --      --        --         +9.8  0         0
 R10    cab1817   M5 clock wires, far registers   70,235   --      +15.9     0.0        +9.3  0         0
 R11    cab1817   far leaves, on R10's placement  70,235   --      --        --         --    0         0
+R12    cab1817   trunk thinned, SLVT clock bufs  70,235   --      +11.9     0.0        +8.6  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -122,14 +123,26 @@ route once its routed tree had been read: the moved leaf's registers came 49 ps 
 0's clock pin became the latest sink at 382.2 ps. It has no sign-off figures. Its cell count is
 R10's synthesis, and its DRC column the router's count after detailed routing.
 
+R12 ran ``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of 8363905 (R11's flow, with the
+trunk kept to the fewest repeaters and every clock buffer at SLVT), from the tree step on, with
+R10's synthesis, floorplan and placement results in its build folder (runs/routed_r12.rst). Global
+route had no overflow, detailed route ended clean after 8 iterations, and the ECO stage passed after
+one round. Its whole sign-off run, in the project's checkout with its views committed and
+``--record``, ends SIGNOFF PASS, and every own check passes, ``make clock-tree`` among them
+(insertion 368.7 ps, skew 79.1 ps at the slow corner). R12 is release 1.1. Its cell count is
+sign-off's, its WNS and hold sign-off's (mode full, slow corner; mode shift, fast corner), and its
+DRC column the router's count after the ECO.
+
 2. Records
 ==========
 
+- routed_r12.rst: run R12, release 1.1: the trunk thinned and the clock buffers at SLVT, the
+  routed tree, the ECO stage, SIGNOFF PASS and every own check, and the layout picture
+  (routed_r12.png); signoff.csv holds the figures of its ``--record`` run.
 - routed_r11.rst: run R11, the far-leaf pass routed and stopped in the ECO stage, bank 0's clock
   path against R10's, and the trunk's cells timed on R10's routed database.
 - routed_r10.rst: run R10, release 1.0: the tree with the flow's wire settings, the routed tree,
-  the ECO stage, SIGNOFF PASS and the own checks, and the layout picture (routed_r10.png);
-  signoff.csv holds the figures of its ``--record`` run.
+  the ECO stage, SIGNOFF PASS and the own checks, and the layout picture (routed_r10.png).
 - routed_r9.rst: runs R8 and R9, the release commit rebuilt and stopped in the ECO stage, the
   mended slew pass (R8-E2), the split gates' tree routed, the ECO's first round;
   no layout picture, since R9 was not finished.
