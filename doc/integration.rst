@@ -10,10 +10,10 @@ clocks, resets, stream neighbours, power and scan access under the conditions
 below. The port and register behaviour is in the interface description, and the
 design in the specification.
 
-The block is release 1.0, the layout of run R10, whose whole sign-off run ends
-SIGNOFF PASS. Where a figure of the layout matters to the chip, it is given with
-the run that made it, and the specification's limit that the layout misses, the
-core clock's insertion at the slow corner, is listed in section 10.
+The block is release 1.1, the layout of run R12, whose whole sign-off run ends
+SIGNOFF PASS and which meets every limit of the specification. Where a figure of
+the layout matters to the chip, it is given with the run that made it; the thin
+margins are listed in section 10.
 
 1. Clocks
 =========
@@ -60,31 +60,32 @@ the routed layout.
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 Clock        Port    Mode     Corner  Earliest  Latest  Skew   Run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
-core_clk_hi  clk_hi  full     SS      309.2     384.2   75.0   R10, ``make clock-tree``
-core_clk_hi  clk_hi  full     FF      200.6     271.6   71.0   R10, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  SS      309.5     384.5   75.0   R10, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  FF      200.4     271.4   71.0   R10, ``make clock-tree``
-pclk         pclk    full     SS      253.9     257.9   4.0    R10, ``make clock-tree``
-pclk         pclk    full     FF      152.7     156.1   3.4    R10, ``make clock-tree``
+core_clk_hi  clk_hi  full     SS      289.6     368.7   79.1   R12, ``make clock-tree``
+core_clk_hi  clk_hi  full     FF      190.7     261.6   70.9   R12, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  SS      290.0     369.0   79.1   R12, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  FF      190.6     261.5   70.9   R12, ``make clock-tree``
+pclk         pclk    full     SS      256.3     260.5   4.1    R12, ``make clock-tree``
+pclk         pclk    full     FF      154.1     157.4   3.3    R12, ``make clock-tree``
 scan_clk     --      shift    --      --        --      --     not measured on a routed run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 
-The latest registers at the slow corner are lane 3's stage-1 and stage-2
-registers, and the earliest bank 0's write-data registers. The mean clock arrival
-at the port registers, from which the budgets count, is given in the table below
-from sign-off's port skew check of run R10, with the widest distance of one port
-register from that mean.
+The latest sink at both corners is bank 0's clock pin; the latest registers are
+the gather's tap selects (362.4 ps at the slow corner), and the earliest bank 0's
+write-data registers and the transposer's half_base registers. The mean clock
+arrival at the port registers, from which the budgets count, is given in the table
+below from sign-off's port skew check of run R12, with the widest distance of one
+port register from that mean.
 
 ===========  =======  ======  ============  ==============
 Clock        Mode     Corner  Mean arrival  Widest distance
 ===========  =======  ======  ============  ==============
-core_clk_hi  full     SS      330.6 ps      22.1 ps
-core_clk_hi  full     TT      259.5 ps      20.6 ps
-core_clk_hi  full     FF      222.7 ps      20.2 ps
-core_clk_lo  reduced  SS      330.5 ps      22.1 ps
-core_clk_lo  reduced  FF      222.3 ps      20.2 ps
-pclk         full     SS      249.0 ps      2.2 ps
-pclk         full     FF      151.0 ps      1.9 ps
+core_clk_hi  full     SS      309.6 ps      25.9 ps
+core_clk_hi  full     TT      244.2 ps      22.2 ps
+core_clk_hi  full     FF      210.9 ps      20.6 ps
+core_clk_lo  reduced  SS      309.5 ps      25.9 ps
+core_clk_lo  reduced  FF      210.5 ps      20.6 ps
+pclk         full     SS      251.5 ps      2.4 ps
+pclk         full     FF      152.3 ps      1.9 ps
 ===========  =======  ======  ============  ==============
 
 The exact arcs of the ports are in the Liberty views (section 6).
@@ -282,7 +283,7 @@ edge and with M4 at the north end of the west edge. The east and south edges hav
 no pins.
 
 The figures below were read from the pin table that the views generate
-(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; the views of runs R7 and R10 give the same table. The pins are
+(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; the views of runs R7, R10 and R12 give the same table. The pins are
 fixed at the floorplan, and its floorplan database gives the same table. Coordinates are the centres of the pin shapes in um from the die's
 lower left corner. Every north pin is at y = 155.964 um and every west pin at
 x = 0.096 um. A pin shape is 0.024 x 0.192 um on M4 and M5 and 0.032 x 0.192 um
@@ -391,9 +392,10 @@ Three steps differ from a plain run of the command, each for a reason given belo
 The step fails when the model holds no cell geo_assembler or no arc from clk_hi
 or from pclk. ``make views-check`` times each model in a wrapper with the port
 budgets of modes full and reduced against the flat routed block, one corner a
-session, and fails on a port path that differs by more than 10 ps. On run R10's
-layout the largest difference of the 4,216 port paths is 6.15 ps (R7: -5.35 to
-+6.40 ps at SS). The committed models in views/ were written from R10's layout. A
+session, and fails on a port path that differs by more than 10 ps. On run R12's
+layout the largest difference of the 4,216 port paths is 6.28 ps (R10 6.15 ps; R7:
+-5.35 to +6.40 ps at SS). The committed models in views/ were written from R12's
+layout. A
 port buffer far from its pin leaves a long wire on the port net, which a model
 takes as a lumped load: on run R7's first ECO layout, with the buffer of
 s_axis_tdata[0] 90 um from its pin, that port differed by 13.3 ps. The ECO stage
@@ -476,9 +478,9 @@ Figure                                     Value                                
 =========================================  ======================================  ==============
 macro power (8 x 2.5, 4 x 1.5, 1 x 0.3)    26.3 mW                                 assumed
 block power, specification's estimate      61 mW, 88 mA at 0.70 V                  estimate
-block power at test=workload_full          103.4 mW, about 148 mA at 0.70 V        R10
-block power, mode reduced, its workload    73.8 mW (``make power-modes``)          R10
-static drop, worst node                    1.65% (11.5 mV) on VSS and 1.51%        R10
+block power at test=workload_full          103.4 mW, about 148 mA at 0.70 V        R12
+block power, mode reduced, its workload    73.8 mW (``make power-modes``)          R12
+static drop, worst node                    1.65% (11.5 mV) on VSS and 1.51%        R12
                                            (10.6 mV) on VDD, at the geometry
                                            table macro, (9.475, 119.808) um
 static drop, every other node              at most 1.07% (7.46 mV)                 R5
@@ -487,7 +489,7 @@ limit, each rail                           2%                                   
 
 The block's drop is counted from its own M9 pins. The drop of the chip's grid to
 those pins adds to it, so the chip's budget for its own grid is what remains of the
-chip's limit after the block's share, which is 1.65% in run R10.
+chip's limit after the block's share, which is 1.65% in run R12.
 
 8. Scan
 =======
@@ -508,9 +510,10 @@ F1      8,932       15 of 559, chain 15 547   one                               
 R6      9,188       15 of 575, chain 15 563   one, in chain 0 after 193 APB flops     5.75 us
 R7      9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
 R10     9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
+R12     9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
 ======  ==========  ========================  ======================================  =========
 
-The R6 figures are from its chain file, written when the chains were stitched, and the R7 and R10 lengths from ``make scan-shift`` on their final netlists.
+The R6 figures are from its chain file, written when the chains were stitched, and the R7, R10 and R12 lengths from ``make scan-shift`` on their final netlists.
 Every chain starts and ends at the west edge, runs east along the lower half of a
 band of the core and back west along its upper half. The APB flops lead chain 0
 and pass to its core flops through the lockup latch (DLLx1, open while its clock
@@ -573,7 +576,7 @@ Scan test follows the steps below.
    applied, and every geometry record is committed again.
 
 The shift through every chain is simulated on the final netlist by
-``make scan-shift`` (16 of 16 chains pass on runs R7 and R10). Capture is not simulated by
+``make scan-shift`` (16 of 16 chains pass on runs R7, R10 and R12). Capture is not simulated by
 the project.
 
 9. Hand-off views
@@ -601,21 +604,20 @@ scan chain file     chain, position, instance and cell of every chain element
 10. Known limitations
 =====================
 
-Run R10's whole sign-off run ends SIGNOFF PASS. The specification's limit on the
-core clock tree's insertion is missed at the slow corner, as given in the table
-below, and listed as open in the sign-off's pending list; the skew is met.
+Run R12's whole sign-off run ends SIGNOFF PASS, and the layout meets the
+specification's limits on the core clock tree, with the margins given in the table
+below. Release 1.0 (run R10) missed the insertion at the slow corner (384.2 ps).
 
 =======================  ==============  ========================================================
-Item                     Limit           Run R10
+Item                     Limit           Run R12
 =======================  ==============  ========================================================
-core_clk insertion       380 ps          384.2 ps (SS), 271.6 ps (FF), at lane 3's stage-1 and
-                                         stage-2 registers
-core_clk skew            80 ps           75.0 ps (SS), 71.0 ps (FF), met
+core_clk insertion       380 ps          368.7 ps (SS), 261.6 ps (FF), at bank 0's clock pin
+core_clk skew            80 ps           79.1 ps (SS), 70.9 ps (FF), 0.9 ps in hand at SS
 =======================  ==============  ========================================================
 
-The insertion changes what the chip does: its stream neighbours balance to the
-block's core_clk insertion at the port registers (section 1.2), whose mean lies at
-330.6 ps at the slow corner.
+The stream neighbours balance to the block's core_clk insertion at the port
+registers (section 1.2), whose mean lies at 309.6 ps at the slow corner in
+release 1.1 (330.6 ps in release 1.0).
 
 The limitations of the function at the chip are the following.
 

@@ -1072,25 +1072,27 @@ total                                    26.3 mW    37.6 mA
 The logic's power comes from the workload's activity on the final netlist. For the
 grid it was first estimated at about 35 mW (about 10,000 flops clocked at
 1,062.5 MHz), which made about 61 mW and 88 mA at 0.70 V in all. The power run of
-the release layout (run R7, ``make power-modes``, typical corner, each workload's
-activity) measured the split below, in mW.
+the release layout (run R12, ``make power-modes``, typical corner, each workload's
+activity) measured the split below, in mW; run R7's figures were within 1.1 mW of
+these in each class but the hold buffers (7,570 cells, 0.71 mW).
 
 =============  ======  ==========  =============
 Class          Cells   Mode full   Mode reduced
 =============  ======  ==========  =============
-clock tree     1,418   7.77        4.65
-registers      9,216   11.00       6.75
-logic          61,065  17.50       11.37
-hold buffers   7,570   0.71        0.46
-macros         13      65.40       50.00
-total          79,282  102.37      73.23
+clock tree     1,594   8.88        5.29
+registers      9,216   10.98       6.73
+logic          61,120  17.60       11.44
+hold buffers   4,911   0.55        0.36
+macros         13      65.40       50.01
+total          76,854  103.41      73.83
 =============  ======  ==========  =============
 
-The cells draw 36.97 mW in mode full, close to the first estimate. The macros draw
+The cells draw 38.01 mW in mode full, close to the first estimate. The macros draw
 65.40 mW: the 26.30 mW of the table above, which the analysis adds as a fixed
-figure, and 37.16 mW of internal power that the macros' typical-only Liberty views
-give for the workload's accesses. The IR analysis therefore runs at 102.4 mW, about
-146 mA at 0.70 V (sign-off's power figure of run R7).
+figure, 37.16 mW of internal power that the macros' typical-only Liberty views
+give for the workload's accesses, and their leakage and switching. The IR analysis
+therefore runs at 103.4 mW, about 148 mA at 0.70 V (sign-off's power figure of run
+R12).
 
 16.2 Feed model and grid
 ------------------------
@@ -1112,7 +1114,7 @@ The grid has the layers below.
   straps on a 2.16 um pitch replace the core straps, so that its M4 stripes reach
   the mesh through many vias. With the core straps alone the table's supply node
   had the block's worst drop, 2.02% (run R5); with its own straps it is 1.65%, still
-  the block's worst (run R7).
+  the block's worst (runs R7 and R12).
 
 The design current density is 3 uA/um2. A bank draws 2.5 mW over 1,404 um2,
 which is 2.5 uA/um2 at 0.70 V. The logic averages about 1.8 uA/um2 and is densest

@@ -7,32 +7,33 @@ inverse placement and edge weights. Eight lanes give one lab pixel per lane per 
 leave on a 128-bit AXI4-Stream to the DMA neighbour. The block is one flat level in ASAP7 with 13 SRAM
 macros, and one layout serves full rate (1,062.5 MHz), reduced rate (625 MHz) and scan shift.
 
-**Release 1.0** is the layout of run R10 (runs/routed_r10.rst), built by `make signoff THREADS=10
-FLOW_REPORTS=0` in a clean clone of 3420431, which stopped on the tree step's own clock-net check,
-and again in that clone with a3d65b8 pulled, which went on from the tree step since no input of the
-earlier steps had changed. The flow, constraints and RTL of the release commit are those of a3d65b8;
-the commits after it add only the views, the record and documents. Every figure below marked run
-R10 comes from that layout. Its whole sign-off run in the project's checkout, with the new views
+**Release 1.1** is the layout of run R12 (runs/routed_r12.rst), built by `make signoff THREADS=10
+FLOW_REPORTS=0` in a clean clone of 8363905, from the tree step on: the clone's build folder took
+run R10's synthesis, floorplan and placement results, whose inputs 8363905 does not change (R10,
+release 1.0, ran every step from synthesis in a clean clone of 3420431, and its tree step again
+after a3d65b8). The flow, constraints and RTL of the release commit are those of 8363905; the
+commits after it add only the views, the record and documents. Every figure below marked run R12
+comes from that layout. Its whole sign-off run in the project's checkout, with the new views
 committed and `--record`, ends **SIGNOFF PASS** (29 checks pass: timing in every mode at three
 corners, slew, clock slew and port skew, IR drop, LVS, DRC, routing, crossings, equivalence,
 gate-level simulation, power, mutants, the goals and the rebuilt views), and
-`signoff run signoff/geo_assembler.toml --release` on the same build passes as well (30 checks, the locked limits and the record included). The project's
-own checks all pass but one: `make clock-tree` meets the skew at both corners in both rate modes
-(75.0 ps at the slow corner, 71.0 ps at the fast) and the insertion at the fast corner, and misses
-380 ps of insertion at the slow corner by 4.2 ps (384.2 ps from clk_hi, 384.5 ps from clk_lo), at
-lane 3's registers behind one 58 um tree wire. That target has been missed by six runs with
-different trees and stays open in signoff/pending with its figure (Known limitations). The RTL is
-frozen, with two changes from sign-off reports since (doc/specification.rst, section 18).
+`signoff run signoff/geo_assembler.toml --release` on the same build passes as well (30 checks, the
+locked limits and the record included). The project's own checks all pass, `make clock-tree`
+among them: insertion 368.7 ps from clk_hi and 369.0 ps from clk_lo at the slow corner (limit
+380 ps), 261.6 ps at the fast; skew 79.1 ps at the slow corner and 70.9 ps at the fast (limit
+80 ps), in both rate modes. Nothing stands in signoff/pending. The RTL is frozen, with two changes
+from sign-off reports since (doc/specification.rst, section 18).
 
 Runs are not bit-reproducible across clean clones, even at a fixed thread count: run R8, a clean
 build of the commit that first stated release 1.0 on run R7's layout, differed from R7 from the
-resizer's repair in placement on (runs/routed_r9.rst, section 2). Release 1.0 is therefore stated
-on R10, the run of its own flow; each figure is that of the run that made it. Until tree trial T17
+resizer's repair in placement on (runs/routed_r9.rst, section 2). A release is therefore stated on
+the run of its own flow; each figure is that of the run that made it. No uninterrupted `make
+signoff` of 8363905 from synthesis has run. Until tree trial T17
 the flow passed its wire settings under a name that the flow scripts do not read, so every tree
 before R10 was built and edited with clock wires estimated at the platform's 51 Ohm/um
 (runs/tree_trials.rst, section 4).
 
-![Routed layout of run R10](runs/routed_r10.png)
+![Routed layout of run R12](runs/routed_r12.png)
 
 ## Targets and results
 
@@ -42,31 +43,31 @@ Each figure names the run that made it. Commits are those of this repository.
 |---|---|---|---|
 | Throughput, full and reduced rate | 1.0 lab pixel per lane per cycle | 1.0 in both (fa181d5) | signoff bench, runs test=workload_full and test=workload_reduced |
 | Rate switch time | at most 8 clk_lo cycles | 5.76 (clk_hi to clk_lo), 5.35 (clk_lo to clk_hi) | `make clock-mux`, zero-delay cell models |
-| Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps on zero-delay models; on the layout's timed clock path 439.9 ps (slow corner, low phase) and 453.5 ps (fast), switch 5.79 and 5.38 clk_lo cycles at most, both directions, mid-traffic and from idle (run R10) | `make clock-mux`, `make clock-mux-layout` |
-| Pulse width on the routed layout | sign-off's pulse-width checks met | slack +384.4 ps (SS) at commit_word[0], +422.1 ps (FF) at lane 3's l1_carry_pick_odd[4] in mode full; +431.7 ps (SS), +450.2 ps (FF) in mode reduced, at the mux's hi_on_reg (run R10) | signoff slack |
+| Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps on zero-delay models; on the layout's timed clock path 443.5 ps (slow corner, low phase) and 455.2 ps (fast), switch 5.79 and 5.38 clk_lo cycles at most, both directions, mid-traffic and from idle (run R12) | `make clock-mux`, `make clock-mux-layout` |
+| Pulse width on the routed layout | sign-off's pulse-width checks met | slack +385.6 ps (SS) at commit_word[0], +423.7 ps (FF) at g2_tap_select[339] in mode full; +431.7 ps (SS), +450.2 ps (FF) in mode reduced, at the mux's hi_on_reg (run R12) | signoff slack |
 | Placed setup slack with scan flops, mode full, slow corner | at least -47 ps (5% of the period) | -16.8 ps, TNS -215.6 ps (run R1, flow SDC, both corners); +20.6 ps in run F1 before the scan_in gates | `make flow-place` |
 | Utilization at floorplan | 53% | 53.0%, 24,350 of 45,968 um2 (run F1) | `make flow-check` |
 | Outline | about 2:1 | die 307.26 x 156.06 um, core 302.94 x 151.74 um (fixed, run F1) | flow/config.mk |
 | Scan chains | 16 | 16 chains of 559 (one of 547), 8,932 scan flops, one lockup latch (run F1) | flow/scan.tcl |
 | SLVT share | at most 28% of cells | 17.2% (run P6) | `make flow-check` |
-| Cells at synthesis | about 50,000 planned, at most 100,000 | 70,235 by signoff (run R10, as in R7); 70,248 by the synthesis log of run R7, 70,317 in run P6; 40% over the plan | `make flow-synth`, runs/cell_count.rst |
+| Cells at synthesis | about 50,000 planned, at most 100,000 | 70,235 by signoff (runs R10 and R12, as in R7); 70,248 by the synthesis log of run R7, 70,317 in run P6; 40% over the plan | `make flow-synth`, runs/cell_count.rst |
 | Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; 4 gates after the macro on all 512 tap registers, +326.5 ps (run P6) | runs/placement.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (8e7778e); a second draw (`--seed 2`) 29 of 30 and 17 of 20, whose four survivors no test at the ports can catch (8e7778e, see Known limitations) | `make bench-ci THREADS=4`; `signoff run signoff/geo_assembler.toml --only lock,design,bench,mutants --seed 2 -j 4` |
 | Coverage of the bench | 90% of lines and branches | 98.7% of lines, 97.3% of branches (2774807) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | skew **met**: 75.0 ps at the slow corner, 71.0 ps at the fast, modes full and reduced; insertion **missed** at the slow corner: 309.2 to 384.2 ps from clk_hi, 309.5 to 384.5 ps from clk_lo, at lane 3's stage-1 and stage-2 registers; met at the fast corner, 271.6 ps (run R10, routed). Earlier: R7 403.1 ps and 114.5 ps, R9 385.1 ps and 79.6 ps | `make clock-tree` |
-| Global route | no overflow | none, 20.58% of the resources (run R10) | `make flow-grt` |
-| Detailed route | no violation | met: 0 router violations after iteration 7 (run R10), and 0 after each route of the ECO stage | `make flow-route`, signoff routing |
-| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R10's final netlist | `make signoff` |
-| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R10's final netlist, 9,188 flops on the chains | `make scan-shift` |
-| Four-state reset, no unknown control output | none unknown | passes on run R10's final netlist, with the grant flop forced | `make reset-x` |
-| Setup and hold, every mode, both corners | no violation | met: setup +15.9 ps in mode full, +192.3 ps in reduced, +589.9 ps in shift at the slow corner; hold +9.3 ps at the fast corner, +27.0 ps at the slow corner (run R10) | signoff slack |
-| Static IR drop | at most 2% per rail | met: 1.65% (VSS) and 1.51% (VDD) at 103.4 mW, at the geometry table macro's node (run R10, with the table's own grid) | signoff ir |
-| Power by rate mode | the reduced rate saves power | mode full 103.39 mW, mode reduced 73.82 mW at the typical corner from each workload's activity: clock tree 8.90 / 5.31, registers 10.99 / 6.74, logic 17.56 / 11.41, hold buffers 0.55 / 0.35, macros 65.40 / 50.01 mW (run R10; sign-off 103.4 mW) | `make power-modes` |
-| Timing models against flat timing | every port path within 10 ps | 4,216 port paths of modes full and reduced at both corners, the largest difference 6.15 ps (run R10) | `make views-check` |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass (run R10, `--record`, with its views committed); `--release` on the same build passes, 30 checks with the locked limits and the record | `make signoff`; `signoff run signoff/geo_assembler.toml --release` |
+| core_clk insertion, skew | at most 380 ps, 80 ps | **met**: insertion 289.6 to 368.7 ps from clk_hi and 290.0 to 369.0 ps from clk_lo at the slow corner, at bank 0's clock pin, 261.6 ps at the fast; skew 79.1 ps at the slow corner, 70.9 ps at the fast, modes full and reduced (run R12, routed). Earlier: R10 384.2 ps and 75.0 ps, R9 385.1 ps and 79.6 ps, R7 403.1 ps and 114.5 ps | `make clock-tree` |
+| Global route | no overflow | none, 20.65% of the resources (run R12) | `make flow-grt` |
+| Detailed route | no violation | met: 0 router violations after 8 iterations (run R12), and 0 after the ECO stage's route | `make flow-route`, signoff routing |
+| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R12's final netlist | `make signoff` |
+| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R12's final netlist, 9,188 flops on the chains | `make scan-shift` |
+| Four-state reset, no unknown control output | none unknown | passes on run R12's final netlist, with the grant flop forced | `make reset-x` |
+| Setup and hold, every mode, both corners | no violation | met: setup +11.9 ps in mode full, +225.6 ps in reduced, +589.7 ps in shift at the slow corner; hold +8.6 ps at the fast corner (mode shift; +9.8 ps in full and reduced), +25.2 ps at the slow corner (run R12) | signoff slack |
+| Static IR drop | at most 2% per rail | met: 1.65% (VSS) and 1.51% (VDD) at 103.4 mW, at the geometry table macro's node (run R12, with the table's own grid) | signoff ir |
+| Power by rate mode | the reduced rate saves power | mode full 103.41 mW, mode reduced 73.83 mW at the typical corner from each workload's activity: clock tree 8.88 / 5.29, registers 10.98 / 6.73, logic 17.60 / 11.44, hold buffers 0.55 / 0.36, macros 65.40 / 50.01 mW (run R12; sign-off 103.4 mW) | `make power-modes` |
+| Timing models against flat timing | every port path within 10 ps | 4,216 port paths of modes full and reduced at both corners, the largest difference 6.28 ps (run R12) | `make views-check` |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass (run R12, `--record`, with its views committed); `--release` on the same build passes, 30 checks with the locked limits and the record | `make signoff`; `signoff run signoff/geo_assembler.toml --release` |
 | ECO timer against sign-off | within 10 ps in every mode and corner | 0.1 ps in all six pairs of modes full, reduced, shift at SS and FF, on run R4's layout (runs/eco_timer.rst), and within 0.1 ps on run R7's ECO layout (runs/routed_r7.rst, section 4.4) | `make eco-time` |
-| Gather, routed | at most 4 cycles | 3 cycles (run R10) | `make gather-depth` |
+| Gather, routed | at most 4 cycles | 3 cycles (run R12) | `make gather-depth` |
 
 ## Use
 
@@ -128,28 +129,29 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- The core clock insertion misses 380 ps at the slow corner by 4.2 ps in release 1.0 (run R10:
-  384.2 ps from clk_hi, 384.5 ps from clk_lo; the fast corner 271.6 ps), at lane 3's stage-1 and
-  stage-2 registers on one leaf, whose input net runs 58 um from its fifth-level buffer with no
-  repeater (68.6 ps routed; runs/routed_r10.rst, section 3). The skew is met (75.0 ps and 71.0 ps).
-  Six runs with different trees missed the insertion (R4 534.5, R5 469.9, R6 405.8, R7 403.3,
-  R9 385.1, R10 384.2 ps), so it stays open in signoff/pending. Since R10 the tree builder
-  estimates clock wires as M5, which routed leaf wires on M2 and M3 exceed, so a tree wire of
-  that length needs a repeater that the wire repair's 60 um limit does not give. The chip must
-  balance its stream neighbours to the insertion of doc/integration.rst, section 1.2. Sign-off's
-  own clock checks (clock slew 27.8 ps at most, port skew) pass.
-- The ECO stage's detailed route stops on DRT-1231 at pins of nets that its repair did not touch
-  (run R10: twice in round 1, once in round 2). The stage clears the named pin's nets and routes
-  again in a session of its own; in R10 the third attempt of round 1 and the second of round 2
-  routed clean.
-- The block's power is 103.4 mW at the typical corner in mode full (run R10; 102.4 mW in run R7),
+- The core clock skew is met with 0.9 ps in hand at the slow corner in release 1.1 (run R12:
+  79.1 ps against 80 ps; 70.9 ps at the fast corner), between bank 0's clock pin, the latest sink
+  and 6.3 ps after the latest register, and the earliest registers (runs/routed_r12.rst,
+  section 5.2). The insertion has 11.0 ps in hand (368.7 ps). The same upper tree nets on one
+  placement routed up to 9.3 ps a level apart in runs R10 and R11 (runs/routed_r11.rst,
+  section 3), so another route of the same flow can miss the skew. Until
+  R12 six runs with different trees missed the insertion (R4 534.5, R5 469.9, R6 405.8, R7 403.3,
+  R9 385.1, R10 384.2 ps). The chip must balance its stream neighbours to the insertion of
+  doc/integration.rst, section 1.2. Sign-off's own clock checks (clock slew 29.3 ps at most,
+  port skew) pass.
+- The ECO stage's detailed route can stop on DRT-1231 at pins of nets that its repair did not
+  touch (run R10: twice in round 1, once in round 2). The stage clears the named pin's nets and
+  routes again in a session of its own; in R10 the third attempt of round 1 and the second of
+  round 2 routed clean. Run R12's one round routed at its first attempt.
+- The block's power is 103.4 mW at the typical corner in mode full (runs R10 and R12; 102.4 mW in run R7),
   against the specification's first estimate of 61 mW; the macros' Liberty views add 37.2 mW of
   internal power to the 26.3 mW assumed for them (doc/specification.rst, section 16.1). The
   static drop is 1.65% at that power.
-- Run R10 needed 4,980 hold buffers: 3,531 in the tree step, 1,314 at global route and 135 in
-  the ECO (R9 6,868 before its ECO, R7 7,570, R4 12,660).
-- The APB tree is delayed by 9 buffers in run R10 (12 in R7, 16 in R2) so that its registers meet
-  the core's in scan capture. pclk's insertion is therefore 253.9 to 257.9 ps at the slow corner;
+- Run R12 needed 4,911 hold buffers: 3,294 in the tree step, 1,477 at global route and 140 in
+  the ECO (R10 4,980, R9 6,868 before its ECO, R7 7,570, R4 12,660).
+- The APB tree is delayed by 9 buffers in run R12 (as in R10; 12 in R7, 16 in R2) so that its
+  registers meet the core's in scan capture. pclk's insertion is therefore 256.3 to 260.5 ps at
+  the slow corner;
   its port budgets count from that mean arrival.
 - The four-state reset simulation (`make reset-x`) forces the clock mux's grant flop at power-up,
   because that flop is clocked by the clock it selects and never leaves X in such a simulation.
@@ -178,4 +180,4 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
 - Runs are not bit-reproducible across clean clones at a fixed thread count: run R8, a clean
   build of the commit that first stated release 1.0 on run R7, differed from R7 from the
   resizer's repair in placement on (runs/routed_r9.rst, section 2). A figure is that of the run
-  that made it, and release 1.0's are run R10's.
+  that made it, and release 1.1's are run R12's.
