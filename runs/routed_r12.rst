@@ -217,3 +217,9 @@ No uninterrupted ``make signoff`` of 8363905 from synthesis has run: R12 took R1
 database, and a clean build would place the design again with the same inputs, which on this
 machine has not repeated a layout exactly (run R8). The skew's 0.9 ps margin is therefore a
 figure of this layout, not of the flow.
+
+Bank 0's clock pin, the latest sink and one end of the skew, takes its buffer's input from
+clkbuf_5_2_0's net, which drives ten loads over up to 39 um: about 49 ps from that buffer's input
+to the macro buffer's input and 39 ps on to the pin, against about 30 ps from a leaf buffer to its
+registers. A macro pass that weighs the arrival of the nets near a macro, and not only their
+distance and room, would widen the skew margin; it has not been written or run.
