@@ -157,12 +157,13 @@ module ga_core_regs (
   assign accept_commit = (channel == IDLE) & request_seen & settled & request_write
                        & (request_address == WORD_COMMIT) & ~commit_pending;
 
+  // acknowledge_data and acknowledge_error have no reset. The pclk side may
+  // already have seen acknowledge when the core enters reset, and it then
+  // loads them on its next edge, so a clear here would answer OKAY with 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       channel           <= IDLE;
       acknowledge       <= 1'b0;
-      acknowledge_error <= 1'b0;
-      acknowledge_data  <= 32'd0;
       timeout           <= TIMEOUT_RESET;
       flush             <= 1'b0;
       clear_counters    <= 1'b0;

@@ -189,7 +189,8 @@ module ga_regs (
 
   // Response flops are loaded one cycle ahead of the access phase, so a
   // local register answers with no wait state and every APB output leaves
-  // a flop.
+  // a flop. The request fields have no reset, because the core may still be
+  // taking them behind its synchronized request when the reset clears request.
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= IDLE;
@@ -197,9 +198,6 @@ module ga_regs (
       pslverr         <= 1'b0;
       prdata          <= 32'd0;
       request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= 7'd0;
-      request_data    <= 32'd0;
     end else begin
       case (state)
         // An access phase seen in IDLE is a transfer whose setup phase fell
@@ -270,13 +268,23 @@ module ga_regs (
   // Local registers, written at the end of an accepted access
   // --------------------------------------------------------------------------
   logic local_write;
+  logic request_delayed;
 
   assign local_write = (state == RESPOND) & access & pwrite & ~pslverr & hit_local;
 
   always_ff @(posedge clk) begin
+    request_delayed <= request;
+  end
+
+  // The reset clears the staged record two edges after request falls. The
+  // core may copy it until its synchronized request falls, which a rate
+  // switch's pause of up to 12.8 ns can delay beyond the next pclk edge.
+  always_ff @(posedge clk) begin
     if (rst) begin
       irq_enable <= 5'd0;
-      stage      <= '0;
+      if (!request && !request_delayed) begin
+        stage <= '0;
+      end
     end else if (local_write) begin
       if (hit_irq_enable) begin
         irq_enable <= pwdata[4:0];
