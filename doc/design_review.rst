@@ -179,7 +179,9 @@ and the Murphi models run with ``make model``.
        of one frame can use two geometries.
      - serious
      - Staged record, range check at the commit, and the copy into the table at the next
-       frame boundary with the fetches held (section 11).
+       frame boundary with the fetches held (section 11). Every band of a frame uses one
+       geometry, unless the block is idle between two of its bands when the commit is
+       made.
      - test=seam_commit, test=geometry, test=apb_errors
 
 Section numbers in the table refer to the specification.

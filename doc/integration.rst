@@ -126,10 +126,11 @@ sum                                                      21
 requirement, with margin                                 32
 =======================================================  =============
 
-rate_sel must not change from rst_n falling until 8 clk_lo cycles (12.8 ns) later.
-In that window the reset has not yet reached the rate control, so a change would
-start an ordinary switch that the reset then cuts, a case that the design does not
-cover. After those cycles the grant follows rate_sel freely while rst_n is low.
+A switch in progress when rst_n falls completes under the reset, and rate_ack
+equals rate_sel when the minimum reset ends. rate_sel itself must not change from
+rst_n falling until 8 clk_lo cycles (12.8 ns) later, while the reset has not yet
+reached the rate control. After those cycles the grant follows rate_sel freely
+while rst_n is low.
 
 rst_n may be released at any time after the minimum. The block then opens ingress
 at the earliest 6 core_clk edges after rst_n rises, later when it must first follow
@@ -147,7 +148,7 @@ The APB master is reset with presetn, and it ends any transfer in progress as th
 APB protocol requires, so no transfer is presented across the APB reset. The block
 serves a transfer that is still presented when its APB reset ends as a new
 transfer. With a master that is not reset, a GEO_COMMIT held across the reset
-would commit the staged words as they are after the reset (all zero), and a CTRL
+can commit the staged words as they are after the reset (all zero), and a CTRL
 write with FLUSH would flush twice. This is a known limitation.
 
 2.3 Order of the resets

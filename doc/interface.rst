@@ -152,10 +152,11 @@ below apply to every access.
 - An unmapped address, a write to a read-only register, a read of a write-only
   register and an unaligned access (paddr[1:0] not 0) complete with PSLVERR and
   change nothing.
-- A C access while the core is in reset, as seen in the pclk domain, or one in
-  flight when the core enters reset, completes with PSLVERR and changes nothing.
-  So does a C access that reaches the core in the first 63 core_clk cycles after
-  the core reset ends. Section 4.4 gives this window in port terms.
+- A C access while the core is in reset, as seen in the pclk domain, completes
+  with PSLVERR and changes nothing. So does a C access that reaches the core in
+  the first 63 core_clk cycles after the core reset ends. Section 4.4 gives this
+  window in port terms, and the outcome of a C access in flight when the core
+  enters reset.
 - prdata is 0 for a write, for an access with PSLVERR and in every unused bit.
 - Bits of pwdata outside a register's fields are ignored.
 
@@ -285,9 +286,10 @@ while a commit is pending completes with PSLVERR and changes nothing.
 Pending is decided for a GEO_STAGE write by the pclk side's copy of
 STATUS.COMMIT_PENDING at the setup phase. The copy follows the core through a
 synchronizer with no reset, two or three pclk edges late, and it keeps following
-the core through an APB reset. After a core reset it shows the dropped commit as
-pending for two or three more pclk edges, and a GEO_STAGE write in that time is
-refused.
+the core through an APB reset. A GEO_STAGE write set up after a STATUS read that
+returned COMMIT_PENDING low is not refused. After a core reset the copy shows the
+dropped commit as pending for two or three more pclk edges, and a GEO_STAGE write
+in that time is refused.
 
 GEO_COMMIT is write-only, and [3:0] is the module. A write is checked as follows.
 
@@ -396,8 +398,8 @@ A change of rate_sel is seen at the ports as follows.
    fourth or fifth core_clk edge after the change, depending on the phase of the
    rate_sel synchronizer. A packet whose first beat is taken at or before that
    edge is completed first.
-2. Egress keeps sending until ingress is at its packet boundary, then completes the
-   lab row in progress and holds m_axis_tvalid low.
+2. Egress keeps sending until ingress is at its packet boundary at the port, then
+   completes the lab row in progress and holds m_axis_tvalid low.
 3. The grant changes. core_clk stops for the switch time, at most 8 clk_lo cycles
    from the grant's change, and restarts on the new source.
 4. rate_ack and STATUS.RATE change to the new rate two cycles of the new clock
@@ -437,7 +439,14 @@ and its end two or three pclk edges late in the same way.
    * - C access during a core reset
      - PSLVERR, nothing changes.
    * - C access in flight when the core enters reset
-     - PSLVERR, nothing changes. A GEO_COMMIT that the core had accepted is dropped.
+     - A C access whose answer from the core reaches the pclk side before the pclk
+       side sees the reset completes with that answer. A read then returns the
+       register's value from before the reset, and the effect of a write, a
+       GEO_COMMIT included, may be undone by the reset. A GEO_COMMIT undone in this
+       way is dropped without IRQ_STATUS.COMMIT. Every other C access still open when
+       the pclk side sees the reset completes with PSLVERR and changes nothing. No
+       design can close this window of two or three pclk edges, because the pclk
+       side learns of the core reset only through its synchronizer.
    * - C access just after a core reset
      - PSLVERR and nothing changes while the pclk side still sees the reset, and for
        every access that reaches the core in the first 63 core_clk cycles after

@@ -433,12 +433,14 @@ result allocates the kept slot only if that slot is still free, T is still later
 than the newest tag, and T is not declared missing at a seam in the same cycle
 (P10). A packet that fails this check is late.
 
-A bad packet (section 2.2) is dropped, counts in CNT_BAD and sets flag BAD. It
-allocates nothing and claims no row. The beats of a held or new packet are written
-before the packet is known to be good, but only into a row that is neither claimed
-nor written, in the held slot or in the free slot that the packet would allocate.
-The beats of a bad or late packet are therefore never read as data, and a dropped
-packet never writes a claimed or written row.
+A bad packet (section 2.2) is dropped, counts in CNT_BAD and sets flag BAD. A bad
+packet whose first beat has a third-band result first waits like a third-band
+packet, unless that beat carries tlast. It allocates nothing and claims no row.
+The beats of a held or new packet are written before the packet is known to be
+good, but only into a row that is neither claimed nor written, in the held slot or
+in the free slot that the packet would allocate. The beats of a bad or late packet
+are therefore never read as data, and a dropped packet never writes a claimed or
+written row.
 
 A beat for a released slot is discarded, in the check stage and in the bank write
 register while it waits for a lane read (P5). No row of a band is written after
@@ -663,7 +665,8 @@ closed, so a commit whose APB transfer ends with PSLVERR never changes the table
 The frame boundary is before the first geometry fetch of a band-0 pass, or at once
 when no band is held and no pass is active. The four table writes take about five
 cycles, during which the sequencer's fetches wait. Every band of a frame therefore
-uses one geometry. Flag COMMIT is set when the record is in the table.
+uses one geometry, unless the block is idle between two of its bands when the
+commit is made. Flag COMMIT is set when the record is in the table.
 
 A commit that is still pending when the core is reset is dropped. Once the four
 table writes have begun they complete through a core reset, because the table keeps
@@ -793,9 +796,9 @@ synchronized into the core domain, and a change starts the sequence below.
 1. Ingress takes no new packet. s_axis_tready falls after the tlast of the packet
    in progress, or at once between packets. A packet already partly taken, a
    third-band packet included, is completed first.
-2. Egress keeps running, so passes, slot releases and a waiting third-band packet
-   can finish, until ingress is at its packet boundary. The egress then completes
-   the lab row in progress and starts no other.
+2. Egress keeps running, so passes, slot releases and a partly taken third-band
+   packet can finish, until ingress is at its packet boundary at the port. The
+   egress then completes the lab row in progress and starts no other.
 3. With both ports quiet, the core changes its grant flop. The old side closes its
    gate in its own domain, and the new side opens its gate once it sees the old
    enable low.
@@ -894,18 +897,20 @@ A core reset alone (presetn high) does the following:
 - counters 0, flags 0, TIMEOUT 4,096, no commit pending,
 - the geometry table keeps its contents,
 - the APB registers (IRQ_ENABLE, GEO_STAGE0 to 3) keep their values,
-- a core-domain APB access during the reset, or one in flight when the core enters
-  reset, completes with PSLVERR and changes nothing, and so does every core-domain
-  access that reaches the core in the first 63 core_clk cycles after the reset,
+- a core-domain APB access that begins during the reset completes with PSLVERR and
+  changes nothing, and so does every core-domain access that reaches the core in
+  the first 63 core_clk cycles after the reset,
 - a lab row in progress on the egress is cut, and the rest of an ingress packet
   in progress is later seen as a bad packet, because its tlast comes before its
   fourth beat.
 
-The pclk side sees the core reset and its end two or three pclk cycles late, and
-refuses with PSLVERR what it has in flight in that time. The core therefore refuses
-every request for 63 core_clk cycles after the reset (59.3 ns at full rate and
-100.8 ns at reduced rate), so that it never acts on an access that the pclk side
-has refused.
+The pclk side sees the core reset and its end two or three pclk cycles late. It
+refuses with PSLVERR every access that it starts while it sees the reset, and an
+access in flight when the core enters reset ends as given in the interface
+description, section 4.4. The core therefore refuses every request that reaches it
+in the first 63 core_clk cycles after the reset (59.3 ns at full rate and 100.8 ns
+at reduced rate), so that it never acts on an access that the pclk side has
+refused.
 
 A commit still pending at a core reset is dropped, and its COMMIT flag is never
 set. A record whose four table writes have begun is written completely through the

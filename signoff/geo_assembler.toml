@@ -86,25 +86,25 @@ reason = "the rate mux's grant and enable levels, each into a two-flop ga_sync o
 [[crossing]]
 scheme = "qualified"
 from   = ["request_stage[*]_reg", "request_data[*]_reg", "request_address[*]_reg", "request_write_reg"]
-reason = "the APB request's address, data and staged record are held from before the request level toggles until the acknowledge returns; the core takes them only on the synchronized request"
+reason = "the APB side loads the request's write flag, address, data and staged record before the request level rises and holds them until the acknowledge returns, and the core takes them only on its synchronized request; no reset clears the write flag, address or data, and the APB reset clears the staged record two pclk edges (20 ns) after the request falls, by when the core's synchronized request has fallen, a rate switch's pause of up to 12.8 ns included (specification, section 13.2)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["acknowledge_data[*]_reg", "acknowledge_error_reg"]
 to     = ["prdata[*]_reg", "pslverr_reg"]
-reason = "the core holds the read data and error from before the acknowledge level toggles until the next request; the APB side takes them only on the synchronized acknowledge"
+reason = "the core loads the read data and error before the acknowledge level rises and holds them until the next request, and the APB side takes them only on its synchronized acknowledge; no reset clears them, because the APB side may take them after the core has entered reset (specification, section 14.1)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_clocking.u_core_reset_sync.u_sync.capture_reg"]
-reason = "core reset, asserted asynchronously and released through the core's reset synchronizer (specification, section 14.1)"
+reason = "core reset, synchronized for assertion and release by the core's two-flop reset synchronizer (specification, section 14.1)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 to     = ["u_clocking.u_apb_reset_sync.u_sync.capture_reg"]
-reason = "APB reset, asserted asynchronously and released through the APB side's reset synchronizer (specification, section 14.2)"
+reason = "APB reset, synchronized for assertion and release by the APB side's two-flop reset synchronizer (specification, section 14.2)"
 
 [[crossing]]
 scheme = "reset"
