@@ -45,6 +45,7 @@ module geo_assembler_tb;
   localparam logic [7:0] OP_RETRY       = 8'h03;
   localparam logic [7:0] OP_ABORT       = 8'h04;
   localparam logic [7:0] OP_CHOICE_READ = 8'h05;
+  localparam logic [7:0] OP_RESET_READ  = 8'h06;
   localparam logic [7:0] OP_WAIT_PCLK   = 8'h10;
   localparam logic [7:0] OP_WAIT_TICKS  = 8'h11;
   localparam logic [7:0] OP_WAIT_EGRESS = 8'h12;
@@ -62,6 +63,7 @@ module geo_assembler_tb;
   localparam logic [7:0] OP_MEASURE     = 8'h26;
   localparam logic [7:0] OP_CHECK_IRQ   = 8'h27;
   localparam logic [7:0] OP_SPREAD      = 8'h28;
+  localparam logic [7:0] OP_RESET_TALLY = 8'h29;
   localparam logic [7:0] OP_END         = 8'h30;
 
   localparam logic [1:0] ERROR_NONE = 2'd0;
@@ -242,6 +244,12 @@ module geo_assembler_tb;
   // apb
   bit          apb_aligned;
   bit          free_refused [4];
+
+  // reads cut by a core reset
+  int          cut_reads;
+  int          cut_served;
+  int          cut_refused;
+  int          cut_wrong;
 
   // ---------------------------------------------------------------------------
   // Failure report
@@ -779,6 +787,46 @@ module geo_assembler_tb;
     last_progress = $realtime;
   endtask
 
+  // The read's setup phase starts at the pclk edge taken here, and rst_n falls
+  // fall_ns after that edge. Whatever the phase, the read must end with PSLVERR and
+  // prdata 0, or OKAY with the value that the register held before the reset.
+  task automatic reset_read(input logic [11:0] address, input real fall_ns, input real low_ns,
+                            input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] read_data;
+    logic        error;
+    int          waits;
+
+    apb_aligned = 0;
+    @(posedge pclk);
+    fork
+      begin
+        #(APB_DRIVE_DELAY);
+        apb_aligned = 1;
+        apb_access(1'b0, address, 32'h0, 0, read_data, error, waits);
+      end
+      begin
+        #(fall_ns);
+        rst_n = 1'b0;
+        reset_change_time = $realtime;
+        #(low_ns);
+        rst_n = 1'b1;
+        reset_change_time = $realtime;
+      end
+    join
+    apb_aligned = 0;
+
+    cut_reads++;
+    if (error && read_data === 32'h0) begin
+      cut_refused++;
+    end else if (!error && (read_data & mask) === (value & mask)) begin
+      cut_served++;
+    end else begin
+      cut_wrong++;
+      $display("BENCH APB read %h with rst_n falling %0.1f ns after its setup phase: PSLVERR %0d prdata %h, expected PSLVERR with 0 or OKAY with %h",
+               address, fall_ns, error, read_data, value & mask);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Control stream
   // ---------------------------------------------------------------------------
@@ -897,6 +945,23 @@ module geo_assembler_tb;
           // a sweep that never straddles its race no longer tests it
           if ($countones(seen) < 2)
             fail($sformatf("races %0d to %0d all took outcome %b", data, expect_value, seen));
+        end
+        OP_RESET_READ: begin
+          reset_read(address, real'(data) / 1000.0, real'(alternative) / 1000.0, expect_value, mask);
+        end
+        OP_RESET_TALLY: begin
+          $display("BENCH core resets across reads of %h at rate %0d: %0d reads, %0d OKAY with the value, %0d PSLVERR, %0d wrong",
+                   address, rate_ack, cut_reads, cut_served, cut_refused, cut_wrong);
+          if (cut_wrong > 0)
+            fail($sformatf("%0d reads of %h cut by a core reset ended neither with PSLVERR nor with the value",
+                           cut_wrong, address));
+
+          // a sweep that never straddles the acknowledge no longer tests it
+          if (cut_served == 0 || cut_refused == 0)
+            fail($sformatf("core resets across reads of %h gave one outcome only", address));
+          cut_reads   = 0;
+          cut_served  = 0;
+          cut_refused = 0;
         end
         OP_ABORT: begin
           apb_access(1'b0, address, 32'h0, int'(data), read_data, error, waits);
@@ -1104,6 +1169,10 @@ module geo_assembler_tb;
     phase_number        = 0;
     for (int index = 0; index < 4; index++)
       free_refused[index] = 0;
+    cut_reads           = 0;
+    cut_served          = 0;
+    cut_refused         = 0;
+    cut_wrong           = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test= given");

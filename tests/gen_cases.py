@@ -36,6 +36,7 @@ OP_POLL        = 0x02
 OP_RETRY       = 0x03
 OP_ABORT       = 0x04
 OP_CHOICE_READ = 0x05
+OP_RESET_READ  = 0x06
 OP_WAIT_PCLK   = 0x10
 OP_WAIT_TICKS  = 0x11
 OP_WAIT_EGRESS = 0x12
@@ -53,6 +54,7 @@ OP_GAPS        = 0x25
 OP_MEASURE     = 0x26
 OP_CHECK_IRQ   = 0x27
 OP_SPREAD      = 0x28
+OP_RESET_TALLY = 0x29
 OP_END         = 0x30
 
 CHOICE_DIGITS  = 50
@@ -400,6 +402,21 @@ class Case:
     def abort_read(self, address, cycles):
         self.op(OP_ABORT, address=address, data=cycles)
 
+    def reset_sweep(self, address, value=None, last_ns=90, low_ns=60, recovery=12):
+        # one read for each ns from 0 to last_ns between its setup phase and the fall of rst_n
+        assert self.block is not None, "a core reset needs the source held"
+        for fall_ns in range(last_ns + 1):
+            if value is not None:
+                self.write(address, value)
+            key = self.key()
+            self.op(OP_RESET_READ, address=address, data=1000 * fall_ns, alternative=1000 * low_ns,
+                    mask=MASK32, key=key)
+            self.action(("apb", key, address, False, 0, False, MASK32))
+            self.phase += 1
+            self.action(("core_reset",))
+            self.wait_pclk(recovery)
+        self.op(OP_RESET_TALLY, address=address)
+
     def stage_record(self, words):
         for index, word in enumerate(words):
             self.write(gm.ADDRESS_GEO_STAGE + 4 * index, word)
@@ -546,6 +563,10 @@ class Case:
                 entry["expect"] = read_data & entry["mask"]
                 entry["zero_wait"] = (entry["address"] in LOCAL_ADDRESSES and not error
                                       and not entry["free"] and not entry["first_after_reset"])
+            elif opcode == OP_RESET_READ:
+                error, read_data = outcome.results[entry["key"]]
+                assert not error and read_data, "read %x cut by a reset has no value to tell" % entry["address"]
+                entry["expect"] = read_data & entry["mask"]
             elif opcode in (OP_WAIT_EGRESS, OP_RESET_CORE) and "phase" in entry:
                 entry["data" if opcode == OP_WAIT_EGRESS else "expect"] = \
                     starts[entry["phase"]] + entry["count"]
@@ -959,6 +980,9 @@ def case_interleave(images, table):
     return case
 
 
+SWEEP_TIMEOUT = 0x0010004C
+
+
 def case_reset_core(images, table):
     case = Case("reset_core", images, expected_directory="reset_core")
     frame = 0x001234
@@ -1017,6 +1041,14 @@ def case_reset_core(images, table):
         case.settle()
         for address in table_addresses(7):
             case.read(address)
+
+        # core resets across the acknowledge of a read, at reduced then full rate
+        sweep_word = table_addresses(8)[3]
+        case.reset_sweep(gm.ADDRESS_TIMEOUT, SWEEP_TIMEOUT)
+        case.reset_sweep(sweep_word)
+        case.rate(0)
+        case.reset_sweep(gm.ADDRESS_TIMEOUT, SWEEP_TIMEOUT)
+        case.reset_sweep(sweep_word)
     case.finish()
     return case
 
