@@ -7,10 +7,11 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # (utilization, SLVT share, pin order and the rest) on the placed database,
 # insertion and skew and the gather depth on the final database, the rate
 # switch and its pulse widths on zero-delay models and on the timed clock
-# path of the layout, the four-state reset and the scan shift on
-# the final netlist, the timing models against the flat block, and the
-# power of each rate mode by class.
-SIGNOFF_CHECKS ?= flow-check clock-tree gather-depth clock-mux clock-mux-layout reset-x scan-shift views-check power-modes
+# path of the layout, the core clock's pulse width at every sink against
+# 400 ps, the four-state reset and the scan shift on the final netlist,
+# the timing models against the flat block, and the power of each rate
+# mode by class.
+SIGNOFF_CHECKS ?= flow-check clock-tree gather-depth clock-mux clock-mux-layout pulse-width reset-x scan-shift views-check power-modes
 
 .PHONY: signoff
 
