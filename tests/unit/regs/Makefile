@@ -21,7 +21,8 @@ MUTANT_range  := ga_regs.sv:(pending_seen | ~range_ok):(pending_seen)
 MUTANT_w1c    := ga_core_regs.sv:(irq_flags & ~clear_flags) | flag_events:irq_flags | flag_events
 MUTANT_reset  := ga_regs.sv:if (core_reset_seen):if (0)
 MUTANT_settle := ga_core_regs.sv:settle_count <= SETTLE_CYCLES:settle_count <= 0
-MUTANTS       := range w1c reset settle
+MUTANT_stage  := ga_regs.sv:if (!request && !request_delayed) begin:if (1) begin
+MUTANTS       := range w1c reset settle stage
 
 .PHONY: all run selftest $(addprefix mutant-,$(MUTANTS))
 

@@ -16,8 +16,22 @@ module tb_regs;
   logic core_rst_first;
   logic core_rst;
 
-  always #5.0    pclk     = ~pclk;
-  always #0.4705 core_clk = ~core_clk;
+  always #5.0 pclk = ~pclk;
+
+  // A rate switch is modelled by holding core_clk low for core_pause ns from
+  // its next falling edge. The value is used once and then cleared.
+  real core_pause = 0.0;
+
+  always begin
+    #0.4705;
+    core_clk = 1'b1;
+    #0.4705;
+    core_clk = 1'b0;
+    if (core_pause > 0.4705) begin
+      #(core_pause - 0.4705);
+    end
+    core_pause = 0.0;
+  end
 
   ga_reset_sync u_apb_reset_sync (
     .clk     (pclk),
@@ -224,6 +238,48 @@ module tb_regs;
     return ADDR_TABLE + 12'(word * 4);
   endfunction
 
+  // The master is reset through a synchronizer like the block's own, so it
+  // still presents a transfer at the first pclk edges after presetn falls.
+  // It ends the transfer 1 ns after the first edge with apb_rst high.
+  bit last_completed;
+
+  task automatic apb_until_reset(input bit write, input logic [11:0] address, input logic [31:0] data);
+    last_completed = 1'b0;
+    @(posedge pclk);
+    #1;
+    if (apb_rst) begin
+      return;
+    end
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = data;
+    @(posedge pclk);
+    #1;
+    if (!apb_rst) begin
+      penable = 1'b1;
+      forever begin
+        @(negedge pclk);
+        if (pready) begin
+          last_completed = 1'b1;
+          last_data      = prdata;
+          last_error     = pslverr;
+          @(posedge pclk);
+          #1;
+          break;
+        end
+        @(posedge pclk);
+        #1;
+        if (apb_rst) begin
+          break;
+        end
+      end
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequencer and tracker stand-ins
   // --------------------------------------------------------------------------
@@ -314,6 +370,26 @@ module tb_regs;
       write_count = 0;
     end
     busy_before = commit_busy;
+  end
+
+  // --------------------------------------------------------------------------
+  // Commit takes after request has fallen
+  // --------------------------------------------------------------------------
+  realtime request_fall_time = 0.0;
+  realtime latest_take       = 0.0;
+  int      late_takes        = 0;
+
+  always @(negedge request) begin
+    request_fall_time = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    if (u_core_regs.accept_commit && !request) begin
+      late_takes++;
+      if ($realtime - request_fall_time > latest_take) begin
+        latest_take = $realtime - request_fall_time;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -798,6 +874,130 @@ module tb_regs;
     expect_read(table_address(5), {4'd0, table_model[5]}, "table read after APB reset");
     check(irq == 1'b0, "irq after APB reset");
     $display("test presetn alone: %s", (errors == errors_before) ? "ok" : "FAIL");
+
+    // ---- presetn across a GEO_COMMIT in flight -----------------------------------------
+    // presetn falls at 1 ns steps from the commit's setup phase to past its
+    // end, while core_clk is held low from about the rise of request as in a
+    // rate switch. The core may then take the record after request has fallen,
+    // and the table must hold the old record or exactly the staged one.
+    errors_before = errors;
+    expect_write(ADDR_IRQ_STATUS, 32'b1_1111, "W1C of all before the commit sweep");
+    at_frame_boundary = 1'b1;
+    sequencer_mode    = 0;
+    begin
+      real         pause_lengths [5] = '{0.0, 3.2, 6.4, 9.6, 12.8};
+      real         pause_starts  [4] = '{-1.0, 0.0, 1.0, 2.0};
+      int          module_index;
+      int          trials;
+      int          taken;
+      int          not_taken;
+      int          taken_late;
+      int          commits_before;
+      int          late_before;
+      int          written;
+      bit          completed;
+      logic [27:0] expected;
+      logic [27:0] staged [4];
+      logic [27:0] old_words [4];
+
+      module_index = 11;
+      trials       = 0;
+      taken        = 0;
+      not_taken    = 0;
+      taken_late   = 0;
+      foreach (pause_lengths[length]) begin
+        foreach (pause_starts[start]) begin
+          if (pause_lengths[length] == 0.0 && start > 0) begin
+            continue;
+          end
+          for (int fall = 0; fall < 80; fall++) begin
+            int reset_cycles;
+            reset_cycles = 4 + trials % 3;
+
+            // staged record, every word nonzero and new
+            staged[0] = 28'(32'h10_0000 + trials);
+            staged[1] = 28'(1 + trials % 255);
+            staged[2] = 28'(256 + trials % 1024);
+            staged[3] = 28'(32'h500_0000 + trials);
+            stage_record(staged[0], staged[1], staged[2], staged[3]);
+            for (int word = 0; word < 4; word++) begin
+              old_words[word] = table_model[module_index * 4 + word];
+            end
+            commits_before = commits_seen;
+            late_before    = late_takes;
+
+            // Setup phase 11 ns and request 30 ns after the first edge below.
+            fork
+              begin
+                @(posedge pclk);
+                apb_until_reset(1'b1, ADDR_COMMIT, 32'(module_index));
+              end
+              begin
+                @(posedge pclk);
+                #(0.5 + fall);
+                presetn = 1'b0;
+                #(reset_cycles * 10.0);
+                check(apb_rst && !pready, "pready high in APB reset");
+                presetn = 1'b1;
+              end
+              begin
+                @(posedge pclk);
+                #(30.0 + pause_starts[start]);
+                core_pause = pause_lengths[length];
+              end
+            join
+            completed = last_completed;
+            if (completed) begin
+              check(!last_error, "GEO_COMMIT before the APB reset: unexpected PSLVERR");
+            end
+            wait (!apb_rst);
+
+            // first access after the reset
+            for (int word = 0; word < 4; word++) begin
+              expect_read(ADDR_STAGE + 12'(word * 4), 32'd0, "GEO_STAGE after APB reset");
+            end
+            wait_commit_done("commit cut by an APB reset");
+
+            // staged record after a commit, old record without one
+            written = commits_seen - commits_before;
+            check(written <= 1, $sformatf("%0d commits written in one trial", written));
+            for (int word = 0; word < 4; word++) begin
+              apb(1'b0, table_address(module_index * 4 + word), 32'd0);
+              check(!last_error, "table read after APB reset: unexpected PSLVERR");
+              check(last_data[27:0] == table_model[module_index * 4 + word],
+                    $sformatf("table word %0d read %07h, written %07h", module_index * 4 + word,
+                              last_data[27:0], table_model[module_index * 4 + word]));
+              expected = (written > 0) ? staged[word] : old_words[word];
+              check(last_data[27:0] == expected,
+                    $sformatf("table word %0d holds %07h, expected %s %07h (presetn at %0.1f ns, pause %0.1f ns at %0.1f ns)",
+                              module_index * 4 + word, last_data[27:0], (written > 0) ? "staged" : "old",
+                              expected, 0.5 + fall, pause_lengths[length], 30.0 + pause_starts[start]));
+            end
+            apb(1'b0, ADDR_IRQ_STATUS, 32'd0);
+            check(last_data[4] == (written > 0), "IRQ_STATUS.COMMIT does not follow the table");
+            if (last_data[4]) begin
+              expect_write(ADDR_IRQ_STATUS, 32'b1_0000, "W1C of COMMIT");
+            end
+            if (completed) begin
+              check(written > 0, "completed GEO_COMMIT not written");
+            end
+            trials++;
+            if (written > 0) begin
+              taken++;
+              if (late_takes > late_before) begin
+                taken_late++;
+              end
+            end else begin
+              not_taken++;
+            end
+          end
+        end
+      end
+      check(taken > 0 && not_taken > 0, "presetn sweep did not give both outcomes");
+      check(taken_late > 0, "no record taken after request fell");
+      $display("test presetn across a GEO_COMMIT in flight: %s (%0d trials, %0d taken, %0d not taken, %0d taken after request fell, up to %0.1f ns after)",
+               (errors == errors_before) ? "ok" : "FAIL", trials, taken, not_taken, taken_late, latest_take);
+    end
 
     // ---- result ----------------------------------------------------------------------
     $display("regs unit bench: %0d checks, %0d errors", checks, errors);
