@@ -93,7 +93,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper
+
+# No buffer is removed. Removing one joins two routed nets, and in run R13's
+# first round the incremental global route then stopped with GRT-0703 (no
+# route segment at a pin).
+repair_timing_helper -skip_buffer_removal
 
 # ---- slew by the extracted wires ------------------------------------------------
 # repair_design can leave a net that the extraction puts over its limit. In
