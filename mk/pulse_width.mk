@@ -6,9 +6,10 @@ PULSE_BUILD   ?= $(BUILD)/pulse_width
 PULSE_CORNERS  = slow fast
 PULSE_MODES    = full reduced
 
-# Duty-cycle extremes of clk_hi and clk_lo at the block's pins, in percent,
-# as the integration notes allow them
-PULSE_DUTIES  ?= 45 55
+# Duty-cycle extremes at the block's pins, in percent, as the integration
+# notes allow them: clk_hi for mode full, clk_lo for mode reduced
+PULSE_DUTIES_full    ?= 45 53
+PULSE_DUTIES_reduced ?= 45 55
 
 # Eight sessions, four side by side, one thread each
 PULSE_JOBS    ?= 4
@@ -37,7 +38,10 @@ pulse-width: flow-home
 	  test -s "$$spef" || { echo "PULSE-WIDTH FAIL: no SPEF $$spef"; exit 1; }; \
 	  test "$$spef" -nt "$(PULSE_SPEF_OF)" || { echo "PULSE-WIDTH FAIL: SPEF $$spef is older than $(PULSE_SPEF_OF)"; exit 1; }; \
 	done
-	@test -n "$(strip $(PULSE_DUTIES))" || { echo "PULSE-WIDTH FAIL: PULSE_DUTIES lists no duty cycle"; exit 1; }
+	@for mode in $(PULSE_MODES); do \
+	  case $$mode in full) duties="$(PULSE_DUTIES_full)" ;; reduced) duties="$(PULSE_DUTIES_reduced)" ;; *) duties= ;; esac; \
+	  test -n "$$duties" || { echo "PULSE-WIDTH FAIL: no duty cycle listed for mode $$mode"; exit 1; }; \
+	done
 	@mkdir -p $(PULSE_BUILD)
 	@start=$$SECONDS; \
 	libraries_slow="$(call checks_setting,SLOW_LIB_FILES)"; \
@@ -45,13 +49,16 @@ pulse-width: flow-home
 	platform="$(call checks_setting,PLATFORM_DIR)"; \
 	test -n "$$libraries_slow" -a -n "$$libraries_fast" || \
 	  { echo "PULSE-WIDTH FAIL: no corner libraries from the flow's settings"; exit 1; }; \
+	duties_full="$(PULSE_DUTIES_full)"; \
+	duties_reduced="$(PULSE_DUTIES_reduced)"; \
 	running=0; \
 	for corner in $(PULSE_CORNERS); do \
 	  libraries=libraries_$$corner; \
 	  spef=$(abspath $(PULSE_SPEF_slow)); [ $$corner = fast ] && spef=$(abspath $(PULSE_SPEF_fast)); \
 	  [ $(PULSE_PARASITICS) = placement ] && spef=placement; \
 	  for mode in $(PULSE_MODES); do \
-	    for duty in $(PULSE_DUTIES); do \
+	    duties=duties_$$mode; \
+	    for duty in $${!duties}; do \
 	      PULSE_ODB=$(abspath $(PULSE_ODB)) PULSE_SPEF=$$spef PULSE_CORNER=$$corner PULSE_MODE=$$mode \
 	      PULSE_DUTY=$$duty PULSE_LIBRARIES="$${!libraries}" CONSTRAINTS_DIR=$(abspath constraints) \
 	      PLATFORM_DIR="$$platform" openroad -no_init -exit -threads 1 scripts/pulse_width.tcl \
@@ -66,7 +73,8 @@ pulse-width: flow-home
 	logs=; \
 	for corner in $(PULSE_CORNERS); do \
 	  for mode in $(PULSE_MODES); do \
-	    for duty in $(PULSE_DUTIES); do \
+	    duties=duties_$$mode; \
+	    for duty in $${!duties}; do \
 	      log=$(PULSE_BUILD)/$${corner}_$${mode}_$$duty.log; \
 	      logs="$$logs $$log"; \
 	      grep -E '^(INFO|NOTE|PASS|FAIL|PULSE-WIDTH)' $$log; \
@@ -100,7 +108,7 @@ pulse-width-cases: flow-home
 	  duties="$$(sed -n 's/^# duties: //p' $$script)"; \
 	  $(MAKE) --no-print-directory pulse-width PULSE_ODB=$$database PULSE_SPEF_OF=$(abspath $(PULSE_ODB)) \
 	    PULSE_BUILD=$(PULSE_BUILD)/cases/$$name \
-	    $${duties:+PULSE_DUTIES="$$duties"} > $$log 2>&1 \
+	    $${duties:+PULSE_DUTIES_full="$$duties" PULSE_DUTIES_reduced="$$duties"} > $$log 2>&1 \
 	    && { echo "CASE FAIL $$name: the check passed"; exit 1; }; \
 	  grep -q "^PULSE-WIDTH FAIL" $$log || { echo "CASE FAIL $$name: no verdict line"; exit 1; }; \
 	  for expected in $$(sed -n 's/^# expect: //p' $$script); do \
