@@ -613,13 +613,35 @@ proc collapse_stacked_repeaters {block distance_um} {
 }
 puts "Clock tree: [collapse_stacked_repeaters $block $stack_um] stacked buffers removed"
 
+# The first driver above a net that is not a buffer: a clock gate, the core
+# clock select or the trunk's head
+proc tree_head {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
 # ---- clock gates on their nearest leaf ------------------------------------------
 # The tree builder clusters the gates in fours within 40 um, and tree
 # trial T2 with the split gates left one gate 51 um from its leaf, 32 ps
 # after the other gates of that leaf, where another leaf lay 20 um from
 # it. Each core gate whose leaf lies more than gate_leaf_um further than the
 # nearest leaf of the gate tree moves to the nearest, while that leaf drives
-# fewer than gate_leaf_fanout gates.
+# fewer than gate_leaf_fanout gates. Only a leaf of the gate's own tree is
+# taken: in run R13 the APB side had a clock gate of its own, and a core
+# gate moved onto its pclk leaf.
 set gate_leaf_um     15.0
 set gate_leaf_fanout 6
 proc gates_on_nearest_leaf {block margin_um fanout_limit} {
@@ -633,7 +655,7 @@ proc gates_on_nearest_leaf {block margin_um fanout_limit} {
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        dict set leaves [[$iterm getInst] getName] $net
+        dict set leaves [[$iterm getInst] getName] [list $net [tree_head $net]]
       }
     }
   }
@@ -656,14 +678,22 @@ proc gates_on_nearest_leaf {block margin_um fanout_limit} {
     lassign [$inst getLocation] x y
     lassign [$driver getLocation] driver_x driver_y
     set here [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set head [lindex [dict get $leaves [$driver getName]] 1]
     set best {}
-    dict for {name leaf_net} $leaves {
+    dict for {name entry} $leaves {
+      lassign $entry leaf_net leaf_head
+      if {$leaf_head ne $head || $head eq {}} {
+        continue
+      }
       set leaf [$block findInst $name]
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
       if {$best eq {} || $distance < [lindex $best 0]} {
         set best [list $distance $leaf_net]
       }
+    }
+    if {$best eq {}} {
+      continue
     }
     lassign $best distance leaf_net
     if {$here - $distance <= $margin_um * $dbu} {
@@ -701,25 +731,6 @@ puts "Clock tree: [gates_on_nearest_leaf $block $gate_leaf_um $gate_leaf_fanout]
 # at least far_sink_gain_um nearer and drives fewer than 32 pins.
 set far_sink_um      20.0
 set far_sink_gain_um 5.0
-# The first driver above a net that is not a buffer: a clock gate, the core
-# clock select or the trunk's head
-proc tree_head {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {![is_clock_buffer $inst]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return {}
-    }
-  }
-  return {}
-}
 proc far_registers_on_nearest_leaf {block far_um gain_um} {
   set dbu [$block getDbUnitsPerMicron]
   # Leaf buffers by the head of their tree: buffers that drive a register
