@@ -456,6 +456,28 @@ proc move_up_late {block kind limit earliest} {
   return $moved
 }
 
+# ---- clock of every register -------------------------------------------------
+# Each register's clock source (the clocking cell above its buffers and
+# gates) before the step's moves. No move may change it.
+proc register_sources {block} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match u_clocking.* [$inst getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [register_sinks [$output getNet]] {
+        dict lappend sources $sink [$inst getName]
+      }
+    }
+  }
+  return $sources
+}
+set sources_before [register_sources $block]
+
 # ---- delay buffers of the tree builder removed --------------------------------------
 # The tree builder balances the gates' tree and the register tree with
 # delay buffers ahead of both: on run R4's placement 4 buffers (65 ps)
@@ -1529,6 +1551,17 @@ estimate_parasitics -placement
 size_up_slow_clock_drivers $::changed_clock_nets
 if {[check_clock_nets tree $::changed_clock_nets] > 0} {
   utl::error FLW 961 "A clock net that this step changed is over its fanout, capacitance or slew limit."
+}
+set sources_after [register_sources $block]
+set moved_sources {}
+dict for {sink before} $sources_before {
+  if {![dict exists $sources_after $sink] || [lsort [dict get $sources_after $sink]] ne [lsort $before]} {
+    lappend moved_sources $sink
+  }
+}
+puts "Clock tree: [dict size $sources_before] registers, [llength $moved_sources] on another clock source than before the step"
+if {[llength $moved_sources] > 0 || [dict size $sources_after] != [dict size $sources_before]} {
+  utl::error FLW 971 "The step moved registers to another clock source: [lrange $moved_sources 0 4]"
 }
 
 # The tree before repair, for its own analysis
