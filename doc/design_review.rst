@@ -286,8 +286,9 @@ is named.
 4. Findings of the sign-off runs
 ================================
 
-The sign-off reports of the routed runs showed two more faults. Each is fixed at
-its cause, and the run that covers it is named in runs/index.rst.
+The sign-off reports of the routed runs showed two more faults, and a failing test
+a third (S4). Each is fixed at its cause, and the run or test that covers it is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +333,16 @@ its cause, and the run that covers it is named in runs/index.rst.
        select stays one cycle.
      - sign-off's timing check at the slow corner, ``make gather-depth``, the bench
        and mutants in CI
+   * - S4
+     - A core-domain read of TIMEOUT or a GEO_TABLE word, with rst_n falling 25 to 45 ns
+       after its setup phase, completes with PSLVERR 0 and prdata 0. The core reset
+       cleared the read data and error while the pclk side, which had already seen
+       acknowledge, took them on its next edge. The APB reset cleared the request's
+       fields and the staged record in the same way while the core could still take
+       them behind its synchronized request.
+     - serious
+     - The response words and the request's write flag, address and data have no
+       reset, and the APB reset clears the staged record two pclk edges after the
+       request falls (section 14; interface description, section 4.4).
+     - test=reset_core (rst_n swept in 1 ns steps across reads), the regs unit bench
+       (presetn across a GEO_COMMIT with core_clk paused) and its mutant stage

@@ -27,7 +27,7 @@ the table below.
 ========  ==================  ============  ===================================================
 Port      Source              Frequency     Conditions
 ========  ==================  ============  ===================================================
-clk_hi    PLL A               1,062.5 MHz   duty cycle 45% to 55% at the pin, asynchronous to
+clk_hi    PLL A               1,062.5 MHz   duty cycle 45% to 53% at the pin, asynchronous to
                                             clk_lo
 clk_lo    PLL B               625 MHz       duty cycle 45% to 55% at the pin, asynchronous to
                                             clk_hi
@@ -36,9 +36,13 @@ scan_clk  tester              100 MHz       used only with test_mode = 1
 ========  ==================  ============  ===================================================
 
 clk_hi and clk_lo must both run whenever the block is in use, because the
-glitch-free mux needs both sources to settle and to switch. The duty cycle limit
-follows from the block's 400 ps pulse-width limit. At 45% a clk_hi phase is
-423 ps, which leaves 23 ps for the distortion of the block's tree. The source
+glitch-free mux needs both sources to settle and to switch. The duty cycle limits
+follow from the block's 400 ps pulse-width limit at every core clock sink. The
+block's clock path lengthens the high phase and shortens the low phase by up to
+36.7 ps at the slow corner, with the 5% derate (run R13, ``make pulse-width``).
+At 53% a clk_hi low phase is 442.3 ps at the pin and at least 405.6 ps at the
+registers, and at 45% the high phase is at least 427.6 ps. A clk_lo phase is at
+least 682 ps at the registers over 45% to 55%. The source
 jitter, with the chip's own clock variation, must fit in the setup uncertainty of
 30 ps (full) and 50 ps (reduced).
 

@@ -14,8 +14,8 @@ commits after it add the views, the record and documents. Its whole sign-off run
 the project's checkout, with R12's views committed and ``--record``, ends SIGNOFF PASS
 (29 checks), and ``signoff run signoff/geo_assembler.toml --release`` on the
 same build passes (30 checks, the locked limits and the record included).
-Every own check passes, ``make clock-tree`` among them, and nothing stands in
-signoff/pending.
+Every own check passes, ``make clock-tree`` among them, and nothing stood in
+signoff/pending at the release.
 
 Release 1.1 differs from release 1.0 (run R10) only in the clock tree step: a leaf
 buffer far from its driver moves to the nearest branch of its tree, the trunk from
@@ -26,6 +26,15 @@ clock insertion at the slow corner by 4.2 ps; release 1.1 meets it with 11.0 ps 
 hand. The ports, their timing budgets' form and the views' contents are unchanged;
 the mean core_clk arrival at the registers is 21.0 ps lower at the slow corner
 (309.6 ps, release 1.0 330.6 ps, sign-off's figures).
+
+The repository's later commits change the RTL (design review, finding S4): the APB
+crossings' data words no longer have a reset that can clear them while the other
+side takes them, so a core-domain read cut by a core reset ends with PSLVERR or the
+register's value. Release 1.1's netlist and views are of the RTL before that
+change, whose fault they keep. No layout of the changed RTL has passed sign-off yet
+(run R13, runs/routed_r13.rst). The integration notes now allow clk_hi a duty cycle
+of 45% to 53% at the pin, from ``make pulse-width`` on run R13's layout, which has
+not run on release 1.1's.
 
 Runs are not bit-reproducible across clean clones (run R8, runs/routed_r9.rst,
 section 2), so each release is stated on the run of its own flow.
@@ -52,6 +61,7 @@ documents    specification, interface description, integration notes, design rev
 checks       sign-off configuration with the locked limits and the pending list, the testbench,
              the reference model, the protocol models, and the own checks of the floorplan, clock
              tree, gather depth, rate switch (zero-delay and on the layout's clock path),
+             core clock pulse width at every sink (added after the release),
              four-state reset, scan shift, timing models and power by rate mode
 ===========  ==================================================================================
 
@@ -73,7 +83,7 @@ clock slew, TT                     60 ps          29.3 ps
 static IR drop                     2% per rail    1.65% (VSS), 1.51% (VDD) at 103.4 mW
 power, full / reduced              --             103.41 / 73.83 mW (``make power-modes``)
 rate switch on the layout          8 clk_lo       5.79 / 5.38 cycles at most, shortest pulse 443.5 ps
-pulse width slack, full, SS / FF   0 ps           +385.6 / +423.7 ps
+pulse width at the sinks          400 ps         not run on R12 (run R13: 405.6 ps)
 timing models against flat block   10 ps          within 6.28 ps over 4,216 port paths
 scan shift                         16 chains      16 of 16 pass
 hold buffers                       --             4,911 (tree step 3,294, global route 1,477,

@@ -750,8 +750,11 @@ OpenSTA passes no clock edge through an ASAP7 clock gate whose enable is held at
 1, which would drop the mux delay from the core clock. The flow's SDC creates both
 generated clocks, propagated and physically exclusive, and holds no constant, so
 every gate's enable check stays timed (design review, finding S1).
-set_min_pulse_width 0.400 ns covers core_clk_hi and core_clk_lo. Every timing
-exception in the SDC carries a written reason beside it.
+set_min_pulse_width 0.400 ns states the limit on core_clk_hi and core_clk_lo.
+OpenSTA reports no pulse-width check of a clock that a path exception starts
+from, and the sign-off's pulse-width item takes the required width from the
+cells' Liberty arcs, so the limit is checked by ``make pulse-width`` (section
+13.2). Every timing exception in the SDC carries a written reason beside it.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. The core_clk
 insertion from clk_hi or clk_lo through the mux to the registers is at most
@@ -840,8 +843,13 @@ new-clock cycles later, through the core's synchronizer of the new enable.
 
 No core_clk pulse, high or low, is shorter than 400 ps. Every pulse is a whole
 phase of one source, and the shortest is half of clk_hi, 470.5 ps at 50% duty
-cycle. The 70.5 ps margin allows a clk_hi duty cycle of 42.5% to 57.5% at the
-mux. The gap between the two sources is low, and it is longer than a phase.
+cycle at the mux. The gap between the two sources is low, and it is longer than a
+phase. From the pins to the registers the falling edge gains about 1 ps on the
+rising edge at each buffer, so the low phase at the sinks is shorter than at the
+pin. ``make pulse-width`` times the shortest high and low phase at every register,
+clock gate and macro of the routed layout, at both corners and rates with the 5%
+derate, at the duty-cycle extremes of the integration notes (section 1.1), which
+follow from its figure.
 
 The measured figures come from the clock-mux simulation (tests/clock_mux, run by
 ``make clock-mux``). It drives the RTL of the clocking and the rate control with

@@ -33,6 +33,7 @@ R9     cab1817   split gates, slew pass          70,248   --      --        --  
 R10    cab1817   M5 clock wires, far registers   70,235   --      +15.9     0.0        +9.3  0         0
 R11    cab1817   far leaves, on R10's placement  70,235   --      --        --         --    0         0
 R12    cab1817   trunk thinned, SLVT clock bufs  70,235   --      +11.9     0.0        +8.6  0         0
+R13    d1fef9a   APB crossing mend, from synth   70,171   --      +12.2     0.0        +7.1  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -132,6 +133,16 @@ one round. Its whole sign-off run, in the project's checkout with its views comm
 (insertion 368.7 ps, skew 79.1 ps at the slow corner). R12 is release 1.1. Its cell count is
 sign-off's, its WNS and hold sign-off's (mode full, slow corner; mode shift, fast corner), and its
 DRC column the router's count after the ECO.
+
+R13 ran ``make signoff THREADS=10 FLOW_REPORTS=0`` in a clean clone of d1fef9a from synthesis,
+and again from the ECO stage with 00562d4 pulled after the first ECO round stopped on GRT-0703
+(runs/routed_r13.rst). Global route had no overflow, detailed route ended clean after 6
+iterations, and the ECO stage passed after two rounds. Sign-off failed equiv, rtl, gatesim,
+crossings, power and ir, because the tree step had moved one core clock gate onto a pclk leaf
+(mended in 99c4c08 and guarded in 4c27abb), and ``make clock-tree`` missed the insertion
+(388.4 ps) and the skew (95.8 ps). Its cell count is sign-off's, its WNS and hold the ECO
+stage's last timing (mode full, slow and fast corner), and its DRC column the router's count
+after the ECO.
 
 2. Records
 ==========

@@ -21,8 +21,22 @@ gate-level simulation, power, mutants, the goals and the rebuilt views), and
 locked limits and the record included). The project's own checks all pass, `make clock-tree`
 among them: insertion 368.7 ps from clk_hi and 369.0 ps from clk_lo at the slow corner (limit
 380 ps), 261.6 ps at the fast; skew 79.1 ps at the slow corner and 70.9 ps at the fast (limit
-80 ps), in both rate modes. Nothing stands in signoff/pending. The RTL is frozen, with two changes
-from sign-off reports since (doc/specification.rst, section 18).
+80 ps), in both rate modes. Nothing stood in signoff/pending at the release; it now holds one row,
+whose reason starts with 'tool:', for sign-off's pulse-width item, for which `make pulse-width`
+stands in. The RTL is frozen, with two changes from sign-off reports and one from a failing test
+since (doc/specification.rst, section 18).
+
+The RTL at this commit is not release 1.1's. It takes the core's read data and error, and the
+request's write flag, address and data, out of reset, and the APB reset clears the staged geometry
+record two pclk edges after the request to the core falls (d1fef9a), so that a core-domain read cut
+by a core reset ends with PSLVERR or the register's value. No layout of this RTL has passed
+sign-off. Run R13 (runs/routed_r13.rst), `make signoff` in a clean clone of d1fef9a from synthesis,
+routed clean and met timing after two ECO rounds, but its tree step had hung one clock gate of the
+core (29 registers) on a pclk leaf, and sign-off failed equiv, rtl, gatesim, crossings, power and
+ir; the tree step keeps each gate on its own tree since 99c4c08, and fails on any move of a
+register to another clock source since 4c27abb. That layout also misses the core clock insertion
+(388.4 ps) and skew (95.8 ps). Release 1.1 stays the release until a layout of this RTL is signed
+off.
 
 Runs are not bit-reproducible across clean clones, even at a fixed thread count: run R8, a clean
 build of the commit that first stated release 1.0 on run R7's layout, differed from R7 from the
@@ -44,7 +58,7 @@ Each figure names the run that made it. Commits are those of this repository.
 | Throughput, full and reduced rate | 1.0 lab pixel per lane per cycle | 1.0 in both (fa181d5) | signoff bench, runs test=workload_full and test=workload_reduced |
 | Rate switch time | at most 8 clk_lo cycles | 5.76 (clk_hi to clk_lo), 5.35 (clk_lo to clk_hi) | `make clock-mux`, zero-delay cell models |
 | Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps on zero-delay models; on the layout's timed clock path 443.5 ps (slow corner, low phase) and 455.2 ps (fast), switch 5.79 and 5.38 clk_lo cycles at most, both directions, mid-traffic and from idle (run R12) | `make clock-mux`, `make clock-mux-layout` |
-| Pulse width on the routed layout | sign-off's pulse-width checks met | slack +385.6 ps (SS) at commit_word[0], +423.7 ps (FF) at g2_tap_select[339] in mode full; +431.7 ps (SS), +450.2 ps (FF) in mode reduced, at the mux's hi_on_reg (run R12) | signoff slack |
+| core_clk pulse width at every register, clock gate and macro | at least 400 ps, both corners, both rates, with the 5% derate, at the duty-cycle extremes of doc/integration.rst (clk_hi 45% to 53%, clk_lo 45% to 55%) | shortest low phase 405.6 ps (slow corner, clk_hi at 53%, g3_taps[134]), shortest high phase 427.6 ps (fast corner, clk_hi at 45%); clk_lo phases 682.5 ps and more (run R13's final database; not run on release 1.1's R12 layout, whose database is not on this machine). Sign-off's own pulse-width item takes the width from the cells' Liberty arcs and does not judge 400 ps (signoff/pending) | `make pulse-width` |
 | Placed setup slack with scan flops, mode full, slow corner | at least -47 ps (5% of the period) | -16.8 ps, TNS -215.6 ps (run R1, flow SDC, both corners); +20.6 ps in run F1 before the scan_in gates | `make flow-place` |
 | Utilization at floorplan | 53% | 53.0%, 24,350 of 45,968 um2 (run F1) | `make flow-check` |
 | Outline | about 2:1 | die 307.26 x 156.06 um, core 302.94 x 151.74 um (fixed, run F1) | flow/config.mk |
@@ -86,11 +100,13 @@ GDS, LEF, Liberty and SPEF for each corner, the final netlist, the SDC of each m
 then runs the whole `signoff run signoff/geo_assembler.toml` and the project's own checks: the
 floorplan targets (`make flow-check`: utilization, SLVT share, pin order, gather gates), insertion and
 skew (`make clock-tree`), the gather depth (`make gather-depth`), the rate switch and its pulse widths
-(`make clock-mux`, and on the layout's timed clock path `make clock-mux-layout`), the four-state
+(`make clock-mux`, and on the layout's timed clock path `make clock-mux-layout`), the core clock's
+shortest high and low phase at every register, clock gate and macro against 400 ps at both corners,
+both rates and the duty-cycle extremes of the integration notes (`make pulse-width`), the four-state
 reset (`make reset-x`), the scan shift through every chain (`make scan-shift`), the timing models
 against the flat block (`make views-check`) and the power of each rate mode by class
 (`make power-modes`). Each own check has bad cases (`make flow-cases`, `make checks-cases`,
-`make scan-cases`, and the clock-mux simulation's own). The design is one flat level, so timing
+`make scan-cases`, `make pulse-width-cases`, and the clock-mux simulation's own). The design is one flat level, so timing
 across a hierarchy of partitions does not apply. Run R4 ran `make signoff THREADS=12 FLOW_REPORTS=0` in a clean clone,
 from synthesis to the last own check, in 2 h 36 min (runs/routed_r4.rst). The ECO stage times its
 input and each round's result in every mode at both corners as sign-off does (flow/eco_time.tcl,
@@ -176,6 +192,13 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
     sees the close through a synchronizer, two or three edges after the pclk side, so the frame
     boundary that a record meets is known at the ports only within that spread, and the later arming
     stays inside it.
+- The clock path from the pins to the registers shortens the core_clk low phase by up to 36.7 ps
+  at the slow corner (run R13), about 1 ps at each buffer, so clk_hi may have at most 53% duty
+  cycle at the pin (doc/integration.rst, section 1.1). Sign-off's pulse-width item does not judge
+  the 400 ps limit; `make pulse-width` stands in for it (signoff/pending).
+- The tree step judges the nets it changes by the placement estimate alone. On run R13's
+  placement it read 379.5 ps of insertion and 75.2 ps of skew, and the routed tree 389.1 ps and
+  96.0 ps: one leaf net of the gather's tap selects read 66.3 ps routed.
 - Figures that rest on the fakeram views are estimates, because those views are typical-only.
 - Runs are not bit-reproducible across clean clones at a fixed thread count: run R8, a clean
   build of the commit that first stated release 1.0 on run R7, differed from R7 from the
