@@ -94,6 +94,23 @@ workload, and crossings found the core's accept_commit cone on a pclk gate's ena
 keys each leaf by the head of its tree and takes only the gate's own; on R13's placement the
 pass then moves the same twelve gates, that gate to a core leaf 19.4 um away.
 
+The CTS stage of 4c27abb, run in a scratch clone on R13's results of steps 1 to 3, hangs
+9,002 registers below the core select and 205 below the APB select (R13's tree: 8,973 and 234;
+release 1.1: 9,002 core registers), reads 304.4 to 379.5 ps at the slow corner by the placement
+estimate, and prints:
+
+.. code-block:: text
+
+   Clock tree: 9207 registers, 0 on another clock source than before the step
+
+The same stage with the leaf test taken out of the gate pass, in another scratch clone, stops as
+it must:
+
+.. code-block:: text
+
+   Clock tree: 9207 registers, 29 on another clock source than before the step
+   [ERROR FLW-0971] The step moved registers to another clock source: {u_core_regs.shadow\[104\]_reg/CLK} ...
+
 rebuilt failed because the clone's views/ were release 1.1's, and record on the figures of this
 layout. slack (setup +12.2 ps in mode full at the slow corner, hold +7.1 ps at the fast),
 electrical, clocks, constrained, sdc, routing, drc, lvs, grid, macros, bench, coverage and mutants
@@ -110,6 +127,10 @@ passed.
    SIGNOFF CHECK PASS clock-mux
    SIGNOFF CHECK PASS clock-mux-layout
    SIGNOFF CHECK PASS pulse-width
+   SIGNOFF CHECK PASS reset-x
+   SIGNOFF CHECK PASS scan-shift
+   SIGNOFF CHECK PASS views-check
+   SIGNOFF CHECK FAIL power-modes
 
 ``make clock-tree`` on the final database: insertion 388.4 ps from clk_hi and 387.2 ps from clk_lo
 at the slow corner at u_gather.g2_tap_select[147]_reg (limit 380 ps), 283.7 ps at the fast; skew
@@ -132,9 +153,9 @@ fast      reduced  45% / 55%    724.8 / 884.8 ps                 851.4 / 691.4 p
 
 Every high phase at the sinks is longer than at the pin, and the low phase is up to 36.7 ps
 shorter at the slow corner (28.0 ps at the fast). A clk_hi duty cycle of 55% gave 386.8 ps on the
-routed database before the ECO; 53% is the widest whole percent that holds 400 ps. The last
-checks of the ``make signoff`` (reset-x, scan-shift, views-check, power-modes) ran on a netlist
-with the misplaced gate and are not recorded.
+routed database before the ECO; 53% is the widest whole percent that holds 400 ps. reset-x,
+scan-shift and views-check passed and power-modes failed, on a netlist with the misplaced gate,
+so none of them is a figure of a correct layout.
 
 6. What was not run
 ===================
