@@ -829,6 +829,179 @@ proc far_registers_on_nearest_leaf {block far_um gain_um} {
 }
 puts "Clock tree: [far_registers_on_nearest_leaf $block $far_sink_um $far_sink_gain_um] registers moved to their nearest leaf"
 
+# ---- tree buffers across a macro -----------------------------------------------
+# The tree builder places its branch points without regard to the SRAMs and
+# legalises a buffer that falls on one to the nearer edge. Run R13 put
+# clkbuf_3_0_0 and clkbuf_5_6__f on the east edge of bank 1 with their
+# loads west of it, both nets below the bank's top. The router took both
+# over the bank's top rather than across it on M6: sign-off read 27.7 ps
+# and 66.2 ps on the two nets, where the placement estimate gave 6.0 and
+# 12.0, and the registers behind both were the latest of the tree (388.4 ps
+# at the slow corner, against 380). Here a wire between two points that lie
+# on either side of a macro, both below its top, counts the way over the
+# top (or under the bottom, if shorter) on top of its length.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc box_detour {box ax ay bx by} {
+  lassign $box x0 y0 x1 y1
+  if {min($ax, $bx) >= $x0 || max($ax, $bx) <= $x1} {
+    return 0
+  }
+  if {max($ay, $by) >= $y1 || min($ay, $by) <= $y0} {
+    return 0
+  }
+  return [expr {2 * min($y1 - max($ay, $by), min($ay, $by) - $y0)}]
+}
+proc macro_detour {ax ay bx by} {
+  set detour 0
+  foreach box $::macro_boxes {
+    set detour [expr {max($detour, [box_detour $box $ax $ay $bx $by])}]
+  }
+  return $detour
+}
+proc route_distance {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by) + [macro_detour $ax $ay $bx $by]}]
+}
+
+# A branch buffer (one that drives other tree buffers) that the legaliser
+# left within cross_edge_um of a macro's side, with every load across that
+# macro, moves to the macro's other side at the same height or to just
+# above its top, whichever gives the shorter longest wire from its driver
+# to any of its loads, if that is at least cross_gain_um shorter than now.
+# The step's closing detailed placement legalises it. Crossings elsewhere
+# are left to the router, which took the other twelve of run R13 straight
+# across on M6 and M7 within 2 ps of the estimate.
+set cross_edge_um   3.0
+set cross_gain_um   15.0
+set cross_margin_um 1.0
+proc branch_buffers_across_macros {block edge_um gain_um margin_um} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set edge   [expr {round($edge_um * $dbu)}]
+  set moved  0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_} [$inst getName]] || ![is_clock_buffer $inst]} {
+      continue
+    }
+    set input  [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set loads {}
+    set branch 0
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] ok load_x load_y
+      lappend loads [list $load_x $load_y]
+      if {[is_clock_buffer [$load getInst]]} {
+        set branch 1
+      }
+    }
+    if {!$branch || [llength $loads] == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set inst_x [$box xMin]
+    set inst_y [$box yMin]
+    set width  [$box getDX]
+    lassign [$input getAvgXY] ok in_x in_y
+    lassign [$output getAvgXY] ok out_x out_y
+    # The macro beside the buffer whose far side holds every load
+    set beside {}
+    foreach macro $::macro_boxes {
+      lassign $macro x0 y0 x1 y1
+      if {$inst_y < $y0 || $inst_y > $y1} {
+        continue
+      }
+      if {abs($inst_x + $width - $x0) > $edge && abs($inst_x - $x1) > $edge} {
+        continue
+      }
+      set across 1
+      foreach point $loads {
+        lassign $point px py
+        if {[box_detour $macro $out_x $out_y $px $py] == 0} {
+          set across 0
+        }
+      }
+      if {$across} {
+        set beside $macro
+      }
+    }
+    if {$beside eq {}} {
+      continue
+    }
+    # Pin offsets from the cell's origin, so that a move keeps them
+    set cost_at [longest_wire $driver_x $driver_y $loads \
+      [expr {$in_x - $inst_x}] [expr {$in_y - $inst_y}] [expr {$out_x - $inst_x}] [expr {$out_y - $inst_y}]]
+    set now [{*}$cost_at $inst_x $inst_y]
+    lassign $beside x0 y0 x1 y1
+    set best {}
+    foreach candidate [list \
+        [list $inst_x [expr {$y1 + $margin}]] \
+        [list [expr {$x0 - $margin - $width}] $inst_y] \
+        [list [expr {$x1 + $margin}] $inst_y]] {
+      lassign $candidate cx cy
+      # Never onto another macro
+      set free 1
+      foreach other $::macro_boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$cx + $width > $ox0 && $cx < $ox1 && $cy >= $oy0 && $cy < $oy1} {
+          set free 0
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set cost [{*}$cost_at $cx $cy]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $cx $cy]
+      }
+    }
+    if {$best eq {} || $now - [lindex $best 0] < $gain_um * $dbu} {
+      continue
+    }
+    lassign $best cost cx cy
+    $inst setLocation $cx $cy
+    lappend ::changed_clock_nets [[$input getNet] getName] [[$output getNet] getName]
+    puts [format "Clock tree: %s from (%.1f, %.1f) to (%.1f, %.1f), longest wire %.1f to %.1f um" \
+      [$inst getName] [expr {$inst_x / double($dbu)}] [expr {$inst_y / double($dbu)}] \
+      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+      [expr {$now / double($dbu)}] [expr {$cost / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+# The longest wire through a buffer at (x, y): from its driver to its input
+# and on from its output to the farthest load
+proc longest_wire {driver_x driver_y loads in_dx in_dy out_dx out_dy} {
+  return [list apply {{driver_x driver_y loads in_dx in_dy out_dx out_dy x y} {
+    set in_x  [expr {$x + $in_dx}]
+    set in_y  [expr {$y + $in_dy}]
+    set out_x [expr {$x + $out_dx}]
+    set out_y [expr {$y + $out_dy}]
+    set far 0
+    foreach point $loads {
+      lassign $point px py
+      set far [expr {max($far, [route_distance $out_x $out_y $px $py])}]
+    }
+    return [expr {[route_distance $driver_x $driver_y $in_x $in_y] + $far}]
+  }} $driver_x $driver_y $loads $in_dx $in_dy $out_dx $out_dy]
+}
+puts "Clock tree: [branch_buffers_across_macros $block $cross_edge_um $cross_gain_um $cross_margin_um] branch buffers moved off a macro crossing"
+
 # ---- far leaves on their nearest branch -----------------------------------------
 # The tree builder's upper clusters can take a leaf buffer far from the
 # rest of its branch. Run R10 hung lane 3's leaf at (143, 54) on a
@@ -839,11 +1012,13 @@ puts "Clock tree: [far_registers_on_nearest_leaf $block $far_sink_um $far_sink_g
 # of the core tree (384.2 ps at the slow corner, against 380 ps). Three
 # leaves 50 to 53 um from another fifth-level buffer read 14 to 17 ps over
 # their estimate in the same way. A leaf buffer whose input lies more than
-# far_leaf_um from its driver moves to the nearest buffer of the same tree
+# far_leaf_um from its driver, counted with the way round a macro that
+# the wire would cross (see above), moves to the nearest buffer of the same tree
 # that drives leaves, if that lies at least far_leaf_gain_um nearer, drives
 # fewer than far_leaf_fanout loads and keeps its capacitance within the
 # limit with the leaf's pin and wire. A move that makes the leaf's latest
-# register later in this session's estimate goes back. The gate tree's
+# register later in this session's estimate goes back; one off a macro
+# crossing, only if it makes that register the latest of the tree. The gate tree's
 # leaves, which drive clock gates, are left as they are: its sinks were not
 # the late ones (363.7 ps at most on run R10).
 set far_leaf_um      45.0
@@ -898,6 +1073,8 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
     }
   }
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest [tcl::mathfunc::max {*}[core_arrivals $block]]
   set moved 0
   foreach leaf $leaves {
     set input [$leaf findITerm A]
@@ -909,10 +1086,11 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
     }
     lassign [$input getAvgXY] ok x y
     lassign [$driver getAvgXY] ok driver_x driver_y
-    set here [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set here [route_distance $x $y $driver_x $driver_y]
     if {$here <= $far_um * $dbu} {
       continue
     }
+    set across [expr {[macro_detour $x $y $driver_x $driver_y] > 0}]
     # Candidates nearest first
     set candidates {}
     foreach other [dict keys [dict get $branches $head]] {
@@ -921,7 +1099,7 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
       }
       set output [$other findITerm Y]
       lassign [$output getAvgXY] ok other_x other_y
-      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      set distance [route_distance $x $y $other_x $other_y]
       if {$here - $distance >= $gain_um * $dbu} {
         lappend candidates [list $distance [$output getNet]]
       }
@@ -950,7 +1128,10 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
     $input connect $other_net
     estimate_parasitics -placement
     set after [latest_register_below $leaf_net]
-    if {$before ne {} && $after ne {} && $after > $before} {
+    # Off a macro crossing, whose delay the estimate does not see, a move
+    # goes back only if it makes the leaf's registers the tree's latest
+    set bound [expr {$across ? max($before eq {} ? 0.0 : $before, $latest) : $before}]
+    if {$before ne {} && $after ne {} && $after > $bound} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
