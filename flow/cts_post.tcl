@@ -873,9 +873,10 @@ proc route_distance {ax ay bx by} {
 # macro, moves to the macro's other side at the same height or to just
 # above its top, whichever gives the shorter longest wire from its driver
 # to any of its loads, if that is at least cross_gain_um shorter than now.
-# The step's closing detailed placement legalises it. Crossings elsewhere
-# are left to the router, which took the other twelve of run R13 straight
-# across on M6 and M7 within 2 ps of the estimate.
+# The step's closing detailed placement legalises it. Other crossings are
+# left as they are: the router takes most of them straight over the macro
+# (run R13: clkbuf_5_22__f's net across bank 7 read 6.6 ps routed and 7.5
+# estimated, clkbuf_5_0__f's across bank 4 19.2 and 19.9).
 set cross_edge_um   3.0
 set cross_gain_um   15.0
 set cross_margin_um 1.0
@@ -1018,12 +1019,15 @@ puts "Clock tree: [branch_buffers_across_macros $block $cross_edge_um $cross_gai
 # fewer than far_leaf_fanout loads and keeps its capacitance within the
 # limit with the leaf's pin and wire. A move that makes the leaf's latest
 # register later in this session's estimate goes back; one off a macro
-# crossing, only if it makes that register the latest of the tree. The gate tree's
-# leaves, which drive clock gates, are left as they are: its sinks were not
-# the late ones (363.7 ps at most on run R10).
+# crossing, only if it makes that register more than far_leaf_cross_ps
+# later. Most crossings are routed straight over the macro on M6 (run R13:
+# see above), so a move that costs more than that is not taken. The gate
+# tree's leaves, which drive clock gates, are left as they are: its sinks
+# were not the late ones (363.7 ps at most on run R10).
 set far_leaf_um      45.0
 set far_leaf_gain_um 15.0
 set far_leaf_fanout  16
+set far_leaf_cross_ps 5.0
 # A leaf's load on its new net: the BUFx12f input and a wire at the signal
 # layers' 0.19 fF/um or less
 set far_leaf_pin_ff  2.0
@@ -1037,7 +1041,7 @@ proc latest_register_below {net} {
   }
   return [tcl::mathfunc::max {*}$arrivals]
 }
-proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire_ff} {
+proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire_ff cross_ps} {
   set dbu [$block getDbUnitsPerMicron]
   set limit_cap [dict get $::clock_net_limits capacitance_ff]
   # Branches by the head of their tree: buffers that drive a leaf buffer
@@ -1073,8 +1077,6 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
     }
   }
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set latest [tcl::mathfunc::max {*}[core_arrivals $block]]
   set moved 0
   foreach leaf $leaves {
     set input [$leaf findITerm A]
@@ -1128,9 +1130,9 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
     $input connect $other_net
     estimate_parasitics -placement
     set after [latest_register_below $leaf_net]
-    # Off a macro crossing, whose delay the estimate does not see, a move
-    # goes back only if it makes the leaf's registers the tree's latest
-    set bound [expr {$across ? max($before eq {} ? 0.0 : $before, $latest) : $before}]
+    # Off a macro crossing, whose delay the estimate may not see, a move
+    # may make the leaf's registers up to far_leaf_cross_ps later
+    set bound [expr {$before eq {} ? {} : ($across ? $before + $cross_ps : $before)}]
     if {$before ne {} && $after ne {} && $after > $bound} {
       $input disconnect
       $input connect $net
@@ -1147,7 +1149,7 @@ proc far_leaves_on_nearest_branch {block far_um gain_um fanout_limit pin_ff wire
   }
   return $moved
 }
-puts "Clock tree: [far_leaves_on_nearest_branch $block $far_leaf_um $far_leaf_gain_um $far_leaf_fanout $far_leaf_pin_ff $far_leaf_wire_ff] leaf buffers moved to their nearest branch"
+puts "Clock tree: [far_leaves_on_nearest_branch $block $far_leaf_um $far_leaf_gain_um $far_leaf_fanout $far_leaf_pin_ff $far_leaf_wire_ff $far_leaf_cross_ps] leaf buffers moved to their nearest branch"
 
 # ---- rate mux sinks on the clock ports -----------------------------------------
 # The mux's synchronizers took chains of up to 19 delay buffers (run R3),
