@@ -1027,7 +1027,7 @@ puts "Clock tree: [branch_buffers_across_macros $block $cross_edge_um $cross_gai
 set far_leaf_um      45.0
 set far_leaf_gain_um 15.0
 set far_leaf_fanout  16
-set far_leaf_cross_ps 5.0
+set far_leaf_cross_ps 10.0
 # A leaf's load on its new net: the BUFx12f input and a wire at the signal
 # layers' 0.19 fF/um or less
 set far_leaf_pin_ff  2.0
