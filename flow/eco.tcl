@@ -92,6 +92,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
+
+# ---- clock leaves off routed macro crossings ------------------------------------
+source $::env(FLOW_DIR)/eco_clock.tcl
+
 repair_design_helper
 
 # No buffer is removed. Removing one joins two routed nets, and in run R13's

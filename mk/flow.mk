@@ -62,7 +62,7 @@ flow-route: flow-home
 # the extracted SPEF). A round repeats while a mode misses, up to
 # ECO_ROUNDS, and the stage then fails. ECO_ALLOW_MISS=1 lets a run that
 # records its misses go on to sign-off, with the miss in the stage's log.
-FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_time.tcl
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_time.tcl
 ECO_MODES      ?= full reduced shift
 ECO_CORNERS    ?= slow fast
 ECO_ROUNDS     ?= 2
