@@ -30,6 +30,21 @@ if {$routed == 0} {
 }
 puts "ECO: $routed routed nets loaded"
 
+# ---- clock leaves off routed macro crossings ------------------------------------
+# flow/eco_clock.tcl reads the first corner's extraction and moves leaf
+# buffers; the changes come ahead of the parasitics below, which the
+# resizer's estimator refuses to take over netlist edits of this session
+# (EST-0104 in run R14's first ECO start), and after the incremental
+# global route starts, so that it routes the changed nets again.
+if {[env_var_exists_and_non_empty CORNERS]} {
+  read_spef -corner [lindex $::env(CORNERS) 0] $::env(RESULTS_DIR)/$eco_spef
+} else {
+  read_spef $::env(RESULTS_DIR)/$eco_spef
+}
+global_route -start_incremental
+set ::eco_clock_nets {}
+source $::env(FLOW_DIR)/eco_clock.tcl
+
 # ---- parasitics of the route ---------------------------------------------
 # A fresh global route would drop every routed wire, so the resizer
 # estimates the nets that it changes from placement. One SPEF for each
@@ -91,11 +106,6 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-global_route -start_incremental
-
-# ---- clock leaves off routed macro crossings ------------------------------------
-source $::env(FLOW_DIR)/eco_clock.tcl
-
 repair_design_helper
 
 # No buffer is removed. Removing one joins two routed nets, and in run R13's
@@ -421,6 +431,11 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
     dict set touched $name 1
   }
+}
+
+# The clock leaves' nets changed before the snapshot
+foreach name $::eco_clock_nets {
+  dict set touched $name 1
 }
 
 set cleared 0

@@ -2,7 +2,8 @@
 # eco_clock.tcl : leaf buffers off routed clock wires round a macro
 # ============================================================================
 # Sourced by flow/eco.tcl after global_route -start_incremental, with the
-# round's extraction read. The router takes most clock wires that cross an
+# round's extraction read for the first corner. The nets whose pins change
+# go to ::eco_clock_nets. The router takes most clock wires that cross an
 # SRAM straight over it on M6, but some round its top: in run R13 the wire
 # from clkbuf_5_6__f on bank 1's east edge to four leaf buffers west of the
 # bank ran 156 um, and sign-off read 66.2 ps on it where the placement
@@ -15,10 +16,14 @@
 # driver's output to its input by the extraction, moves to the nearest
 # buffer of the same tree that drives leaf buffers, lies within
 # eco_clock_reach_um of it with no macro between, and drives fewer than
-# eco_clock_fanout loads. The nets whose pins change are cleared and routed
-# again with the rest of the round's changes.
+# eco_clock_fanout loads with the leaves that this step gives it. The nets
+# whose pins change are cleared and routed again with the rest of the
+# round's changes.
+if {![info exists ::eco_clock_nets]} {
+  set ::eco_clock_nets {}
+}
 set eco_clock_wire_ps  25.0
-set eco_clock_reach_um 40.0
+set eco_clock_reach_um 60.0
 set eco_clock_fanout   16
 
 proc eco_clock_driver {net} {
@@ -123,6 +128,7 @@ proc eco_clock_leaves {block wire_ps reach_um fanout_limit} {
   }
   sta::worst_slack_cmd max
   set moves {}
+  set added [dict create]
   foreach leaf $leaves {
     set input  [$leaf findITerm A]
     set net    [$input getNet]
@@ -152,7 +158,8 @@ proc eco_clock_leaves {block wire_ps reach_um fanout_limit} {
         continue
       }
       set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$distance > $reach_um * $dbu || [llength [[$output getNet] getITerms]] - 1 >= $fanout_limit} {
+      set extra [expr {[dict exists $added [$other getName]] ? [dict get $added [$other getName]] : 0}]
+      if {$distance > $reach_um * $dbu || [llength [[$output getNet] getITerms]] - 1 + $extra >= $fanout_limit} {
         continue
       }
       if {$target eq {} || $distance < [lindex $target 0]} {
@@ -165,6 +172,7 @@ proc eco_clock_leaves {block wire_ps reach_um fanout_limit} {
       continue
     }
     lappend moves [list $leaf $net $target [expr {$to - $from}]]
+    dict incr added [[lindex $target 2] getName]
   }
   # The moves are made once every wire has been read
   foreach move $moves {
@@ -173,6 +181,7 @@ proc eco_clock_leaves {block wire_ps reach_um fanout_limit} {
     set input [$leaf findITerm A]
     $input disconnect
     $input connect $other_net
+    lappend ::eco_clock_nets [$net getName] [$other_net getName]
     puts [format "ECO clock: leaf %s from %s (%.1f ps of wire across a macro) to %s, %.1f um away" \
       [$leaf getName] [[[eco_clock_driver $net] getInst] getName] $wire [$other getName] [expr {$distance / double($dbu)}]]
   }
