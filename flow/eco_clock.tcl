@@ -23,7 +23,7 @@ if {![info exists ::eco_clock_nets]} {
   set ::eco_clock_nets {}
 }
 set eco_clock_wire_ps  25.0
-set eco_clock_reach_um 60.0
+set eco_clock_reach_um 75.0
 set eco_clock_fanout   16
 
 proc eco_clock_driver {net} {
