@@ -202,10 +202,10 @@ def compile_bench(folder, sources, threads, timeout):
                "--trace-saif", "--trace-underscore", "--top-module", "power_bench",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
                "-Wno-TIMESCALEMOD", "-Wno-LATCH", "-Wno-COMBDLY",
-               # Verilator 5.046 stops in its localize pass (V3Localize.cpp:210,
-               # "AstVarRef not under function") on the bench's reset_read task,
-               # whose fork branches read the task's automatic variables
-               "-fno-localize",
+               # Verilator 5.046 stops with an internal error on the bench's
+               # reset_read task, whose fork branches read the task's automatic
+               # variables; no workload of this check runs that task
+               "-DGA_BENCH_NO_RESET_READ",
                "--output-split", "20000", "--output-split-cfuncs", "2000",
                "--build-jobs", str(threads), "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0",
                "--Mdir", objects, "-o", "power_bench"] + sources

@@ -787,6 +787,7 @@ module geo_assembler_tb;
     last_progress = $realtime;
   endtask
 
+`ifndef GA_BENCH_NO_RESET_READ
   // The read's setup phase starts at the pclk edge taken here, and rst_n falls
   // fall_ns after that edge. Whatever the phase, the read must end with PSLVERR and
   // prdata 0, or OKAY with the value that the register held before the reset.
@@ -826,6 +827,7 @@ module geo_assembler_tb;
                address, fall_ns, error, read_data, value & mask);
     end
   endtask
+`endif
 
   // ---------------------------------------------------------------------------
   // Control stream
@@ -947,7 +949,11 @@ module geo_assembler_tb;
             fail($sformatf("races %0d to %0d all took outcome %b", data, expect_value, seen));
         end
         OP_RESET_READ: begin
+`ifndef GA_BENCH_NO_RESET_READ
           reset_read(address, real'(data) / 1000.0, real'(alternative) / 1000.0, expect_value, mask);
+`else
+          $fatal(1, "BENCH reset_read is left out of this build (GA_BENCH_NO_RESET_READ)");
+`endif
         end
         OP_RESET_TALLY: begin
           $display("BENCH core resets across reads of %h at rate %0d: %0d reads, %0d OKAY with the value, %0d PSLVERR, %0d wrong",
