@@ -10,7 +10,7 @@ clocks, resets, stream neighbours, power and scan access under the conditions
 below. The port and register behaviour is in the interface description, and the
 design in the specification.
 
-The block is release 1.1, the layout of run R12, whose whole sign-off run ends
+The block is release 1.2, the layout of run R14, whose whole sign-off run ends
 SIGNOFF PASS and which meets every limit of the specification. Where a figure of
 the layout matters to the chip, it is given with the run that made it; the thin
 margins are listed in section 10.
@@ -39,10 +39,10 @@ clk_hi and clk_lo must both run whenever the block is in use, because the
 glitch-free mux needs both sources to settle and to switch. The duty cycle limits
 follow from the block's 400 ps pulse-width limit at every core clock sink. The
 block's clock path lengthens the high phase and shortens the low phase by up to
-36.7 ps at the slow corner, with the 5% derate (run R13, ``make pulse-width``).
-At 53% a clk_hi low phase is 442.3 ps at the pin and at least 405.6 ps at the
-registers, and at 45% the high phase is at least 427.6 ps. A clk_lo phase is at
-least 682 ps at the registers over 45% to 55%. The source
+27.3 ps at the slow corner, with the 5% derate (run R14, ``make pulse-width``).
+At 53% a clk_hi low phase is 442.3 ps at the pin and at least 415.0 ps at the
+registers, and at 45% the high phase is at least 427.7 ps (fast corner). A clk_lo
+phase is at least 692 ps at the registers over 45% to 55%. The source
 jitter, with the chip's own clock variation, must fit in the setup uncertainty of
 30 ps (full) and 50 ps (reduced).
 
@@ -64,32 +64,34 @@ the routed layout.
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 Clock        Port    Mode     Corner  Earliest  Latest  Skew   Run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
-core_clk_hi  clk_hi  full     SS      289.6     368.7   79.1   R12, ``make clock-tree``
-core_clk_hi  clk_hi  full     FF      190.7     261.6   70.9   R12, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  SS      290.0     369.0   79.1   R12, ``make clock-tree``
-core_clk_lo  clk_lo  reduced  FF      190.6     261.5   70.9   R12, ``make clock-tree``
-pclk         pclk    full     SS      256.3     260.5   4.1    R12, ``make clock-tree``
-pclk         pclk    full     FF      154.1     157.4   3.3    R12, ``make clock-tree``
+core_clk_hi  clk_hi  full     SS      292.7     370.8   78.1   R14, ``make clock-tree``
+core_clk_hi  clk_hi  full     FF      193.6     254.1   60.5   R14, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  SS      292.1     370.2   78.1   R14, ``make clock-tree``
+core_clk_lo  clk_lo  reduced  FF      193.0     253.5   60.5   R14, ``make clock-tree``
+pclk         pclk    full     SS      231.4     281.1   49.7   R14, ``make clock-tree``
+pclk         pclk    full     FF      139.8     170.8   31.0   R14, ``make clock-tree``
 scan_clk     --      shift    --      --        --      --     not measured on a routed run
 ===========  ======  =======  ======  ========  ======  =====  ===============================
 
-The latest sink at both corners is bank 0's clock pin; the latest registers are
-the gather's tap selects (362.4 ps at the slow corner), and the earliest bank 0's
-write-data registers and the transposer's half_base registers. The mean clock
-arrival at the port registers, from which the budgets count, is given in the table
-below from sign-off's port skew check of run R12, with the widest distance of one
-port register from that mean.
+The latest sinks at both corners are the gather's g1_right_select registers on one
+leaf, and the earliest the ingress buffer registers behind their clock gates; the
+macros' clock pins lie at 335.1 to 360.2 ps at the slow corner. The pclk tree has
+a clock gate of its own for the request's fields; the latest pclk sinks are the
+request and staged-record registers. The mean clock arrival at the port registers,
+from which the budgets count, is given in the table below from sign-off's port
+skew check of run R14, with the widest distance of one port register from that
+mean.
 
 ===========  =======  ======  ============  ==============
 Clock        Mode     Corner  Mean arrival  Widest distance
 ===========  =======  ======  ============  ==============
-core_clk_hi  full     SS      309.6 ps      25.9 ps
-core_clk_hi  full     TT      244.2 ps      22.2 ps
-core_clk_hi  full     FF      210.9 ps      20.6 ps
-core_clk_lo  reduced  SS      309.5 ps      25.9 ps
-core_clk_lo  reduced  FF      210.5 ps      20.6 ps
-pclk         full     SS      251.5 ps      2.4 ps
-pclk         full     FF      152.3 ps      1.9 ps
+core_clk_hi  full     SS      318.0 ps      35.1 ps
+core_clk_hi  full     TT      250.1 ps      29.7 ps
+core_clk_hi  full     FF      215.4 ps      27.2 ps
+core_clk_lo  reduced  SS      317.0 ps      35.1 ps
+core_clk_lo  reduced  FF      214.5 ps      27.2 ps
+pclk         full     SS      258.2 ps      32.7 ps
+pclk         full     FF      157.5 ps      20.4 ps
 ===========  =======  ======  ============  ==============
 
 The exact arcs of the ports are in the Liberty views (section 6).
@@ -288,7 +290,7 @@ edge and with M4 at the north end of the west edge. The east and south edges hav
 no pins.
 
 The figures below were read from the pin table that the views generate
-(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; the views of runs R7, R10 and R12 give the same table. The pins are
+(``make view-pins``, flow/views/pins.tcl) on run R6's placed database; the views of runs R7, R10, R12 and R14 give the same table. The pins are
 fixed at the floorplan, and its floorplan database gives the same table. Coordinates are the centres of the pin shapes in um from the die's
 lower left corner. Every north pin is at y = 155.964 um and every west pin at
 x = 0.096 um. A pin shape is 0.024 x 0.192 um on M4 and M5 and 0.032 x 0.192 um
@@ -397,10 +399,10 @@ Three steps differ from a plain run of the command, each for a reason given belo
 The step fails when the model holds no cell geo_assembler or no arc from clk_hi
 or from pclk. ``make views-check`` times each model in a wrapper with the port
 budgets of modes full and reduced against the flat routed block, one corner a
-session, and fails on a port path that differs by more than 10 ps. On run R12's
-layout the largest difference of the 4,216 port paths is 6.28 ps (R10 6.15 ps; R7:
--5.35 to +6.40 ps at SS). The committed models in views/ were written from R12's
-layout. A
+session, and fails on a port path that differs by more than 10 ps. On run R14's
+layout the largest difference of the 4,216 port paths is 6.53 ps, on pslverr's
+setup from pclk at the slow corner (R12 6.28 ps, R10 6.15 ps). The committed models
+in views/ were written from R14's layout. A
 port buffer far from its pin leaves a long wire on the port net, which a model
 takes as a lumped load: on run R7's first ECO layout, with the buffer of
 s_axis_tdata[0] 90 um from its pin, that port differed by 13.3 ps. The ECO stage
@@ -483,9 +485,9 @@ Figure                                     Value                                
 =========================================  ======================================  ==============
 macro power (8 x 2.5, 4 x 1.5, 1 x 0.3)    26.3 mW                                 assumed
 block power, specification's estimate      61 mW, 88 mA at 0.70 V                  estimate
-block power at test=workload_full          103.4 mW, about 148 mA at 0.70 V        R12
-block power, mode reduced, its workload    73.8 mW (``make power-modes``)          R12
-static drop, worst node                    1.65% (11.5 mV) on VSS and 1.51%        R12
+block power at test=workload_full          103.6 mW, about 148 mA at 0.70 V        R14
+block power, mode reduced, its workload    73.9 mW (``make power-modes``)           R14
+static drop, worst node                    1.65% (11.6 mV) on VSS and 1.52%        R14
                                            (10.6 mV) on VDD, at the geometry
                                            table macro, (9.475, 119.808) um
 static drop, every other node              at most 1.07% (7.46 mV)                 R5
@@ -494,7 +496,7 @@ limit, each rail                           2%                                   
 
 The block's drop is counted from its own M9 pins. The drop of the chip's grid to
 those pins adds to it, so the chip's budget for its own grid is what remains of the
-chip's limit after the block's share, which is 1.65% in run R12.
+chip's limit after the block's share, which is 1.65% in run R14.
 
 8. Scan
 =======
@@ -516,9 +518,10 @@ R6      9,188       15 of 575, chain 15 563   one, in chain 0 after 193 APB flop
 R7      9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
 R10     9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
 R12     9,188       15 of 575, chain 15 563   one, in chain 0                         5.75 us
+R14     9,189       15 of 575, chain 15 564   one, in chain 0                         5.75 us
 ======  ==========  ========================  ======================================  =========
 
-The R6 figures are from its chain file, written when the chains were stitched, and the R7, R10 and R12 lengths from ``make scan-shift`` on their final netlists.
+The R6 figures are from its chain file, written when the chains were stitched, and the R7, R10, R12 and R14 lengths from ``make scan-shift`` on their final netlists.
 Every chain starts and ends at the west edge, runs east along the lower half of a
 band of the core and back west along its upper half. The APB flops lead chain 0
 and pass to its core flops through the lockup latch (DLLx1, open while its clock
@@ -581,7 +584,7 @@ Scan test follows the steps below.
    applied, and every geometry record is committed again.
 
 The shift through every chain is simulated on the final netlist by
-``make scan-shift`` (16 of 16 chains pass on runs R7, R10 and R12). Capture is not simulated by
+``make scan-shift`` (16 of 16 chains pass on runs R7, R10, R12 and R14). Capture is not simulated by
 the project.
 
 9. Hand-off views
@@ -609,20 +612,22 @@ scan chain file     chain, position, instance and cell of every chain element
 10. Known limitations
 =====================
 
-Run R12's whole sign-off run ends SIGNOFF PASS, and the layout meets the
+Run R14's whole sign-off run ends SIGNOFF PASS, and the layout meets the
 specification's limits on the core clock tree, with the margins given in the table
 below. Release 1.0 (run R10) missed the insertion at the slow corner (384.2 ps).
 
 =======================  ==============  ========================================================
-Item                     Limit           Run R12
+Item                     Limit           Run R14
 =======================  ==============  ========================================================
-core_clk insertion       380 ps          368.7 ps (SS), 261.6 ps (FF), at bank 0's clock pin
-core_clk skew            80 ps           79.1 ps (SS), 70.9 ps (FF), 0.9 ps in hand at SS
+core_clk insertion       380 ps          370.8 ps (SS), 254.1 ps (FF), at g1_right_select[67]
+core_clk skew            80 ps           78.1 ps (SS), 60.5 ps (FF), 1.9 ps in hand at SS
+setup, mode full, SS     0 ps            +0.27 ps
+clock slew, TT           60 ps           57.98 ps at the transposer's queue_data[471]
 =======================  ==============  ========================================================
 
 The stream neighbours balance to the block's core_clk insertion at the port
-registers (section 1.2), whose mean lies at 309.6 ps at the slow corner in
-release 1.1 (330.6 ps in release 1.0).
+registers (section 1.2), whose mean lies at 318.0 ps at the slow corner in
+release 1.2 (309.6 ps in release 1.1, 330.6 ps in release 1.0).
 
 The limitations of the function at the chip are the following.
 
@@ -632,7 +637,8 @@ The limitations of the function at the chip are the following.
 - An APB master that is not reset with presetn and keeps presenting a transfer
   through the reset has it served a second time (section 2.2, the design review,
   finding F3).
-- The APB tree is delayed by 12 buffers so that its registers meet the core's in
-  scan capture, so pclk's insertion is about 300 ps at the slow corner (run R1).
+- The APB tree is delayed by 8 buffers so that its registers meet the core's in
+  scan capture, so pclk's insertion is 231.4 to 281.1 ps at the slow corner
+  (run R14).
 - Every figure that rests on the typical-only SRAM views is an estimate, which
   holds for the macro power of section 7.2.

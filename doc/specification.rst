@@ -1085,27 +1085,27 @@ total                                    26.3 mW    37.6 mA
 The logic's power comes from the workload's activity on the final netlist. For the
 grid it was first estimated at about 35 mW (about 10,000 flops clocked at
 1,062.5 MHz), which made about 61 mW and 88 mA at 0.70 V in all. The power run of
-the release layout (run R12, ``make power-modes``, typical corner, each workload's
-activity) measured the split below, in mW; run R7's figures were within 1.1 mW of
-these in each class but the hold buffers (7,570 cells, 0.71 mW).
+the release layout (run R14, ``make power-modes``, typical corner, each workload's
+activity) measured the split below, in mW; run R12's figures were within 0.1 mW of
+these in each class.
 
 =============  ======  ==========  =============
 Class          Cells   Mode full   Mode reduced
 =============  ======  ==========  =============
-clock tree     1,594   8.88        5.29
-registers      9,216   10.98       6.73
-logic          61,120  17.60       11.44
-hold buffers   4,911   0.55        0.36
-macros         13      65.40       50.01
-total          76,854  103.41      73.83
+clock tree     1,613   8.83        5.27
+registers      9,217   11.03       6.76
+logic          61,440  17.68       11.49
+hold buffers   4,572   0.58        0.38
+macros         13      65.42       50.02
+total          76,855  103.55      73.91
 =============  ======  ==========  =============
 
-The cells draw 38.01 mW in mode full, close to the first estimate. The macros draw
-65.40 mW: the 26.30 mW of the table above, which the analysis adds as a fixed
+The cells draw 38.12 mW in mode full, close to the first estimate. The macros draw
+65.42 mW: the 26.30 mW of the table above, which the analysis adds as a fixed
 figure, 37.16 mW of internal power that the macros' typical-only Liberty views
 give for the workload's accesses, and their leakage and switching. The IR analysis
-therefore runs at 103.4 mW, about 148 mA at 0.70 V (sign-off's power figure of run
-R12).
+therefore runs at 103.6 mW, about 148 mA at 0.70 V (sign-off's power figure of run
+R14).
 
 16.2 Feed model and grid
 ------------------------
@@ -1127,7 +1127,7 @@ The grid has the layers below.
   straps on a 2.16 um pitch replace the core straps, so that its M4 stripes reach
   the mesh through many vias. With the core straps alone the table's supply node
   had the block's worst drop, 2.02% (run R5); with its own straps it is 1.65%, still
-  the block's worst (runs R7 and R12).
+  the block's worst (runs R7, R12 and R14).
 
 The design current density is 3 uA/um2. A bank draws 2.5 mW over 1,404 um2,
 which is 2.5 uA/um2 at 0.70 V. The logic averages about 1.8 uA/um2 and is densest
@@ -1190,10 +1190,12 @@ reset flops hold their released state.
 The RTL is frozen as of commit fa181d5, the last change to rtl/, from which the
 first full pass (run F1 in runs/) was built. The outline of section 15.1 is fixed
 with it. A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit and in the design review table. Two such changes
+failing test, named in its commit and in the design review table. Three such changes
 followed: keep on the gather's tap select registers (design review, finding S2),
-from run R4's setup report at the slow corner, and sixteen kept copies of each
+from run R4's setup report at the slow corner; sixteen kept copies of each
 bank select, one for each bit slice of the slot select (finding S3), from run R5's
-setup report at the slow corner. Coverage of lines
+setup report at the slow corner; and the APB crossing's data words without a reset
+that can clear them while the other side takes them (finding S4, commit d1fef9a),
+from a failing test of the bench (a core reset across a core-domain read). Coverage of lines
 and branches (at least 90% each) is part of CI (``make bench-ci``), measured by
 signoff's coverage check on the bench.

@@ -34,6 +34,7 @@ R10    cab1817   M5 clock wires, far registers   70,235   --      +15.9     0.0 
 R11    cab1817   far leaves, on R10's placement  70,235   --      --        --         --    0         0
 R12    cab1817   trunk thinned, SLVT clock bufs  70,235   --      +11.9     0.0        +8.6  0         0
 R13    d1fef9a   APB crossing mend, from synth   70,171   --      +12.2     0.0        +7.1  0         0
+R14    d1fef9a   clock wires off SRAM tops       70,171   --      +0.27     0.0        +3.6  0         0
 =====  ========  ==============================  =======  ======  ========  =========  ====  ========  ===
 
 The RTL column gives the commit whose RTL was run; the flow's files are those committed next after it,
@@ -144,8 +145,26 @@ crossings, power and ir, because the tree step had moved one core clock gate ont
 stage's last timing (mode full, slow and fast corner), and its DRC column the router's count
 after the ECO.
 
+R14 ran ``make`` in a clean clone from the tree step on, with R13's synthesis, floorplan and
+placement results, whose inputs had not changed: the tree step at 6441048 with the tree file of
+6a6481d (branch buffers moved round an SRAM, far leaves counting the way round), global and
+detailed route at 6a6481d, and the ECO stage, finishing, views, sign-off and own checks at
+bc9b8c6, after two ECO starts that stopped (runs/routed_r14.rst). Global route had no overflow,
+detailed route ended clean after 8 iterations, and the ECO stage moved three clock leaves off
+wires that the router had taken round SRAM tops and passed after one round. Its whole sign-off
+run, in the project's checkout with its views committed and ``--record``, ends SIGNOFF PASS, and
+every own check passes, ``make clock-tree`` among them (insertion 370.8 ps, skew 78.1 ps at the
+slow corner). R14 is release 1.2. Its cell count is sign-off's, its WNS and hold sign-off's (mode
+full, slow corner; fast corner), and its DRC column the router's count after the ECO.
+
 2. Records
 ==========
+
+- routed_r14.rst: run R14, release 1.2: the APB crossing mend laid out, branch buffers moved round
+  the SRAMs, clock wires that the router took round an SRAM's top and the ECO stage's leaf moves,
+  the own checks, the record and release runs, and the layout picture (routed_r14.png).
+- routed_r13.rst: run R13, the APB crossing mend from synthesis, stopped at sign-off by a clock
+  gate on the pclk tree, and the clock wire round bank 1 that set its insertion.
 
 - routed_r12.rst: run R12, release 1.1: the trunk thinned and the clock buffers at SLVT, the
   routed tree, the ECO stage, SIGNOFF PASS and every own check, and the layout picture

@@ -7,47 +7,38 @@ inverse placement and edge weights. Eight lanes give one lab pixel per lane per 
 leave on a 128-bit AXI4-Stream to the DMA neighbour. The block is one flat level in ASAP7 with 13 SRAM
 macros, and one layout serves full rate (1,062.5 MHz), reduced rate (625 MHz) and scan shift.
 
-**Release 1.1** is the layout of run R12 (runs/routed_r12.rst), built by `make signoff THREADS=10
-FLOW_REPORTS=0` in a clean clone of 8363905, from the tree step on: the clone's build folder took
-run R10's synthesis, floorplan and placement results, whose inputs 8363905 does not change (R10,
-release 1.0, ran every step from synthesis in a clean clone of 3420431, and its tree step again
-after a3d65b8). The flow, constraints and RTL of the release commit are those of 8363905; the
-commits after it add only the views, the record and documents. Every figure below marked run R12
-comes from that layout. Its whole sign-off run in the project's checkout, with the new views
-committed and `--record`, ends **SIGNOFF PASS** (29 checks pass: timing in every mode at three
-corners, slew, clock slew and port skew, IR drop, LVS, DRC, routing, crossings, equivalence,
-gate-level simulation, power, mutants, the goals and the rebuilt views), and
-`signoff run signoff/geo_assembler.toml --release` on the same build passes as well (30 checks, the
-locked limits and the record included). The project's own checks all pass, `make clock-tree`
-among them: insertion 368.7 ps from clk_hi and 369.0 ps from clk_lo at the slow corner (limit
-380 ps), 261.6 ps at the fast; skew 79.1 ps at the slow corner and 70.9 ps at the fast (limit
-80 ps), in both rate modes. Nothing stood in signoff/pending at the release; it now holds one row,
-whose reason starts with 'tool:', for sign-off's pulse-width item, for which `make pulse-width`
-stands in. The RTL is frozen, with two changes from sign-off reports and one from a failing test
-since (doc/specification.rst, section 18).
-
-The RTL at this commit is not release 1.1's. It takes the core's read data and error, and the
-request's write flag, address and data, out of reset, and the APB reset clears the staged geometry
-record two pclk edges after the request to the core falls (d1fef9a), so that a core-domain read cut
-by a core reset ends with PSLVERR or the register's value. No layout of this RTL has passed
-sign-off. Run R13 (runs/routed_r13.rst), `make signoff` in a clean clone of d1fef9a from synthesis,
-routed clean and met timing after two ECO rounds, but its tree step had hung one clock gate of the
-core (29 registers) on a pclk leaf, and sign-off failed equiv, rtl, gatesim, crossings, power and
-ir; the tree step keeps each gate on its own tree since 99c4c08, and fails on any move of a
-register to another clock source since 4c27abb. That layout also misses the core clock insertion
-(388.4 ps) and skew (95.8 ps). Release 1.1 stays the release until a layout of this RTL is signed
-off.
+**Release 1.2** is the layout of run R14 (runs/routed_r14.rst), built by `make signoff THREADS=10
+FLOW_REPORTS=0` in a clean clone, from the tree step on: the clone's build folder took run R13's
+synthesis, floorplan and placement results (R13: a clean clone of d1fef9a, every step from
+synthesis), whose inputs have not changed since d1fef9a. Its ECO stage ran at bc9b8c6, whose
+flow, constraints and RTL are the release's; the commits after it add the views, the record,
+documents and a build option of `make power-modes`' bench (5a01e54). The RTL is release 1.1's
+with the APB crossing mend (d1fef9a): the core's read data and error, and the request's write
+flag, address and data, have no reset that can clear them while the other side takes them, so a
+core-domain read cut by a core reset ends with PSLVERR or the register's value. Every figure below marked run R14 comes from that layout. Its whole
+sign-off run in the project's checkout, with the new views committed and `--record`, ends
+**SIGNOFF PASS** (29 checks pass: timing in every mode at three corners, slew, clock slew and port
+skew, IR drop, LVS, DRC, routing, crossings, equivalence, gate-level simulation, power, mutants,
+the goals and the rebuilt views), and `signoff run signoff/geo_assembler.toml --release` on the
+same build passes as well (30 checks, the locked limits and the record included).
+The project's own checks all pass (`make power-modes` once its bench built, after 5a01e54), `make
+clock-tree` and `make pulse-width` among them: insertion
+370.8 ps from clk_hi and 370.2 ps from clk_lo at the slow corner (limit 380 ps), 254.1 ps at the
+fast; skew 78.1 ps at the slow corner and 60.5 ps at the fast (limit 80 ps), in both rate modes.
+signoff/pending holds one row, whose reason starts with 'tool:', for sign-off's pulse-width item,
+for which `make pulse-width` stands in. The RTL is frozen, with three changes since, each from a
+sign-off report or a failing test (doc/specification.rst, section 18).
 
 Runs are not bit-reproducible across clean clones, even at a fixed thread count: run R8, a clean
 build of the commit that first stated release 1.0 on run R7's layout, differed from R7 from the
 resizer's repair in placement on (runs/routed_r9.rst, section 2). A release is therefore stated on
 the run of its own flow; each figure is that of the run that made it. No uninterrupted `make
-signoff` of 8363905 from synthesis has run. Until tree trial T17
+signoff` of bc9b8c6 from synthesis has run. Until tree trial T17
 the flow passed its wire settings under a name that the flow scripts do not read, so every tree
 before R10 was built and edited with clock wires estimated at the platform's 51 Ohm/um
 (runs/tree_trials.rst, section 4).
 
-![Routed layout of run R12](runs/routed_r12.png)
+![Routed layout of run R14](runs/routed_r14.png)
 
 ## Targets and results
 
@@ -57,31 +48,31 @@ Each figure names the run that made it. Commits are those of this repository.
 |---|---|---|---|
 | Throughput, full and reduced rate | 1.0 lab pixel per lane per cycle | 1.0 in both (fa181d5) | signoff bench, runs test=workload_full and test=workload_reduced |
 | Rate switch time | at most 8 clk_lo cycles | 5.76 (clk_hi to clk_lo), 5.35 (clk_lo to clk_hi) | `make clock-mux`, zero-delay cell models |
-| Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps on zero-delay models; on the layout's timed clock path 443.5 ps (slow corner, low phase) and 455.2 ps (fast), switch 5.79 and 5.38 clk_lo cycles at most, both directions, mid-traffic and from idle (run R12) | `make clock-mux`, `make clock-mux-layout` |
-| core_clk pulse width at every register, clock gate and macro | at least 400 ps, both corners, both rates, with the 5% derate, at the duty-cycle extremes of doc/integration.rst (clk_hi 45% to 53%, clk_lo 45% to 55%) | shortest low phase 405.6 ps (slow corner, clk_hi at 53%, g3_taps[134]), shortest high phase 427.6 ps (fast corner, clk_hi at 45%); clk_lo phases 682.5 ps and more (run R13's final database; not run on release 1.1's R12 layout, whose database is not on this machine). Sign-off's own pulse-width item takes the width from the cells' Liberty arcs and does not judge 400 ps (signoff/pending) | `make pulse-width` |
+| Shortest core_clk pulse in a switch | at least 400 ps | 470.5 ps on zero-delay models; on the layout's timed clock path 445.6 ps (slow corner, low phase) and 459.5 ps (fast), switch 5.80 and 5.39 clk_lo cycles at most, both directions, mid-traffic and from idle (run R14) | `make clock-mux`, `make clock-mux-layout` |
+| core_clk pulse width at every register, clock gate and macro | at least 400 ps, both corners, both rates, with the 5% derate, at the duty-cycle extremes of doc/integration.rst (clk_hi 45% to 53%, clk_lo 45% to 55%) | shortest low phase 415.0 ps (slow corner, clk_hi at 53%, g3_fu[56] and lane 1's stage-1 registers), shortest high phase 427.7 ps (fast corner, clk_hi at 45%, bank 1's write-data registers); clk_lo phases 692.0 ps and more (run R14). Sign-off's own pulse-width item takes the width from the cells' Liberty arcs and does not judge 400 ps (signoff/pending) | `make pulse-width` |
 | Placed setup slack with scan flops, mode full, slow corner | at least -47 ps (5% of the period) | -16.8 ps, TNS -215.6 ps (run R1, flow SDC, both corners); +20.6 ps in run F1 before the scan_in gates | `make flow-place` |
 | Utilization at floorplan | 53% | 53.0%, 24,350 of 45,968 um2 (run F1) | `make flow-check` |
 | Outline | about 2:1 | die 307.26 x 156.06 um, core 302.94 x 151.74 um (fixed, run F1) | flow/config.mk |
 | Scan chains | 16 | 16 chains of 559 (one of 547), 8,932 scan flops, one lockup latch (run F1) | flow/scan.tcl |
 | SLVT share | at most 28% of cells | 17.2% (run P6) | `make flow-check` |
-| Cells at synthesis | about 50,000 planned, at most 100,000 | 70,235 by signoff (runs R10 and R12, as in R7); 70,248 by the synthesis log of run R7, 70,317 in run P6; 40% over the plan | `make flow-synth`, runs/cell_count.rst |
+| Cells at synthesis | about 50,000 planned, at most 100,000 | 70,171 by signoff (runs R13 and R14, which share one synthesis; 70,235 in R10 and R12); 70,248 by the synthesis log of run R7, 70,317 in run P6; 40% over the plan | `make flow-synth`, runs/cell_count.rst |
 | Gather | at most 4 cycles, 5 gates after the macro | 3 cycles; 4 gates after the macro on all 512 tap registers, +326.5 ps (run P6) | runs/placement.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (8e7778e); a second draw (`--seed 2`) 29 of 30 and 17 of 20, whose four survivors no test at the ports can catch (8e7778e, see Known limitations) | `make bench-ci THREADS=4`; `signoff run signoff/geo_assembler.toml --only lock,design,bench,mutants --seed 2 -j 4` |
 | Coverage of the bench | 90% of lines and branches | 98.7% of lines, 97.3% of branches (2774807) | `make bench-ci` |
 | Protocol model | no error, no deadlock | six configurations pass, twelve broken variants fail (7a20e27) | `make model` |
-| core_clk insertion, skew | at most 380 ps, 80 ps | **met**: insertion 289.6 to 368.7 ps from clk_hi and 290.0 to 369.0 ps from clk_lo at the slow corner, at bank 0's clock pin, 261.6 ps at the fast; skew 79.1 ps at the slow corner, 70.9 ps at the fast, modes full and reduced (run R12, routed). Earlier: R10 384.2 ps and 75.0 ps, R9 385.1 ps and 79.6 ps, R7 403.1 ps and 114.5 ps | `make clock-tree` |
-| Global route | no overflow | none, 20.65% of the resources (run R12) | `make flow-grt` |
-| Detailed route | no violation | met: 0 router violations after 8 iterations (run R12), and 0 after the ECO stage's route | `make flow-route`, signoff routing |
-| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R12's final netlist | `make signoff` |
-| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R12's final netlist, 9,188 flops on the chains | `make scan-shift` |
-| Four-state reset, no unknown control output | none unknown | passes on run R12's final netlist, with the grant flop forced | `make reset-x` |
-| Setup and hold, every mode, both corners | no violation | met: setup +11.9 ps in mode full, +225.6 ps in reduced, +589.7 ps in shift at the slow corner; hold +8.6 ps at the fast corner (mode shift; +9.8 ps in full and reduced), +25.2 ps at the slow corner (run R12) | signoff slack |
-| Static IR drop | at most 2% per rail | met: 1.65% (VSS) and 1.51% (VDD) at 103.4 mW, at the geometry table macro's node (run R12, with the table's own grid) | signoff ir |
-| Power by rate mode | the reduced rate saves power | mode full 103.41 mW, mode reduced 73.83 mW at the typical corner from each workload's activity: clock tree 8.88 / 5.29, registers 10.98 / 6.73, logic 17.60 / 11.44, hold buffers 0.55 / 0.36, macros 65.40 / 50.01 mW (run R12; sign-off 103.4 mW) | `make power-modes` |
-| Timing models against flat timing | every port path within 10 ps | 4,216 port paths of modes full and reduced at both corners, the largest difference 6.28 ps (run R12) | `make views-check` |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass (run R12, `--record`, with its views committed); `--release` on the same build passes, 30 checks with the locked limits and the record | `make signoff`; `signoff run signoff/geo_assembler.toml --release` |
+| core_clk insertion, skew | at most 380 ps, 80 ps | **met**: insertion 292.7 to 370.8 ps from clk_hi and 292.1 to 370.2 ps from clk_lo at the slow corner, at the gather's g1_right_select[67], 254.1 ps at the fast; skew 78.1 ps at the slow corner, 60.5 ps at the fast, modes full and reduced (run R14, routed). Earlier: R13 388.4 ps and 95.8 ps, R12 368.7 ps and 79.1 ps, R10 384.2 ps and 75.0 ps, R7 403.1 ps and 114.5 ps | `make clock-tree` |
+| Global route | no overflow | none, 21.22% of the resources (run R14) | `make flow-grt` |
+| Detailed route | no violation | met: 0 router violations after 8 iterations (run R14), and 0 after the ECO stage's route | `make flow-route`, signoff routing |
+| Clock-domain crossings | every crossing listed | signoff's crossings check passes in every mode on run R14's final netlist | `make signoff` |
+| Scan shift through every chain | 16 chains pass | 16 of 16 pass on run R14's final netlist, 9,189 flops on the chains | `make scan-shift` |
+| Four-state reset, no unknown control output | none unknown | passes on run R14's final netlist, with the grant flop forced | `make reset-x` |
+| Setup and hold, every mode, both corners | no violation | met: setup +0.27 ps in mode full, +249.6 ps in reduced, +581.7 ps in shift at the slow corner; hold +3.6 ps at the fast corner in every mode, +25.7 ps at the slow corner (run R14) | signoff slack |
+| Static IR drop | at most 2% per rail | met: 1.65% (VSS) and 1.52% (VDD) at 103.6 mW, at the geometry table macro's node (run R14, with the table's own grid) | signoff ir |
+| Power by rate mode | the reduced rate saves power | mode full 103.55 mW, mode reduced 73.91 mW at the typical corner from each workload's activity: clock tree 8.83 / 5.27, registers 11.03 / 6.76, logic 17.68 / 11.49, hold buffers 0.58 / 0.38, macros 65.42 / 50.02 mW (run R14; sign-off 103.6 mW) | `make power-modes` |
+| Timing models against flat timing | every port path within 10 ps | 4,216 port paths of modes full and reduced at both corners, the largest difference 6.53 ps (run R14) | `make views-check` |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass (run R14, `--record`, with its views committed); `--release` on the same build passes, 30 checks with the locked limits and the record | `make signoff`; `signoff run signoff/geo_assembler.toml --release` |
 | ECO timer against sign-off | within 10 ps in every mode and corner | 0.1 ps in all six pairs of modes full, reduced, shift at SS and FF, on run R4's layout (runs/eco_timer.rst), and within 0.1 ps on run R7's ECO layout (runs/routed_r7.rst, section 4.4) | `make eco-time` |
-| Gather, routed | at most 4 cycles | 3 cycles (run R12) | `make gather-depth` |
+| Gather, routed | at most 4 cycles | 3 cycles (run R14) | `make gather-depth` |
 
 ## Use
 
@@ -113,7 +104,10 @@ input and each round's result in every mode at both corners as sign-off does (fl
 `make eco-time`), repeats up to `ECO_ROUNDS` while a mode misses setup or hold or has a pin over
 its slew limit, and then fails; `ECO_ALLOW_MISS=1` lets a run that records its misses go on.
 Besides the resizer's repair, each round sizes up the drivers of pins that the extracted wires
-still put over the slew limit, and moves a port buffer more than 40 um from its pin to the pin.
+still put over the slew limit, moves a port buffer more than 40 um from its pin to the pin, and
+moves a clock leaf buffer whose extracted input wire crosses an SRAM and reads over 25 ps to the
+nearest branch of its tree on its own side, within 75 um (flow/eco_clock.tcl): the router takes
+some such wires round the SRAM's top, and which ones is not known before it runs.
 
 ## Tools
 
@@ -145,30 +139,34 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
   moves them by 2^21 frames or more, must be preceded by a core reset (doc/integration.rst, section 2.4).
 - An APB master that is not reset with presetn and keeps presenting a transfer through the reset has it
   served a second time (design review F3).
-- The core clock skew is met with 0.9 ps in hand at the slow corner in release 1.1 (run R12:
-  79.1 ps against 80 ps; 70.9 ps at the fast corner), between bank 0's clock pin, the latest sink
-  and 6.3 ps after the latest register, and the earliest registers (runs/routed_r12.rst,
-  section 5.2). The insertion has 11.0 ps in hand (368.7 ps). The same upper tree nets on one
-  placement routed up to 9.3 ps a level apart in runs R10 and R11 (runs/routed_r11.rst,
-  section 3), so another route of the same flow can miss the skew. Until
-  R12 six runs with different trees missed the insertion (R4 534.5, R5 469.9, R6 405.8, R7 403.3,
-  R9 385.1, R10 384.2 ps). The chip must balance its stream neighbours to the insertion of
-  doc/integration.rst, section 1.2. Sign-off's own clock checks (clock slew 29.3 ps at most,
-  port skew) pass.
+- The core clock skew is met with 1.9 ps in hand at the slow corner in release 1.2 (run R14:
+  78.1 ps against 80 ps; 60.5 ps at the fast corner), between the gather's g1_right_select
+  registers, the latest sinks, and the ingress buffer registers behind their clock gates, the
+  earliest (runs/routed_r14.rst). The insertion has 9.2 ps in hand (370.8 ps). Setup in mode full
+  at the slow corner is met with 0.27 ps, and sign-off's clock slew with 2.0 ps (57.98 ps at the
+  typical corner at the transposer's queue_data[471], limit 60 ps). The router takes some clock
+  wires that cross an SRAM round its top, and which ones is known only after it has run: on one
+  placement, R13 and R14 went round at partly different nets. The ECO stage then moves the leaves behind
+  them (R14: three leaves, whose registers were 376.1 to 391.9 ps before). Another route of the
+  same flow can miss the skew or the insertion. Until R12 six runs with different trees missed the
+  insertion (R4 534.5, R5 469.9, R6 405.8, R7 403.3, R9 385.1, R10 384.2 ps), and R13 missed it
+  (388.4 ps). The chip must balance its stream neighbours to the insertion of doc/integration.rst,
+  section 1.2. Sign-off's own clock checks (clock slew, port skew) pass.
 - The ECO stage's detailed route can stop on DRT-1231 at pins of nets that its repair did not
   touch (run R10: twice in round 1, once in round 2). The stage clears the named pin's nets and
   routes again in a session of its own; in R10 the third attempt of round 1 and the second of
-  round 2 routed clean. Run R12's one round routed at its first attempt.
-- The block's power is 103.4 mW at the typical corner in mode full (runs R10 and R12; 102.4 mW in run R7),
+  round 2 routed clean. Run R14's one round stopped once and routed clean at its second attempt.
+- The block's power is 103.6 mW at the typical corner in mode full (run R14; 103.4 mW in runs R10 and R12),
   against the specification's first estimate of 61 mW; the macros' Liberty views add 37.2 mW of
   internal power to the 26.3 mW assumed for them (doc/specification.rst, section 16.1). The
   static drop is 1.65% at that power.
-- Run R12 needed 4,911 hold buffers: 3,294 in the tree step, 1,477 at global route and 140 in
-  the ECO (R10 4,980, R9 6,868 before its ECO, R7 7,570, R4 12,660).
-- The APB tree is delayed by 9 buffers in run R12 (as in R10; 12 in R7, 16 in R2) so that its
-  registers meet the core's in scan capture. pclk's insertion is therefore 256.3 to 260.5 ps at
-  the slow corner;
-  its port budgets count from that mean arrival.
+- Run R14's final netlist holds 4,572 hold buffers (`make power-modes`); the repairs' logs
+  report 3,184 in the tree step, 1,207 at global route and 83 in the ECO (R12 4,911, R10 4,980,
+  R7 7,570, R4 12,660).
+- The APB tree is delayed by 8 buffers in run R14 (9 in R10 and R12, 16 in R2) so that its
+  registers meet the core's in scan capture, and the request's fields sit behind a clock gate of
+  their own. pclk's insertion is therefore 231.4 to 281.1 ps at the slow corner; its port budgets
+  count from the mean arrival at its port registers (258.2 ps).
 - The four-state reset simulation (`make reset-x`) forces the clock mux's grant flop at power-up,
   because that flop is clocked by the clock it selects and never leaves X in such a simulation.
 - The mutants of the default draw are all caught (`make bench-ci THREADS=4`, 30 of 30 and 20 of 20).
@@ -192,15 +190,16 @@ OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for `make model`.
     sees the close through a synchronizer, two or three edges after the pclk side, so the frame
     boundary that a record meets is known at the ports only within that spread, and the later arming
     stays inside it.
-- The clock path from the pins to the registers shortens the core_clk low phase by up to 36.7 ps
-  at the slow corner (run R13), about 1 ps at each buffer, so clk_hi may have at most 53% duty
+- The clock path from the pins to the registers shortens the core_clk low phase by up to 27.3 ps
+  at the slow corner (run R14), about 1 ps at each buffer, so clk_hi may have at most 53% duty
   cycle at the pin (doc/integration.rst, section 1.1). Sign-off's pulse-width item does not judge
   the 400 ps limit; `make pulse-width` stands in for it (signoff/pending).
-- The tree step judges the nets it changes by the placement estimate alone. On run R13's
-  placement it read 379.5 ps of insertion and 75.2 ps of skew, and the routed tree 389.1 ps and
-  96.0 ps: one leaf net of the gather's tap selects read 66.3 ps routed.
+- The tree step judges the nets it changes by the placement estimate alone. On run R14's
+  placement it read 379.5 ps of insertion and 75.1 ps of skew, the routed tree before the ECO
+  391.9 ps and 98.9 ps (three leaves behind clock wires round SRAM tops), and after the ECO's leaf
+  moves 370.8 ps and 78.1 ps.
 - Figures that rest on the fakeram views are estimates, because those views are typical-only.
 - Runs are not bit-reproducible across clean clones at a fixed thread count: run R8, a clean
   build of the commit that first stated release 1.0 on run R7, differed from R7 from the
   resizer's repair in placement on (runs/routed_r9.rst, section 2). A figure is that of the run
-  that made it, and release 1.1's are run R12's.
+  that made it, and release 1.2's are run R14's.
