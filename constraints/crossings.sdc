@@ -67,11 +67,13 @@ if {$tree_built} {
 if {[llength $core_clock_names]} {
   set rate_clocks [get_clocks $core_clock_names]
 
-  # The core synchronizes the APB request and takes the request words that it
-  # qualifies, which are held until the acknowledge returns.
+  # The core synchronizes the APB request and takes the request words only on
+  # its synchronized request. The crossing entries of the sign-off
+  # configuration give why the words are stable then.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $rate_clocks
-  # The APB side synchronizes the acknowledge, the core's reset and its flags,
-  # and takes the response words that the acknowledge qualifies.
+  # The APB side synchronizes the acknowledge, the core's reset, commit
+  # pending and interrupt flags, and takes the response words only on its
+  # synchronized acknowledge, as the crossing entries give.
   set_max_delay $crossing_bound -ignore_clock_latency -from $rate_clocks -to [get_clocks pclk]
   # No hold check into the core's request synchronizer and request words.
   set_false_path -hold -from [get_clocks pclk] -to $rate_clocks

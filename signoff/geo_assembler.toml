@@ -86,13 +86,13 @@ reason = "the rate mux's grant and enable levels, each into a two-flop ga_sync o
 [[crossing]]
 scheme = "qualified"
 from   = ["request_stage[*]_reg", "request_data[*]_reg", "request_address[*]_reg", "request_write_reg"]
-reason = "the APB side loads the request's write flag, address, data and staged record before the request level rises and holds them until the acknowledge returns, and the core takes them only on its synchronized request; no reset clears the write flag, address or data, and the APB reset clears the staged record two pclk edges (20 ns) after the request falls, by when the core's synchronized request has fallen, a rate switch's pause of up to 12.8 ns included (specification, section 13.2)"
+reason = "the APB side loads the write flag, address and data in the edge that raises the request level, and only while its synchronized acknowledge is low, and GEO_STAGE writes load the staged record only while the request is low; the core takes the words first on its synchronized request and last in the edge that raises its acknowledge, or in the first edge of a core reset that comes before it; the APB side lowers the request when it sees that acknowledge or the core reset, or in its own reset; no reset clears the write flag, address or data, and the APB reset clears the staged record two pclk edges (20 ns) after the request falls, by when the core's synchronized request has fallen, a rate switch's pause of up to 12.8 ns included (specification, section 13.2)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["acknowledge_data[*]_reg", "acknowledge_error_reg"]
 to     = ["prdata[*]_reg", "pslverr_reg"]
-reason = "the core loads the read data and error before the acknowledge level rises and holds them until the next request, and the APB side takes them only on its synchronized acknowledge; no reset clears them, because the APB side may take them after the core has entered reset (specification, section 14.1)"
+reason = "the core loads the read data and error no later than the edge that raises the acknowledge level, and clears them in the edge that lowers it, once it sees the request fall; the APB side takes them only on its synchronized acknowledge, in the edge that lowers the request, and otherwise lowers the request only when it sees the core reset or is itself reset; a core reset lowers the acknowledge and leaves the words as they are, and no reset clears them, because the APB side may take them after the core has entered reset (specification, section 14.1)"
 
 [[crossing]]
 scheme = "reset"
